@@ -193,8 +193,8 @@ Resets
      - Each side clears its own state. The block is idle once both have ended.
 
 The core registers leave reset at E0. The lanes take no byte until
-the quarter edge E0 + 12, and bytes presented earlier are ignored. A frame whose
-first byte comes at E0 + 12 or later is received normally. The DMA's stream
+the quarter edge E0 + 16, and bytes presented earlier are ignored. A frame whose
+first byte comes at E0 + 16 or later is received normally. The DMA's stream
 interface must share ``rst_core_n``, because a frame in transfer when the reset
 comes is cut without ``egress_tlast``.
 
@@ -203,7 +203,7 @@ The ring node takes its first frame from the third ring edge after
 never answered, so the ring master must time out. The access it carried is
 either made once or not at all. After a core reset the ring node answers
 not-ready until the core reset has passed its synchronizer, which is two or
-three ring edges after E0 + 1.
+three ring edges after E0 + 5.
 
 Lane interface
 --------------

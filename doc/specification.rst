@@ -279,13 +279,17 @@ Resets
 register (``core_reset_held``) delays it by one edge, and the dividers load
 their phase where the two differ, so ``rst_core_n`` itself reaches only
 registers of the core tree and none at the tree's root. E0 is therefore the
-edge after the first one that samples ``rst_core_n`` high. A third register
-(``core_reset_delayed``) copies ``core_reset_held`` and changes only on core
-edges without a divided edge. Each divided domain retimes that copy through two
+edge after the first one that samples ``rst_core_n`` high. A four-stage shift
+register (``reset_tail``) delays ``core_reset_held`` by four more edges, and a
+third register (``core_reset_delayed``) copies its last stage on core edges
+without a divided edge. Each divided domain retimes that copy through two
 registers of its own, and the second one also takes the copy directly, so a
-divided reset asserts on the first divided edge that sees the copy and is known
-from E0 on in a four-state simulation from power-up. The dividers keep running
-through the reset, so the divided domains see their reset on their own edges.
+divided reset asserts on the first divided edge that sees the copy. The
+dividers keep running through the reset, so the divided domains see their
+reset on their own edges. The four extra edges hold the reset over two
+divided edges after E0 as well. In a four-state simulation from power-up the
+dividers are unknown until they load at E0, so only those later edges make
+the divided registers known.
 After a reset of at least the minimum length:
 
 .. list-table::
@@ -297,16 +301,17 @@ After a reset of at least the minimum length:
    * - ``core_reset``
      - High up to E0 - 1, low after it
    * - ``core_reset_delayed``
-     - Low after E0 + 1
+     - Low after E0 + 5
    * - ``half_reset``
-     - High in the half cycles that end at E0 + 2 and E0 + 4, low after E0 + 4
+     - High in the half cycles that end at E0 + 2 to E0 + 8, low after E0 + 8,
+       and known from E0 + 2 in a four-state simulation
    * - ``quarter_reset``
-     - High in the quarter cycles that end at E0 + 4 and E0 + 8, low after
-       E0 + 8
+     - High in the quarter cycles that end at E0 + 4 to E0 + 12, low after
+       E0 + 12, and known from E0 + 4 in a four-state simulation
    * - First quarter edge on which a lane takes a byte
-     - E0 + 12
+     - E0 + 16
    * - First core edge on which a lane event is counted
-     - E0 + 12
+     - E0 + 16
 
 A core reset does not clear the SRAMs. The banks and the link memory need no
 clearing, because allocation restarts from the never-used pool at page 8 and
@@ -1279,7 +1284,7 @@ Reset lengths
        request that the reset cut stays high while the core waits for it to
        fall. The retimed copy of the reset stays high for at least 15 core
        cycles (174.9 ns), which covers at least four ring edges where two are
-       needed. The divided domains need less: the copy is high within two core
+       needed. The divided domains need less: the copy is high within six core
        cycles of the first edge that samples the pin low, and a quarter edge
        follows within four more.
    * - ``rst_ring_n``
@@ -1428,7 +1433,7 @@ length, together. You choose a run with ``+test=NAME`` and a seed with
        resets together, a ring reset and a core reset in each cycle of a
        bridge transfer, and a core reset in each cycle of a frame's way from
        the lane into the core. After each core reset a clean frame starts on
-       every lane at E0 + 12, and an access follows each reset in its first
+       every lane at E0 + 16, and an access follows each reset in its first
        allowed cycle.
    * - ``ordering``
      - Directed cases from ``tests/cases/ordering.txt``

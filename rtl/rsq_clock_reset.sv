@@ -112,31 +112,37 @@ module rsq_clock_reset (
     .clk_out        (clk_quarter_root)
   );
 
+  // stretch the reset four edges past E0
+  // The divided domains must see their reset on two of their own edges after
+  // E0 as well, because in a four-state simulation from power-up the dividers
+  // are unknown until they load at E0, and so is every divided register.
+  logic [3:0] reset_tail;
+
+  always_ff @(posedge clk_core_root) begin
+    reset_tail <= {reset_tail[2:0], core_reset_held};
+  end
+
   // reset source for the divided and ring domains
   // This copy changes only on core edges where neither divided clock rises,
   // so a half or quarter register never samples it on the edge that changes
   // it. Zero-delay simulation of the netlist updates the divider in the same
   // step as every core register, and only such a launch gives the same
-  // result there as in silicon. The release falls on E0+1.
+  // result there as in silicon. The release falls on E0+5.
   // Before the first E0 the ticks need not match the dividers, and they are
   // unknown in a four-state simulation, because the phase copies load only
   // at E0. A reset held for a second edge therefore also loads the copy.
   // After an earlier E0 this load only repeats what the tick path did.
-  // The copy is taken from core_reset_held, which falls on E0, so it cannot
-  // change on E0, where the dividers load and the ticks of the edge before
-  // may not have foreseen a divided edge.
   logic core_reset_delayed;
 
   always_ff @(posedge clk_core_root) begin
     if (!half_tick || (core_reset && core_reset_held)) begin
-      core_reset_delayed <= core_reset_held;
+      core_reset_delayed <= reset_tail[3];
     end
   end
 
-  // half and quarter resets, held two of their own edges after E0
+  // half and quarter resets, held two of their own edges after E0+4
   // The second stage also takes the source directly, so that it is known on
-  // E0 even where the divided clocks had no edge before, as from power-up in
-  // a four-state simulation.
+  // the first divided edge after E0 that loads anything known.
   logic half_reset_first;
   logic quarter_reset_first;
 
