@@ -116,8 +116,9 @@ module crochet_rsq_tb;
   lane_slot_t lane_queue [LANES][$];
   lane_slot_t lane_presented [LANES];
 
-  // Random lane activity during a core reset. The slot sampled at E0 + 8
-  // is a start byte, which the lanes must still ignore.
+  // Random lane activity during a core reset. The slots sampled at E0 + 8
+  // and E0 + 12 are start bytes, which the lanes must still ignore: the
+  // first quarter edge on which a lane takes a byte is E0 + 16.
   bit lane_garbage = 1'b0;
   bit lane_garbage_saw_reset = 1'b0;
 
@@ -203,11 +204,12 @@ module crochet_rsq_tb;
     if (quarter_edge_now) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_garbage && lane_garbage_saw_reset && reset_sampled_high &&
-            core_edge >= e0_edge + 8) begin
+            core_edge >= e0_edge + 12) begin
           lane_garbage = 1'b0;
         end
         if (lane_garbage) begin
-          lane_presented[lane] = garbage_slot(lane_garbage_saw_reset && core_edge == e0_edge + 4);
+          lane_presented[lane] = garbage_slot(lane_garbage_saw_reset &&
+                                              (core_edge == e0_edge + 4 || core_edge == e0_edge + 8));
         end else if (lane_queue[lane].size() > 0) begin
           lane_presented[lane] = lane_queue[lane].pop_front();
         end else begin
@@ -1779,8 +1781,8 @@ module crochet_rsq_tb;
     int value;
     for (int lane = 0; lane < LANES; lane++) begin
       wait_delivered(first_ids[lane], 4000);
-      if (frames[first_ids[lane]].start_edge != e0_edge + 12) begin
-        fail($sformatf("%s: lane %0d frame started at E0 + %0d, expected E0 + 12", when, lane,
+      if (frames[first_ids[lane]].start_edge != e0_edge + 16) begin
+        fail($sformatf("%s: lane %0d frame started at E0 + %0d, expected E0 + 16", when, lane,
                        frames[first_ids[lane]].start_edge - e0_edge));
       end
       if (frames[first_ids[lane]].delivered != 1) begin
