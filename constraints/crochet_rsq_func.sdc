@@ -105,9 +105,19 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # scan ports
 # Nothing drives or samples them in functional mode, but the chain ends stay
-# timed on the core clock with the DMA's budget. Paths from ring chain flops
-# fall under the core to ring bound above.
-set_input_delay {*}$core_outside -max 5.8 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 5.8 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+# timed. Chains 0 to 6 hold core, half and quarter flops and get the DMA's
+# budget on the core clock.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 5.8 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 5.8 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+
+# Chain 7 holds the ring domain's flops alone, and its ends sit with the ring
+# ports on the north edge, so they get the ring ports' budget on the ring
+# clock. On the core clock they would be ring crossings.
+set_input_delay {*}$ring_outside -max 18.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 18.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]

@@ -95,7 +95,18 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 
 # In functional mode nothing drives or samples the scan ports, and they get
-# the budget of the DMA pins so that the chain ends stay timed.
+# the budget of the DMA pins so that the chain ends stay timed. Chain 7 holds
+# only ring flops, and its ends get the ring ports' budget on the ring clock.
+[[timing.port]]
+name = "scan_in*7*"
+modes = ["func"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "scan_out*7*"
+modes = ["func"]
+output_ns = [0.0, 18.0]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
