@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__*_0}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-set repeater_spacing [expr {[info exists ::env(TRUNK_SPACING)] ? $::env(TRUNK_SPACING) : 1250.0}]
+set repeater_spacing [expr {[info exists ::env(TRUNK_SPACING)] ? $::env(TRUNK_SPACING) : 2500.0}]
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 array set window {core {3.1 3.4} half {3.4 3.7} quarter {3.4 3.7}}
 
@@ -114,55 +114,86 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Group loads around a number of tap places
-# Plain k-means on the load places, seeded farthest first from the middle.
-proc tap_groups {points count} {
-  set centers [list [middle $points]]
-  while {[llength $centers] < $count} {
-    set best 0.0
-    set farthest [lindex $points 0]
-    foreach point $points {
-      set near [tcl::mathfunc::min {*}[lmap center $centers {distance $point $center}]]
-      if {$near > $best} {
-        set best $near
-        set farthest $point
-      }
-    }
-    lappend centers $farthest
-  }
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set members [lrepeat [llength $centers] {}]
-    foreach point $points {
-      set nearest 0
-      set best 1e12
-      set index 0
-      foreach center $centers {
-        set gap [distance $point $center]
-        if {$gap < $best} {
-          set best $gap
-          set nearest $index
-        }
-        incr index
-      }
-      lset members $nearest [concat [lindex $members $nearest] [list $point]]
-    }
-    set centers {}
-    set kept {}
-    foreach group $members {
-      if {[llength $group]} {
-        lappend centers [middle $group]
-        lappend kept $group
-      }
-    }
-  }
-  return [lmap center $centers group $kept {list {*}$center $group}]
+# Split loads into groups by place
+# Each point is {x y cap item}. A group is halved across its longer side
+# until it has at most the given count of loads and its estimated net, pins
+# and wire, stays under the given capacitance.
+set wire_cap_per_um 0.00016
+
+proc group_cap {points} {
+  global wire_cap_per_um
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wire [expr {max($width + $height, 0.75 * sqrt([llength $points] * $width * $height))}]
+  set pins [tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 2}]]
+  return [expr {$pins + $wire * $wire_cap_per_um}]
 }
 
-set leaf_size 8
+proc split_groups {points max_count max_cap} {
+  if {[llength $points] <= 1 || ([llength $points] <= $max_count && [group_cap $points] <= $max_cap)} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_cap] \
+                 [split_groups [lrange $sorted $half end] $max_count $max_cap]]
+}
+
+# Input capacitance of a clock load, from the slow corner's view
+proc load_cap {iterm} {
+  set inst [$iterm getInst]
+  set name "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![info exists ::pin_caps($name)]} {
+    set cap 0.002
+    foreach lib_pin [get_lib_pins -quiet */$name] {
+      set cap [get_property $lib_pin capacitance]
+    }
+    set ::pin_caps($name) $cap
+  }
+  return $::pin_caps($name)
+}
+
+# Place of a clock load: its pin on a macro, else its cell
+proc load_point {iterm} {
+  global dbu
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [load_cap $iterm] $iterm]
+  }
+  return [list {*}[center_of [$iterm getInst]] [load_cap $iterm] $iterm]
+}
+
+# Clock gates behind which another gate stands
+# Such a gate is driven one level higher in the tree, so that its
+# registers, two gates deep, arrive with the rest.
+proc drives_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![is_clock_gate $inst]} {
+    return 0
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return 0
+  }
+  foreach load [$gated getITerms] {
+    if {![$load isOutputSignal] && [is_clock_gate [$load getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Copy the large clock gates
-# A gate with many or far-flung registers is copied, each copy with the
-# same clock, enable and test enable and about eight registers next to it,
-# which saves the level of buffers that it would otherwise need.
+# A gate copy drives at most six registers next to it: the clock pins behind
+# a gate with eight or more registers broke the slew limit at the typical
+# corner. Each copy has the same clock, enable and test enable.
 set gate_copies 0
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst]} {
@@ -175,21 +206,13 @@ foreach inst [$block getInsts] {
   set points {}
   foreach iterm [$gated getITerms] {
     if {![$iterm isOutputSignal]} {
-      lappend points [list {*}[center_of [$iterm getInst]] $iterm]
+      lappend points [load_point $iterm]
     }
   }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-  if {[llength $points] <= 9 && $span <= 150.0} {
-    continue
-  }
-  set count [expr {max(2, int(ceil([llength $points] / double($leaf_size))))}]
-  set clusters [tap_groups $points $count]
   set first 1
-  foreach cluster $clusters {
-    lassign $cluster x y members
+  foreach members [split_groups $points 6 0.035] {
+    lassign [middle $members] x y
     if {$first} {
       set first 0
       set master [$inst getMaster]
@@ -212,35 +235,13 @@ foreach inst [$block getInsts] {
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
     foreach member $members {
-      set iterm [lindex $member 2]
+      set iterm [lindex $member 3]
       $iterm disconnect
       $iterm connect $copy_net
     }
   }
 }
 puts "made $gate_copies copies of clock gates"
-
-# Drive a set of loads from a net through leaf buffers
-# Loads are grouped by place into clusters of about twenty, each behind a
-# buffer at its middle.
-proc leaf_buffers {name net loads} {
-  global leaf_size
-  set points [lmap iterm $loads {list {*}[center_of [$iterm getInst]] $iterm}]
-  set count [expr {int(ceil([llength $points] / 16.0))}]
-  set index 0
-  foreach cluster [tap_groups $points $count] {
-    lassign $cluster x y members
-    set master [expr {[llength $members] > 12 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
-    set leaf_net [clock_buffer $master ${name}_leaf$index $x $y $net]
-    foreach member $members {
-      set iterm [lindex $member 2]
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-    incr index
-  }
-  return $index
-}
 
 # Move each clock gate to the middle of its registers
 # Placement leaves many gates hundreds of microns from their registers, or
@@ -269,38 +270,77 @@ foreach inst [$block getInsts] {
 }
 puts "moved $moved clock gates to their registers"
 
-# Build each trunk from its mux
-# Loads are grouped by place into branches, each with a buffer at the middle
-# of its loads and repeaters on the way there. Each mux drives a root buffer
-# beside it, which leaves the divider flops alone on the core mux output.
-array set branch_count {core 8 half 4 quarter 5}
+# Build each tree from its leaves up
+# The sinks are grouped by place into leaf groups, each behind a buffer at
+# its middle, and those buffers are grouped again, level by level, until a
+# few remain. The loads of each net are bounded in count and capacitance, so
+# that every level costs about the same and no slew grows along the tree.
+# Each of the last buffers gets a root buffer beside the mux and a trunk to
+# it, so the mux drives only short wires and the divider flops stay alone
+# on the core mux output.
 set dividers [divider_flops]
 foreach divider $dividers {
   $divider swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
 }
+set root_limit 8
 foreach domain {core half quarter} {
   set mux [clock_mux $domain]
+  $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
   set root_net [output_net $mux]
-  set points {}
+  set loads {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal] || [$iterm getInst] in $dividers} {
       continue
     }
-    lappend points [list {*}[center_of [$iterm getInst]] $iterm]
+    lappend loads $iterm
+  }
+  set level 0
+  set deep {}
+  while {$level == 0 || [llength $loads] > $root_limit} {
+    if {$level == 0} {
+      set deep [lmap iterm $loads {expr {[drives_gate $iterm] ? $iterm : [continue]}}]
+      set loads [lmap iterm $loads {expr {$iterm in $deep ? [continue] : $iterm}}]
+    }
+    set points [lmap iterm $loads {load_point $iterm}]
+    if {$level == 0} {
+      set groups [split_groups $points 16 0.07]
+    } else {
+      set groups [split_groups $points 8 0.18]
+    }
+    set next {}
+    set index 0
+    foreach members $groups {
+      lassign [middle $members] x y
+      set master [expr {$level > 0 || [group_cap $members] > 0.035 ? $trunk_master : "sky130_fd_sc_hd__clkbuf_8"}]
+      set net [clock_buffer $master clock_${domain}_level${level}_$index $x $y $root_net]
+      set buffer [lindex $trunk_cells end]
+      foreach member $members {
+        set iterm [lindex $member 3]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend next [$buffer findITerm A]
+      incr index
+    }
+    puts [format "clock %s level %d: %d loads in %d groups" $domain $level [llength $loads] [llength $groups]]
+    set loads $next
+    if {$level == 0} {
+      lappend loads {*}$deep
+      puts "clock $domain: [llength $deep] gates with gates behind them join level 1"
+    }
+    incr level
   }
   set root [center_of $mux]
-  set name clock_trunk_$domain
-  set net [clock_buffer $trunk_master $name [lindex $root 0] [expr {[lindex $root 1] + 8.0}] $root_net]
-  set branch_index 0
-  foreach branch [tap_groups $points $branch_count($domain)] {
-    lassign $branch bx by members
-    set branch_name ${name}_branch$branch_index
-    set wire [trunk_wire $branch_name $net $root [list $bx $by]]
-    set branch_net [clock_buffer $trunk_master $branch_name $bx $by $wire]
-    set leaves [leaf_buffers $branch_name $branch_net [lmap member $members {lindex $member 2}]]
-    puts [format "clock %s branch %d at %.0f %.0f, %.0f um from the root: %d loads behind %d leaf buffers" \
-      $domain $branch_index $bx $by [distance $root [list $bx $by]] [llength $members] $leaves]
-    incr branch_index
+  set index 0
+  foreach iterm $loads {
+    set target [center_of [$iterm getInst]]
+    set name clock_${domain}_root$index
+    set net [clock_buffer $trunk_master $name [lindex $root 0] [expr {[lindex $root 1] + 8.0}] $root_net]
+    set wire [trunk_wire $name $net $root $target]
+    $iterm disconnect
+    $iterm connect $wire
+    puts [format "clock %s root %d: %.0f um to the buffer at %.0f %.0f" $domain $index [distance $root $target] {*}$target]
+    incr index
   }
 }
 
@@ -331,15 +371,19 @@ proc leaf_groups {domain} {
 proc domain_spread {domain} {
   set low 1e9
   set high -1e9
+  set latest ""
   foreach group [leaf_groups $domain] {
     set low [expr {min($low, [lindex $group 2])}]
-    set high [expr {max($high, [lindex $group 4])}]
+    if {[lindex $group 4] > $high} {
+      set high [lindex $group 4]
+      set latest [[[lindex $group 1 0] getInst] getName]
+    }
   }
-  return [list $low $high]
+  return [list $low $high $latest]
 }
 
 foreach domain {core half quarter} {
-  puts [format "clock %s before balancing: %.3f to %.3f ns" $domain {*}[domain_spread $domain]]
+  puts [format "clock %s before balancing: %.3f to %.3f ns, latest at %s" $domain {*}[domain_spread $domain]]
 }
 
 # Pad early leaf groups to the middle of their window
@@ -360,17 +404,19 @@ proc pad_cell {deficit} {
   return sky130_fd_sc_hd__clkbuf_1
 }
 
-# The windows of the three related clocks move together, the divided ones
-# 0.3 ns after the core one, so that crossing paths keep their skew too.
+# Balance the three related clocks into one window
+# The window ends at the latest sink of any of them, and every early group is
+# padded into it, so that skew within each domain and across every crossing
+# stays under the limit with the least insertion delay. The divided trees
+# are the latest, because of the divider flops and their second mux.
 proc latest_arrival {domain} {
   return [tcl::mathfunc::max {*}[lmap group [leaf_groups $domain] {lindex $group 4}]]
 }
-set core_end [tcl::mathfunc::max [lindex $window(core) 1] [latest_arrival core] \
-  [expr {[latest_arrival half] - 0.3}] [expr {[latest_arrival quarter] - 0.3}]]
-set window(core) [list [expr {$core_end - 0.3}] $core_end]
-set window(half) [list $core_end [expr {$core_end + 0.3}]]
-set window(quarter) $window(half)
-puts [format "balancing to %.3f to %.3f ns (core) and %.3f to %.3f ns (divided)" {*}$window(core) {*}$window(half)]
+set window_end [tcl::mathfunc::max [latest_arrival core] [latest_arrival half] [latest_arrival quarter]]
+foreach domain {core half quarter} {
+  set window($domain) [list [expr {$window_end - 0.45}] $window_end]
+}
+puts [format "balancing to %.3f to %.3f ns" {*}$window(core)]
 
 for {set round 0} {$round < 12} {incr round} {
   set inserted 0
@@ -435,7 +481,128 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 foreach domain {core half quarter} {
-  puts [format "clock %s after balancing: %.3f to %.3f ns" $domain {*}[domain_spread $domain]]
+  puts [format "clock %s after balancing: %.3f to %.3f ns, latest at %s" $domain {*}[domain_spread $domain]]
+}
+
+# Build the scan clock feed
+# In shift every tree runs on clk_scan, whose pin stands on the north edge
+# beside the ring node, while the other muxes sit beside clk_core. A trunk
+# takes the pin to those muxes, and delay cells hold back the ring mux, so
+# that the ring registers are clocked with the rest in shift, as the port
+# budgets and the output hold of that mode need. In functional mode no mux
+# selects this input.
+set scan_port_net [[$block findBTerm clk_scan] getNet]
+set scan_buffer [[lindex [lmap iterm [$scan_port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+$scan_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set scan_net [output_net $scan_buffer]
+set old_feed {}
+foreach domain {core half quarter ring} {
+  set driver [driver_iterm [[[clock_mux $domain] findITerm A1] getNet]]
+  while {$driver ne "NULL" && [$driver getInst] ne $scan_buffer} {
+    set inst [$driver getInst]
+    if {$inst ni $old_feed} {
+      lappend old_feed $inst
+    }
+    set driver [driver_iterm [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]]
+  }
+}
+foreach domain {core half quarter ring} {
+  [[clock_mux $domain] findITerm A1] disconnect
+}
+foreach inst $old_feed {
+  set net [output_net $inst]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && ![llength [$net getITerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "removed [llength $old_feed] buffers of the placed scan clock net"
+
+set scan_pin [center_of $scan_buffer]
+set south [center_of [clock_mux core]]
+set wire [trunk_wire scan_clock_south $scan_net $scan_pin $south]
+set south_net [clock_buffer $trunk_master scan_clock_south [lindex $south 0] [expr {[lindex $south 1] + 16.0}] $wire]
+foreach domain {core half quarter} {
+  [[clock_mux $domain] findITerm A1] connect $south_net
+}
+[[clock_mux ring] findITerm A1] connect $scan_net
+
+# Estimate each domain's mean clock arrival in shift
+# A probe clock on the scan pin gives the arrival at each mux's scan input,
+# and the functional trees give the rest from the mux input on, which shift
+# shares. The probe is removed again, so no mode's constraints change here.
+proc shift_mean {domains} {
+  set total 0.0
+  set count 0
+  foreach domain $domains {
+    set mux [clock_mux $domain]
+    set scan_arrival [get_property [sta_pin [$mux findITerm A1]] arrival_max_rise]
+    set functional [get_property [sta_pin [$mux findITerm A0]] arrival_max_rise]
+    foreach {net sinks} [clock_sinks [output_net $mux]] {
+      foreach iterm $sinks {
+        set total [expr {$total + [late_arrival $iterm] - $functional + $scan_arrival}]
+        incr count
+      }
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay the scan input of each other mux to the core tree's arrival
+# Without the divider flops the divided trees are about 1.3 ns early in
+# shift, and the ring tree about 3 ns.
+array set shift_delays {half 0 quarter 0 ring 0}
+for {set round 0} {$round < 8} {incr round} {
+  keep_fenced
+  detailed_placement
+  estimate_parasitics -placement
+  create_clock -name scan_probe -period 50.0 [get_ports clk_scan]
+  set_propagated_clock [get_clocks scan_probe]
+  set target [shift_mean core]
+  foreach domain {half quarter ring} {
+    set shift_arrival($domain) [shift_mean $domain]
+  }
+  delete_clock [get_clocks scan_probe]
+  puts [format "shift clock: core registers at %.3f ns, half %.3f, quarter %.3f, ring %.3f" \
+    $target $shift_arrival(half) $shift_arrival(quarter) $shift_arrival(ring)]
+  set inserted 0
+  foreach domain {half quarter ring} {
+    set deficit [expr {$target - $shift_arrival($domain)}]
+    if {$deficit < 0.25} {
+      continue
+    }
+    set mux_input [[clock_mux $domain] findITerm A1]
+    set upstream [$mux_input getNet]
+    lassign [center_of [clock_mux $domain]] x y
+    set name scan_clock_${domain}_delay$shift_delays($domain)
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [pad_cell $deficit]] $name]
+    $delay setLocation [expr {int($x * $dbu)}] [expr {int(($y + 10.0 * ($shift_delays($domain) + 1)) * $dbu)}]
+    $delay setPlacementStatus PLACED
+    join_fence $delay
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    $mux_input disconnect
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm X] connect $delayed
+    $mux_input connect $delayed
+    incr shift_delays($domain)
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+}
+puts "delayed the scan inputs of the muxes by $shift_delays(half) (half), $shift_delays(quarter) (quarter) and $shift_delays(ring) (ring) cells"
+
+# Keep the scan clock feed as built
+foreach domain {core half quarter ring} {
+  set net [[[clock_mux $domain] findITerm A1] getNet]
+  while {$net ne $scan_port_net} {
+    $net setDoNotTouch 1
+    set driver [driver_iterm $net]
+    [$driver getInst] setDoNotTouch 1
+    set net [[lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  }
 }
 
 # Keep the tree as built
@@ -466,11 +633,18 @@ write_db $::env(DESIGN_DIR)/5_cts_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -case_ports
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
+
+# Repair slew again behind the hold buffers
+# A hold buffer of the smallest drive can land on a long net, such as an
+# SRAM address, and break the slew limit there.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -case_ports
+buffer_bare_ports
 keep_fenced
 detailed_placement
 check_placement -verbose

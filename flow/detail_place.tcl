@@ -17,6 +17,7 @@ keep_fenced
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
+buffer_bare_ports
 keep_fenced
 detailed_placement
 improve_placement

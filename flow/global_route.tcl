@@ -31,9 +31,12 @@ global_route -congestion_report_file $::env(DESIGN_DIR)/6_groute.congestion.rpt 
 # Repair at global route
 estimate_parasitics -global_routing
 report_stage 6_groute_before_repair
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -case_ports
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20 -case_ports
+buffer_bare_ports
 keep_fenced
 detailed_placement
 global_route -start_incremental

@@ -80,4 +80,33 @@ proc keep_fenced {} {
   puts "kept $joined new cells in their fences"
 }
 
+# Put a buffer between each input port and the logic behind it
+# Timing repair can hang logic on a port net that buffer_ports left with one
+# buffer, and every port that switches needs its own buffer.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk_core clk_ring clk_scan}} {
+      continue
+    }
+    set bare {}
+    foreach iterm [$net getITerms] {
+      if {![regexp {__(buf|clkbuf|diode)_} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+    if {[llength $bare]} {
+      set name [string map {[ _ ] _} [$bterm getName]]_guard
+      while {[$block findInst $name] ne "NULL"} {
+        append name _again
+      }
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -load_pins $bare -buffer_name $name -net_name ${name}_net
+      incr buffered
+    }
+  }
+  puts "buffered $buffered ports again"
+}
+
 set_thread_count $::env(THREADS)
