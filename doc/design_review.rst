@@ -206,7 +206,14 @@ Findings of the testbench
        descriptor until its drain ends (up to about 256 core cycles). With the
        shortest frames at line rate on every lane, the descriptor queues fill
        and the lanes' FIFOs could overflow.
-     - Minor
-     - None yet. It needs a flush at line rate with 18-byte PDUs on all lanes
-       for longer than the drain, and is listed as open.
-     - Not covered
+     - Serious
+     - None yet, and listed as a miss. The test holds 16 single frames and
+       flushes them while every lane sends 18-byte PDUs. The held frames leave
+       one per 16 core cycles, and the frame that flushed leaves 308 cycles
+       after its last byte. The descriptor FIFO is full from 181 cycles after
+       that byte, the word FIFOs of lanes 0 to 2 overflow 67 cycles later, and
+       six frames leave egress with 22 bytes instead of 18, with no counter
+       showing it. A flush of a full window passes, because the release-queue
+       entries run out first and the other lanes' frames are dropped at
+       admission.
+     - ``flush_line_rate`` run, which fails

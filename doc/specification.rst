@@ -1445,6 +1445,16 @@ length, together. You choose a run with ``+test=NAME`` and a seed with
      - A ring reset that cuts a context rewrite while the context drains its
        held frames, then a read of the identification, which must get its own
        answer
+   * - ``flush_line_rate``
+     - A context that holds 16 single frames in every other slot of its window
+       is flushed by a frame beyond the window, and then one that holds 31
+       frames by a change of the sequence change count. Each flush comes while
+       every lane sends 18-byte PDUs at line rate for 720 quarter cycles, about
+       ten times the drain. Every frame must leave egress unchanged and in the
+       order of the rules, or be counted as an admission drop on its lane or as
+       a late drop of the context, and no page may leak. The run is not yet in
+       the regular list, because the lane FIFOs overflow during the first drain
+       at the current RTL.
 
 The runs print these figures:
 
@@ -1542,9 +1552,10 @@ and synthesis ignores:
 Results
 ~~~~~~~
 
-The testbench runs below were made on commit a08a789 with Verilator, seed 1,
-at the core period of 11.659 ns. ``make model`` was run on commit a39e29d,
-whose models are those of 2c66eab.
+The testbench runs below were made with Verilator, seed 1, at the core period
+of 11.659 ns, on the RTL of commit e7fdb42 and the testbench of the commit that
+adds ``flush_line_rate``. ``make model`` was run on commit a39e29d, whose
+models are those of 2c66eab.
 
 .. list-table::
    :header-rows: 1
@@ -1581,6 +1592,12 @@ whose models are those of 2c66eab.
    * - ``ring_reset_rewrite``
      - pass
      -
+   * - ``flush_line_rate``
+     - fail
+     - The overflow assertion of lane 0's word FIFO stops the run at
+       33,283 ns, during the first drain. In the four-state simulator, which
+       goes on, six frames leave egress with 22 bytes instead of 18 from
+       34,519 ns on.
    * - ``make model``
      - no error
      - ``rsq_frames`` 1,167,988 states in 67 s, ``rsq_slots`` 2,772,776 states

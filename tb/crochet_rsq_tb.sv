@@ -1689,6 +1689,306 @@ module crochet_rsq_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Test: flush_line_rate
+
+  localparam int FLUSH_CONTEXT = 44;
+  localparam logic [19:0] FLUSH_DSID = 20'h2d000;
+  localparam int FLUSH_LANE = 3;
+  localparam int FLUSH_QUARTERS = 720;
+
+  int flush_sent [LANES];
+  int flush_late [LANES];
+  int flush_want [$];
+  int flush_must [$];
+  int flush_phase [$];
+
+  function automatic int flush_frame(int lane, frame_kind_e kind, int sequence_number,
+                                     bit change_count);
+    int id;
+    if (kind == KIND_NONE) begin
+      id = new_frame(lane, KIND_NONE, 20'h0, 16'h0, 1'b0, 3'd0, PDU_MIN_BYTES);
+    end else begin
+      id = new_frame(lane, kind, FLUSH_DSID, 16'(sequence_number), change_count,
+                     3'(sequence_number % 8), PDU_MIN_BYTES);
+    end
+    frames[id].expect_delivery = 1'b1;
+    send_frame(id, lane);
+    flush_sent[lane]++;
+    flush_phase.push_back(id);
+    return id;
+  endfunction
+
+  // Fill every lane back to back with 18-byte PDUs for FLUSH_QUARTERS quarter
+  // cycles from start. The context's lane continues its flow in order from the
+  // given number, and the other lanes send frames without a sequence number.
+  function automatic void flush_fill(int start, int next_sequence, bit change_count);
+    int frame_quarters;
+    int id;
+    for (int lane = 0; lane < LANES; lane++) begin
+      frame_quarters = (lane == FLUSH_LANE) ? 30 : 24;
+      while (lane_queue[lane].size() - start + frame_quarters <= FLUSH_QUARTERS) begin
+        if (lane == FLUSH_LANE) begin
+          id = flush_frame(lane, KIND_DS, next_sequence, change_count);
+          flush_want.push_back(id);
+          next_sequence++;
+        end else begin
+          id = flush_frame(lane, KIND_NONE, 0, 1'b0);
+        end
+      end
+    end
+  endfunction
+
+  task automatic read_lane_counters(output int good [LANES], output int admission [LANES]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_counter(lane, LANE_GOOD, good[lane]);
+      read_lane_counter(lane, LANE_ADMISSION, admission[lane]);
+    end
+  endtask
+
+  // Judge one flush against the rules: the held frames and the frame that
+  // flushed leave in order, followed by the later frames of the context, and
+  // every other frame leaves or ends in its lane's counters.
+  task automatic check_flush(string when, int flush_id, int good_before [LANES],
+                             int admission_before [LANES], logic [31:0] counters_before,
+                             logic [31:0] unmatched_before);
+    int good_after [LANES];
+    int admission_after [LANES];
+    int delivered [LANES];
+    int good;
+    int admission;
+    int late_total;
+    int got [$];
+    int want [$];
+    int last_byte_edge;
+    logic [31:0] counters;
+    logic [31:0] unmatched;
+
+    wait_drained(100000);
+    read_lane_counters(good_after, admission_after);
+    ring_read(REG_CONTEXT_BASE + 16'(4 * FLUSH_CONTEXT + 3), counters);
+    ring_read(REG_UNMATCHED, unmatched);
+
+    // every frame of the phase left egress once or ended in a counter
+    foreach (delivered[lane]) delivered[lane] = 0;
+    last_byte_edge = 0;
+    foreach (flush_phase[index]) begin
+      frame_record record;
+      record = frames[flush_phase[index]];
+      delivered[record.lane] += record.delivered;
+      if (int'(record.end_edge) > last_byte_edge) last_byte_edge = int'(record.end_edge);
+    end
+    late_total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      good = (good_after[lane] - good_before[lane]) & 16'hffff;
+      admission = (admission_after[lane] - admission_before[lane]) & 16'hffff;
+      if (good + admission != flush_sent[lane]) begin
+        fail($sformatf("%s: lane %0d sent %0d frames and counted %0d good and %0d admission drops",
+                       when, lane, flush_sent[lane], good, admission));
+      end
+      if (good < delivered[lane] || good - delivered[lane] > flush_late[lane]) begin
+        fail($sformatf("%s: lane %0d counted %0d good frames, %0d left egress and %0d were sent late",
+                       when, lane, good, delivered[lane], flush_late[lane]));
+      end
+      late_total += good - delivered[lane];
+      if (admission > 0) begin
+        note($sformatf("%s: lane %0d: %0d of %0d frames dropped at admission", when, lane,
+                       admission, flush_sent[lane]));
+      end
+    end
+    if (((counters[23:16] - counters_before[23:16]) & 8'hff) != late_total) begin
+      fail($sformatf("%s: %0d late drops counted, %0d late frames were admitted", when,
+                     (counters[23:16] - counters_before[23:16]) & 8'hff, late_total));
+    end
+    if (counters[31:24] != counters_before[31:24] || unmatched != unmatched_before) begin
+      fail($sformatf("%s: %0d duplicate and %0d unmatched drops counted, none sent", when,
+                     (counters[31:24] - counters_before[31:24]) & 8'hff, unmatched - unmatched_before));
+    end
+
+    // the frames that were stored before the flush, and the frame that flushed, must leave
+    foreach (flush_must[index]) begin
+      if (frames[flush_must[index]].delivered != 1) begin
+        fail($sformatf("%s: frame %0d (sequence_number %0d) was admitted and did not leave egress",
+                       when, flush_must[index], frames[flush_must[index]].sequence_number));
+      end
+    end
+
+    // the context left in the order of the rules, less the frames dropped at admission
+    foreach (flush_want[index]) begin
+      if (frames[flush_want[index]].delivered == 1) want.push_back(flush_want[index]);
+    end
+    foreach (arrived[index]) begin
+      if (frames[arrived[index]].egress_dsid() == FLUSH_DSID) got.push_back(arrived[index]);
+    end
+    if (got != want) begin
+      fail($sformatf("%s: DSID %05h left egress as %p, expected %p", when, FLUSH_DSID, got, want));
+    end
+
+    // the lanes ran at line rate through the whole drain
+    if (frames[flush_id].delivered == 1) begin
+      note($sformatf("%s: the frame that flushed left egress %0d cycles after its last byte, and the lanes ran at line rate %0d cycles longer",
+                     when, frames[flush_id].first_word_edge - frames[flush_id].end_edge,
+                     last_byte_edge - frames[flush_id].first_word_edge));
+      if (frames[flush_id].first_word_edge + 256 > last_byte_edge) begin
+        fail($sformatf("%s: the line-rate phase ended before the drain had passed", when));
+      end
+    end
+    note($sformatf("%s: %0d frames of 18-byte PDUs sent, %0d of the context left egress, %0d late drops",
+                   when, flush_phase.size(), got.size(), late_total));
+    check_delivery_accounting(when);
+    check_no_leak(when);
+    arrived.delete();
+  endtask
+
+  // Flush a context that holds single frames in every other slot of its
+  // window by a frame beyond the window, then one that holds a full run by a
+  // change of the sequence change count, each while every lane sends 18-byte
+  // PDUs at line rate for longer than the drain.
+  task automatic check_flush_line_rate();
+    flow_t flow;
+    int good_before [LANES];
+    int admission_before [LANES];
+    logic [31:0] counters_before;
+    logic [31:0] unmatched_before;
+    logic [31:0] status;
+    logic [31:0] state;
+    longint first_edge;
+    int base;
+    int start;
+    int id;
+    int flush_id;
+
+    // the context joins the flows for the drop counts, and no lane picks it
+    program_context(FLUSH_CONTEXT, FLUSH_DSID, 1);
+    flow.dsid = FLUSH_DSID;
+    flow.first_sequence = 0;
+    flow.next_sequence = 0;
+    flow.context_index = FLUSH_CONTEXT;
+    foreach (flow.lanes[lane]) flow.lanes[lane] = 1'b0;
+    flows.push_back(flow);
+    ready_mode = READY_HIGH;
+    arrived.delete();
+
+    // first frame
+    base = 2000;
+    id = new_frame(0, KIND_DS, FLUSH_DSID, 16'(base), 1'b0, 3'd0, PDU_MIN_BYTES);
+    frames[id].expect_delivery = 1'b1;
+    send_frame(id, 0);
+    wait_delivered(id, 4000);
+    first_edge = core_edge;
+    arrived.delete();
+
+    note("flush beyond the window of 16 single held frames at line rate");
+    flush_want.delete();
+    flush_must.delete();
+    flush_phase.delete();
+    foreach (flush_sent[lane]) flush_sent[lane] = 0;
+    foreach (flush_late[lane]) flush_late[lane] = 0;
+    align_lanes();
+    for (int slot = 0; slot < 16; slot++) begin
+      id = new_frame(slot % LANES, KIND_DS, FLUSH_DSID, 16'(base + 2 + 2 * slot), 1'b0,
+                     3'(slot % 8), PDU_MIN_BYTES);
+      frames[id].expect_delivery = 1'b1;
+      send_frame(id, slot % LANES);
+      flush_want.push_back(id);
+      flush_must.push_back(id);
+    end
+    wait_lanes_idle();
+    wait_core(200);
+    ring_read(REG_STATUS, status);
+    if (status[21:16] != 16 || arrived.size() != 0) begin
+      fail($sformatf("16 single frames: %0d frames in flight and %0d left egress, expected 16 held",
+                     status[21:16], arrived.size()));
+    end
+    read_lane_counters(good_before, admission_before);
+    ring_read(REG_CONTEXT_BASE + 16'(4 * FLUSH_CONTEXT + 3), counters_before);
+    ring_read(REG_UNMATCHED, unmatched_before);
+
+    // The frame beyond the window follows two frames on its lane, so that every
+    // lane already runs at line rate, and a late copy of a held number follows it.
+    @(posedge clk_core);
+    while (!quarter_edge_now) @(posedge clk_core);
+    align_lanes();
+    start = lane_queue[0].size();
+    repeat (2) void'(flush_frame(FLUSH_LANE, KIND_NONE, 0, 1'b0));
+    flush_id = flush_frame(FLUSH_LANE, KIND_DS, base + 41, 1'b0);
+    flush_want.push_back(flush_id);
+    flush_must.push_back(flush_id);
+    id = flush_frame(FLUSH_LANE, KIND_DS, base + 20, 1'b0);
+    frames[id].deliberate_drop = 1'b1;
+    frames[id].expect_delivery = 1'b0;
+    flush_late[FLUSH_LANE]++;
+    flush_fill(start, base + 42, 1'b0);
+    note($sformatf("line rate from core edge %0d: frames %0d to %0d, frame %0d on lane %0d flushes with sequence_number %0d",
+                   core_edge, flush_phase[0], flush_phase[$], flush_id, FLUSH_LANE, base + 41));
+    check_flush("flush beyond the window", flush_id, good_before, admission_before,
+                counters_before, unmatched_before);
+
+    // wait for the late guard of the first frame to end, one timeout and at most a tick more
+    while (core_edge < first_edge + 2 * TICK_CYCLES + 1000) @(posedge clk_core);
+    ring_read(REG_CONTEXT_BASE + 16'(4 * FLUSH_CONTEXT + 2), state);
+    if (state[23] || state[21:16] != 0) begin
+      fail($sformatf("context word 2 reads %08h two ticks after the first frame, expected no guard and no walk",
+                     state));
+    end
+    base = int'(state[15:0]);
+
+    note("flush by a count change of a full window at line rate");
+    flush_want.delete();
+    flush_must.delete();
+    flush_phase.delete();
+    foreach (flush_sent[lane]) flush_sent[lane] = 0;
+    foreach (flush_late[lane]) flush_late[lane] = 0;
+    align_lanes();
+    for (int slot = 1; slot < WINDOW_SLOTS; slot++) begin
+      id = new_frame(slot % LANES, KIND_DS, FLUSH_DSID, 16'(base + slot), 1'b0, 3'(slot % 8),
+                     PDU_MIN_BYTES);
+      frames[id].expect_delivery = 1'b1;
+      send_frame(id, slot % LANES);
+      flush_want.push_back(id);
+      flush_must.push_back(id);
+    end
+    wait_lanes_idle();
+    wait_core(200);
+    ring_read(REG_STATUS, status);
+    if (status[21:16] != WINDOW_SLOTS - 1 || arrived.size() != 0) begin
+      fail($sformatf("full window: %0d frames in flight and %0d left egress, expected %0d held",
+                     status[21:16], arrived.size(), WINDOW_SLOTS - 1));
+    end
+    read_lane_counters(good_before, admission_before);
+    ring_read(REG_CONTEXT_BASE + 16'(4 * FLUSH_CONTEXT + 3), counters_before);
+    ring_read(REG_UNMATCHED, unmatched_before);
+
+    // The frame that flushes takes the last free release-queue entry, so the
+    // other lanes start eight quarter cycles after it and its header ends first.
+    @(posedge clk_core);
+    while (!quarter_edge_now) @(posedge clk_core);
+    align_lanes();
+    start = lane_queue[0].size();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != FLUSH_LANE) send_gap(lane, 8);
+    end
+    flush_id = flush_frame(FLUSH_LANE, KIND_DS, base + 1000, 1'b1);
+    flush_want.push_back(flush_id);
+    flush_must.push_back(flush_id);
+    id = flush_frame(FLUSH_LANE, KIND_DS, base + 5, 1'b0);
+    frames[id].deliberate_drop = 1'b1;
+    frames[id].expect_delivery = 1'b0;
+    flush_late[FLUSH_LANE]++;
+    flush_fill(start, base + 1001, 1'b1);
+    note($sformatf("line rate from core edge %0d: frames %0d to %0d, frame %0d on lane %0d flushes with count 1",
+                   core_edge, flush_phase[0], flush_phase[$], flush_id, FLUSH_LANE));
+    check_flush("flush by a count change", flush_id, good_before, admission_before,
+                counters_before, unmatched_before);
+  endtask
+
+  // This run is kept out of the regular list because the lane FIFOs overflow
+  // during the drain at the current RTL.
+  task automatic run_flush_line_rate();
+    flow_order_check = 1'b1;
+    check_flush_line_rate();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Test: jumbo
 
   task automatic run_jumbo();
@@ -2207,6 +2507,7 @@ module crochet_rsq_tb;
       "jumbo": run_jumbo();
       "resets": run_resets();
       "ring_reset_rewrite": run_ring_reset_rewrite();
+      "flush_line_rate": run_flush_line_rate();
       "ordering": run_case_file("tests/cases/ordering.txt");
       "registers": run_case_file("tests/cases/registers.txt");
       "scan_ring": begin
