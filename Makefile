@@ -60,7 +60,7 @@ PLACED_DEF := $(DESIGN_DIR)/placed.def
 CTS_TRIAL := $(DESIGN_DIR)/5_cts_trial.odb
 PICTURE_PNG := $(DESIGN_DIR)/placed.png
 
-.PHONY: all synth floorplan scan place detail ci-flow checks cts_trial cts clock_report test-clock-report groute route gds routed_picture picture eqcheck signoff clean-flow FORCE
+.PHONY: all synth floorplan scan place detail ci-flow checks cts_trial cts clock_report clock_report_cts clock_eco test-clock-report groute route gds routed_picture picture eqcheck signoff clean-flow FORCE
 all: detail
 
 # Content keys
@@ -119,7 +119,7 @@ FLOW_COMMON := flow/setup.tcl $(SDC_FILES) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIB
 
 define run_stage
 	$(PNR_RUN) flow/$(1).tcl > $(DESIGN_DIR)/$(2).log 2>&1 || { tail -30 $(DESIGN_DIR)/$(2).log; exit 1; }
-	grep -h "^clk_\|^cells\|^chain\|^utilization\|fed at\|swapped\|tied\|^clock\|^launch\|^worst\|^moved\|^made\|^balancing\|^shift\|^removed\|^delayed\|^buffered" $(DESIGN_DIR)/$(2).log || true
+	grep -h "^clk_\|^cells\|^chain\|^utilization\|fed at\|swapped\|tied\|^clock\|^launch\|^worst\|^moved\|^made\|^balancing\|^shift\|^removed\|^delayed\|^buffered\|^took out\|^clock window" $(DESIGN_DIR)/$(2).log || true
 endef
 
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/regions.tcl flow/pins.tcl flow/taps.tcl flow/power.tcl
@@ -185,11 +185,6 @@ $(CTS): $(KEYS)/cts.key
 	STAGE_INPUT=$(DETAIL) $(call run_stage,cts,5_cts)
 cts: $(CTS)
 
-# Insertion delay and skew of the trees at ss
-clock_report: $(CTS)
-	STAGE_INPUT=$(CTS) CORNERS=slow CLOCK_REPORT=5_cts.clocks $(PNR_RUN) flow/clock_report.tcl > $(DESIGN_DIR)/5_cts.clocks.log 2>&1; \
-	  status=$$?; grep -h "^PASS\|^FAIL\|^clock report" $(DESIGN_DIR)/5_cts.clocks.log; exit $$status
-
 test-clock-report: $(CTS)
 	DESIGN_DIR=$(DESIGN_DIR) PNR_RUN="$(PNR_RUN)" tests/test_clock_report.sh
 
@@ -219,6 +214,26 @@ $(ROUTE): $(KEYS)/route.key
 	STAGE_INPUT=$(GROUTE) $(call run_stage,detail_route,7_route)
 route: $(ROUTE)
 
+# Clock balance on the routed layout
+ECO := $(DESIGN_DIR)/8_clock_eco.odb
+ECO_INPUTS = $(ROUTE) $(FLOW_COMMON) flow/clock_eco.tcl flow/clock_common.tcl flow/reports.tcl
+$(KEYS)/clock_eco.key: FORCE $(ROUTE)
+	$(call content_key,$(ECO_INPUTS),$(LAYER_ADJUST))
+$(ECO): $(KEYS)/clock_eco.key
+	STAGE_INPUT=$(ROUTE) $(call run_stage,clock_eco,8_clock_eco)
+clock_eco: $(ECO)
+
+# Insertion delay and skew of the trees at ss
+# The report reads the final layout with its extracted wires, and
+# clock_report_cts reads the tree stage with estimated ones.
+clock_report: $(ECO)
+	STAGE_INPUT=$(ECO) SPEF=$(DESIGN_DIR)/8_clock_eco.spef CORNERS=slow CLOCK_REPORT=8_clock_eco.clocks $(PNR_RUN) flow/clock_report.tcl > $(DESIGN_DIR)/8_clock_eco.clocks.log 2>&1; \
+	  status=$$?; grep -h "^PASS\|^FAIL\|^clock report" $(DESIGN_DIR)/8_clock_eco.clocks.log; exit $$status
+
+clock_report_cts: $(CTS)
+	STAGE_INPUT=$(CTS) CORNERS=slow CLOCK_REPORT=5_cts.clocks $(PNR_RUN) flow/clock_report.tcl > $(DESIGN_DIR)/5_cts.clocks.log 2>&1; \
+	  status=$$?; grep -h "^PASS\|^FAIL\|^clock report" $(DESIGN_DIR)/5_cts.clocks.log; exit $$status
+
 # Stream-out
 # The technology file's LEF paths count from the DEF's folder.
 GDS := $(DESIGN_DIR)/final.gds
@@ -227,7 +242,7 @@ CELL_GDS := $(PDK_LIB)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 $(DESIGN_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(CELL_LEF) $(MACRO_LEFS)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --reference-dir $(DESIGN_DIR)
-$(GDS): $(ROUTE) $(DESIGN_DIR)/klayout.lyt flow/pin_datatype.py
+$(GDS): $(ECO) $(DESIGN_DIR)/klayout.lyt flow/pin_datatype.py
 	$(STREAM) -zz -rd design_name=$(TOP) -rd in_def=$(DESIGN_DIR)/final.def -rd in_files="$(CELL_GDS) $(SRAM_GDS)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$(DESIGN_DIR)/final_stream.gds -rd tech_file=$(DESIGN_DIR)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(DESIGN_DIR)/gds.log 2>&1 || { tail -20 $(DESIGN_DIR)/gds.log; exit 1; }
@@ -236,7 +251,7 @@ gds: $(GDS)
 
 # Picture of the routed layout
 ROUTED_PNG := $(DESIGN_DIR)/routed.png
-$(ROUTED_PNG): $(ROUTE) flow/picture.tcl
+$(ROUTED_PNG): $(ECO) flow/picture.tcl
 	PICTURE_NETS=1 PICTURE_DEF=$(abspath $(DESIGN_DIR))/final.def PICTURE_PNG=$(abspath $(DESIGN_DIR))/routed_full.png PICTURE_WIDTH=1400 \
 	  $(PICTURE_RUN) flow/picture.tcl > $(DESIGN_DIR)/routed_picture.log 2>&1
 	$(SHRINK) $(DESIGN_DIR)/routed_full.png -resize 800x -colors 16 $@

@@ -33,6 +33,13 @@ proc is_clock_repeater {inst} {
   return [regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s|dlygate|dlymetal)} [[$inst getMaster] getName]]
 }
 
+# Middle of a cell in microns
+proc center_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # Divider flops on the root of the core clock
 proc divider_flops {} {
   set dividers {}
@@ -89,4 +96,28 @@ proc sta_pin {iterm} {
 
 proc late_arrival {iterm} {
   return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+# Report each leaf group's arrival
+proc leaf_groups {domain} {
+  set groups {}
+  foreach {net sinks} [clock_sinks [output_net [clock_mux $domain]]] {
+    set arrivals [lmap iterm $sinks {late_arrival $iterm}]
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend groups [list $net $sinks [lindex $arrivals 0] $mean [lindex $arrivals end]]
+  }
+  return $groups
+}
+
+# Delay cell for a group that is early by the given time
+proc pad_cell {deficit} {
+  if {$deficit > 0.9} {
+    return sky130_fd_sc_hd__clkdlybuf4s50_1
+  } elseif {$deficit > 0.5} {
+    return sky130_fd_sc_hd__clkdlybuf4s25_1
+  } elseif {$deficit > 0.25} {
+    return sky130_fd_sc_hd__clkdlybuf4s15_1
+  }
+  return sky130_fd_sc_hd__clkbuf_1
 }

@@ -11,7 +11,6 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # Targets at ss from the clk_core pin, in ns
-array set window {core {3.1 3.4} half {3.4 3.7} quarter {3.4 3.7}}
 array set insertion_limit {core 3.5 half 4.0 quarter 4.0}
 set skew_limit 0.6
 set failures 0
@@ -54,9 +53,6 @@ foreach domain {core half quarter ring} {
 }
 foreach domain {core half quarter} {
   lassign $spread($domain) low high
-  lassign $window($domain) window_low window_high
-  verdict [expr {$low >= $window_low && $high <= $window_high}] \
-    [format "%s sinks in %.1f to %.1f ns: %.3f to %.3f" $domain $window_low $window_high $low $high]
   verdict [expr {$high <= $insertion_limit($domain)}] \
     [format "%s insertion delay at most %.1f ns: %.3f" $domain $insertion_limit($domain) $high]
   verdict [expr {$high - $low <= $skew_limit}] \

@@ -14,11 +14,6 @@ set repeater_spacing [expr {[info exists ::env(TRUNK_SPACING)] ? $::env(TRUNK_SP
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 array set window {core {3.1 3.4} half {3.4 3.7} quarter {3.4 3.7}}
 
-proc center_of {inst} {
-  global dbu
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
 
 # Keep the divider outputs free of repair buffers
 # The divider's other loads (its own feedback and the next scan flop) move
@@ -356,18 +351,6 @@ keep_fenced
 detailed_placement
 estimate_parasitics -placement
 
-# Report each leaf group's arrival
-proc leaf_groups {domain} {
-  set groups {}
-  foreach {net sinks} [clock_sinks [output_net [clock_mux $domain]]] {
-    set arrivals [lmap iterm $sinks {late_arrival $iterm}]
-    set arrivals [lsort -real $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend groups [list $net $sinks [lindex $arrivals 0] $mean [lindex $arrivals end]]
-  }
-  return $groups
-}
-
 proc domain_spread {domain} {
   set low 1e9
   set high -1e9
@@ -393,16 +376,6 @@ foreach domain {core half quarter} {
 # nothing but these sinks. Sinks on a net that also feeds gates or
 # repeaters first move behind a buffer of their own.
 set padding 0
-proc pad_cell {deficit} {
-  if {$deficit > 0.9} {
-    return sky130_fd_sc_hd__clkdlybuf4s50_1
-  } elseif {$deficit > 0.5} {
-    return sky130_fd_sc_hd__clkdlybuf4s25_1
-  } elseif {$deficit > 0.25} {
-    return sky130_fd_sc_hd__clkdlybuf4s15_1
-  }
-  return sky130_fd_sc_hd__clkbuf_1
-}
 
 # Balance the three related clocks into one window
 # The window ends at the latest sink of any of them, and every early group is
@@ -434,10 +407,10 @@ for {set round 0} {$round < 12} {incr round} {
       set driver_inst [$driver getInst]
       set others [expr {[llength [$net getITerms]] - 1 - [llength $sinks]}]
       if {$others > 0 || [$driver_inst getName] eq "u_clock_reset.u_core_mux.u_cell"} {
-        lassign [center_of [[lindex $sinks 0] getInst]] x y
+        lassign [middle [lmap iterm $sinks {center_of [$iterm getInst]}]] x y
         set new_net [odb::dbNet_create $block clock_pad_net$padding]
         $new_net setSigType CLOCK
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clock_pad$padding]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_pad$padding]
         $pad setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
         $pad setPlacementStatus PLACED
         join_fence $pad

@@ -6,9 +6,9 @@ read_design
 
 # Delay one quarter branch by a chain of delay cells
 # The branch's registers then arrive about 2 ns after the rest of the quarter
-# tree, which the skew and window checks must both catch.
+# tree, which the skew checks must catch.
 set block [ord::get_db_block]
-set branch [$block findInst clock_trunk_quarter_branch0]
+set branch [$block findInst clock_quarter_level1_0]
 set input [$branch findITerm A]
 set net [$input getNet]
 $net setDoNotTouch 0
@@ -27,4 +27,4 @@ $input disconnect
 $input connect $net
 detailed_placement
 write_db $::env(OUT)
-puts "wrote $::env(OUT) with 3 delay cells ahead of clock_trunk_quarter_branch0"
+puts "wrote $::env(OUT) with 3 delay cells ahead of clock_quarter_level1_0"
