@@ -329,16 +329,43 @@ the ports is given in the interface document (Crochet-RSQ interface, Resets).
 Clock trees
 ~~~~~~~~~~~
 
-The divided trees carry about 1.1 ns more than the core tree before any wire
-(divider clock-to-output and a second mux), so they get separate targets: core
-sinks (registers and SRAM clock pins) at 3.1 to 3.4 ns and divided sinks at 3.4
-to 3.7 ns from the pin at the slow corner. Every launch and capture pair on a
-crossing then lies within the 0.6 ns skew limit, and insertion delay stays
-under 3.5 ns (core) and 4.0 ns (divided). Each tree is a trunk on met3 and met4
-with double width and spacing and ``clkbuf_16`` repeaters about every 1 mm
-(0.35 to 0.4 ns per mm at ss), with leaf trees under each tap. The quarter
-trunk runs up the west side to the lanes. The ring tree is separate and local
-to the north.
+The requirements limit insertion delay from the ``clk_core`` pin to 3.5 ns for
+core sinks (registers and SRAM clock pins) and 4.0 ns for divided sinks at the
+slow corner, and skew to 0.6 ns within each domain and between launch and
+capture registers on paths among the three related clocks. The divided trees
+start about 1.1 ns after the core tree (divider clock-to-output and a second
+mux), so the divided targets bind. Because every crossing pair must lie within
+0.6 ns, the three related trees are balanced into one common window that ends
+at the latest divided sink.
+
+Each tree is built by script from its leaves up. Registers behind a clock gate
+are split among copies of the gate, at most six registers each, next to them.
+Sinks and gates are then grouped by place into leaf groups of at most 16 loads
+and 0.07 pF behind a ``clkbuf_16`` or ``clkbuf_8`` at the group's middle, and
+those buffers are grouped again into groups of at most eight loads and 0.18 pF,
+level by level, until at most eight remain. Each of those gets its own root
+buffer beside the mux and a trunk to it, with a repeater every 2.5 mm at most.
+A gate that feeds another gate joins one level higher. The muxes are
+``mux2_8`` cells. The ring tree is separate, local to the north, and built by
+the tree builder.
+
+The trees are balanced twice. On the placed layout with estimated wires, every
+leaf group that starts early is padded with a delay cell on its driver's input
+into a window of 0.45 ns that ends at the latest sink of the three trees. The
+extracted wires move some core branches by up to 0.3 ns against that estimate,
+so the routed layout is balanced again in a scripted stage (``8_clock_eco``):
+it judges each group on the extracted wires against a window of 0.5 ns that
+ends at the latest divided sink, takes a delay cell out of each group that ends
+after it, pads each group that starts before it, repairs hold and routes the
+changed nets again, in two rounds.
+
+In shift every tree runs on ``clk_scan``, whose pin is on the north edge. A
+trunk takes it to the three muxes beside ``clk_core``, and delay cells on the
+scan inputs of the half, quarter and ring muxes bring their registers to the
+mean arrival of the core registers in shift, because without the dividers the
+divided trees are about 1.3 ns early there and the ring tree about 3 ns early.
+This keeps the port registers of the shift mode near the clock's mean arrival,
+which the port budgets and the output hold of that mode need.
 
 Scan
 ~~~~
@@ -556,7 +583,7 @@ A word that takes the prefetch sends a refill event, and a last word sends an
 end event with the frame's good flag, head, tail and pages used. Both can be
 in one event. For a good frame the last word also pushes a descriptor (head,
 tail, pages, DSID, sequence number, count, priority and sequence flag) into
-the descriptor FIFO of eight entries in the same half cycle. The page manager
+the descriptor FIFO of 32 entries in the same half cycle. The page manager
 frees the chain of a bad frame from its end event, so bad frames never reach
 the resequencer.
 
@@ -1067,9 +1094,13 @@ A flush holds the descriptor stream until its drain ends. The drain takes one
 seek and one run for each run of held frames, and one walk step per frame, so
 it lasts up to about 64 slots (256 core cycles) with a full window of single
 held frames. Descriptors of other contexts wait behind it, two in the intake
-and eight in the writer's descriptor FIFO, and while both are full the writer
-takes no last word. A write of word 0 to a context that is not fresh holds the
-descriptors back in the same way.
+and 32 in the writer's descriptor FIFO, and while both are full the writer
+takes no last word, so the lanes' word FIFOs would then overflow. The shortest
+frames (18-byte PDUs and a six-byte header) on all eight lanes give one
+descriptor every 12 core cycles, so a drain of 256 cycles meets at most 22
+descriptors, and a write of word 0, which holds the descriptors back in the
+same way for up to about 280 cycles, at most 24. The FIFO holds them with a
+margin of eight.
 
 Skew timer
 ----------

@@ -56,7 +56,8 @@ module rsq_lane_writer
   output logic        descriptor_has_sequence
 );
 
-  localparam int DESCRIPTOR_DEPTH = 8;
+  localparam int DESCRIPTOR_DEPTH = 32;
+  localparam int POINTER_BITS = $clog2(DESCRIPTOR_DEPTH);
   localparam int DESCRIPTOR_BITS = 63;
 
   // per-lane page state
@@ -71,7 +72,7 @@ module rsq_lane_writer
   logic [7:0] head_next      [LANES];
 
   logic [2:0] round_robin;
-  logic [3:0] descriptor_count;
+  logic [POINTER_BITS:0] descriptor_count;
   logic       descriptor_full;
 
   // classify each lane's next word
@@ -350,8 +351,8 @@ module rsq_lane_writer
   end
 
   // descriptor FIFO
-  logic [2:0]                 descriptor_write_pointer;
-  logic [2:0]                 descriptor_read_pointer;
+  logic [POINTER_BITS-1:0]    descriptor_write_pointer;
+  logic [POINTER_BITS-1:0]    descriptor_read_pointer;
   logic                       descriptor_push;
   logic                       descriptor_pop;
   logic [DESCRIPTOR_BITS-1:0] descriptor_in;
@@ -360,28 +361,28 @@ module rsq_lane_writer
 
   assign descriptor_push = selected && select_last && select_good;
   assign descriptor_pop = descriptor_valid && descriptor_ready;
-  assign descriptor_full = descriptor_count == 4'(DESCRIPTOR_DEPTH);
-  assign descriptor_valid = descriptor_count != 4'd0;
+  assign descriptor_full = descriptor_count == (POINTER_BITS+1)'(DESCRIPTOR_DEPTH);
+  assign descriptor_valid = descriptor_count != '0;
 
   assign descriptor_in = {select_head, select_page, select_pages, select_dsid, select_sequence,
                           select_change_count, select_priority, select_has_sequence};
 
   always_ff @(posedge clk_half) begin
     if (half_reset) begin
-      descriptor_write_pointer <= 3'd0;
-      descriptor_read_pointer <= 3'd0;
-      descriptor_count <= 4'd0;
+      descriptor_write_pointer <= '0;
+      descriptor_read_pointer <= '0;
+      descriptor_count <= '0;
     end else begin
       if (descriptor_push) begin
-        descriptor_write_pointer <= descriptor_write_pointer + 3'd1;
+        descriptor_write_pointer <= descriptor_write_pointer + 1'b1;
       end
       if (descriptor_pop) begin
-        descriptor_read_pointer <= descriptor_read_pointer + 3'd1;
+        descriptor_read_pointer <= descriptor_read_pointer + 1'b1;
       end
       if (descriptor_push && !descriptor_pop) begin
-        descriptor_count <= descriptor_count + 4'd1;
+        descriptor_count <= descriptor_count + 1'b1;
       end else if (descriptor_pop && !descriptor_push) begin
-        descriptor_count <= descriptor_count - 4'd1;
+        descriptor_count <= descriptor_count - 1'b1;
       end
     end
   end
@@ -391,7 +392,7 @@ module rsq_lane_writer
 
     rsq_clock_gate u_gate (
       .clk         (clk_half),
-      .enable      (descriptor_push && descriptor_write_pointer == 3'(entry)),
+      .enable      (descriptor_push && descriptor_write_pointer == POINTER_BITS'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

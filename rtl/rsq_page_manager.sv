@@ -78,17 +78,22 @@ module rsq_page_manager
     end
   end
 
-  // hold off the slow inputs until the slow domains have been reset
-  // A four-state simulation gives the divided clocks their first edge at E0,
-  // so the writer and lane outputs stay unknown up to E0+2 and E0+4. The
-  // inputs are taken from E0+5 on, while both domains are still in reset.
-  logic inputs_open;
+  // hold off the slow inputs until the slow domains are known
+  // A four-state simulation from power-up gives the divided clocks their
+  // first known edge after E0, so the writer's outputs stay unknown up to
+  // E0+4 and the lanes' up to E0+8. A count from the reset, which is known
+  // in every cycle, opens the inputs after E0+12, before any frame can have
+  // reached the writer.
+  logic [3:0] open_count;
+  logic       inputs_open;
+
+  assign inputs_open = open_count == 4'd12;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      inputs_open <= 1'b0;
-    end else if (quarter_launch) begin
-      inputs_open <= 1'b1;
+      open_count <= 4'd0;
+    end else if (!inputs_open) begin
+      open_count <= open_count + 4'd1;
     end
   end
 
