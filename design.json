@@ -82,7 +82,9 @@
       "+test=resets",
       "+test=ordering",
       "+test=registers",
-      "+test=timeouts", "+test=ring_reset_rewrite"
+      "+test=timeouts",
+      "+test=ring_reset_rewrite",
+      "+test=flush_line_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -207,13 +207,10 @@ Findings of the testbench
        shortest frames at line rate on every lane, the descriptor queues fill
        and the lanes' FIFOs could overflow.
      - Serious
-     - None yet, and listed as a miss. The test holds 16 single frames and
-       flushes them while every lane sends 18-byte PDUs. The held frames leave
-       one per 16 core cycles, and the frame that flushed leaves 308 cycles
-       after its last byte. The descriptor FIFO is full from 181 cycles after
-       that byte, the word FIFOs of lanes 0 to 2 overflow 67 cycles later, and
-       six frames leave egress with 22 bytes instead of 18, with no counter
-       showing it. A flush of a full window passes, because the release-queue
-       entries run out first and the other lanes' frames are dropped at
-       admission.
-     - ``flush_line_rate`` run, which fails
+     - The writer's descriptor FIFO has 32 entries (was 8), which hold the
+       at most 24 descriptors of a drain or a rewrite at line rate with the
+       shortest frames. With 8 entries the test failed: the FIFO was full 181
+       cycles after the flushing frame's last byte, the word FIFOs of lanes 0
+       to 2 overflowed 67 cycles later, and six frames left egress with 22
+       bytes instead of 18, with no counter showing it.
+     - ``flush_line_rate`` run

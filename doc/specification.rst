@@ -1483,9 +1483,7 @@ length, together. You choose a run with ``+test=NAME`` and a seed with
        every lane sends 18-byte PDUs at line rate for 720 quarter cycles, about
        ten times the drain. Every frame must leave egress unchanged and in the
        order of the rules, or be counted as an admission drop on its lane or as
-       a late drop of the context, and no page may leak. The run is not yet in
-       the regular list, because the lane FIFOs overflow during the first drain
-       at the current RTL.
+       a late drop of the context, and no page may leak.
 
 The runs print these figures:
 
@@ -1584,8 +1582,7 @@ Results
 ~~~~~~~
 
 The testbench runs below were made with Verilator, seed 1, at the core period
-of 11.659 ns, on the RTL of commit e7fdb42 and the testbench of the commit that
-adds ``flush_line_rate``. ``make model`` was run on commit a39e29d, whose
+of 11.659 ns, on the RTL of commit 35c12f7 and the testbench of commit 487eef9. ``make model`` was run on commit a39e29d, whose
 models are those of 2c66eab.
 
 .. list-table::
@@ -1624,11 +1621,8 @@ models are those of 2c66eab.
      - pass
      -
    * - ``flush_line_rate``
-     - fail
-     - The overflow assertion of lane 0's word FIFO stops the run at
-       33,283 ns, during the first drain. In the four-state simulator, which
-       goes on, six frames leave egress with 22 bytes instead of 18 from
-       34,519 ns on.
+     - pass
+     - 
    * - ``make model``
      - no error
      - ``rsq_frames`` 1,167,988 states in 67 s, ``rsq_slots`` 2,772,776 states
