@@ -45,5 +45,8 @@ set_output_delay {*}$scan_outside -min 0.0 $tester_outputs
 # functional data pins
 # Every flop is a scan flop, and with scan_en high none captures its D input.
 # The kit's scan flops check D whatever their scan enable, so those checks
-# are cut here; the scan data pins and the SRAM pins stay timed.
+# are cut here; the scan data pins and the SRAM pins stay timed. The scan
+# shift check on the routed netlist (make scan_shift_routed) shifts a pattern
+# through every chain with scan_en high and compares every bit, so a flop
+# that took its D input would fail it.
 set_false_path -to [get_pins */D]
