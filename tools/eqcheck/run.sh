@@ -3,6 +3,8 @@
 
 # Usage: tools/eqcheck/run.sh NETLIST SOURCES_LIST CELL_LIB MACRO_LIB...
 # CONTEXTS, if set, is passed to the reference as the netlist was built.
+# EQUIV_WORK sets the work folder, EQUIV_JOB the job against the RTL and
+# EQUIV_GATE_JOB the job against the folded copy.
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so the run goes into the real build folder with its inputs in in/.
 set -eu
@@ -11,10 +13,11 @@ sources=$2
 cell_lib=$3
 shift 3
 macro_libs=("$@")
-job=tools/eqcheck/crochet_rsq.yaml
+job=${EQUIV_JOB:-tools/eqcheck/crochet_rsq.yaml}
+gate_job=${EQUIV_GATE_JOB:-tools/eqcheck/crochet_rsq_gates.yaml}
 synth=${SYNTH_OUT:-build/crochet_rsq/synth}
 
-work=$(realpath -m build)/crochet_rsq/eqcheck
+work=$(realpath -m "${EQUIV_WORK:-build/crochet_rsq/eqcheck}")
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -46,6 +49,12 @@ if grep -q "output *\[7:0\] *scan_out" "$work/in/net.v"; then
   exit 1
 fi
 
+# fold the clock gates that synthesis put behind an instantiated gate
+# eqcheck takes a gate for an enable only where its clock is a clock input,
+# so the RTL is proved against a copy with these gates folded into data
+# enables, and the copy is proved against the netlist register by register.
+python3 tools/eqcheck/fold_gates.py "$work/in/net.v" "$work/in/folded.v"
+
 # copy the libraries and the synthesis hints
 # Copy the hints folder alone: the stages folder names the same middle
 # netlists, and eqcheck drops its ladder when a guide sees a name twice.
@@ -60,9 +69,18 @@ else
   mkdir -p "$work/in/hints"
 fi
 cp "$job" "$work/job.yaml"
+cp "$gate_job" "$work/gates.yaml"
 
-echo "proving $netlist equal to the RTL"
+echo "proving the folded copy of $netlist equal to the RTL"
 cd "$work"
 eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$?
 grep "Verdict" run.log | cut -c1-400
+
+echo "proving $netlist equal to its folded copy"
+eqcheck --config gates.yaml > gates.log 2>&1 && gate_status=0 || gate_status=$?
+grep "Verdict" gates.log | cut -c1-400
+
+if [ "$status" -eq 0 ]; then
+  status=$gate_status
+fi
 exit $status
