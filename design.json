@@ -7,6 +7,7 @@
     "rtl/rsq_clock_gate.sv",
     "rtl/rsq_clock_mux.sv",
     "rtl/rsq_clock_reset.sv",
+    "rtl/rsq_descriptor_queue.sv",
     "rtl/rsq_egress.sv",
     "rtl/rsq_egress_output.sv",
     "rtl/rsq_egress_queue.sv",

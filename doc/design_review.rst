@@ -207,10 +207,13 @@ Findings of the testbench
        shortest frames at line rate on every lane, the descriptor queues fill
        and the lanes' FIFOs could overflow.
      - Serious
-     - The writer's descriptor FIFO has 32 entries (was 8), which hold the
-       at most 24 descriptors of a drain or a rewrite at line rate with the
-       shortest frames. With 8 entries the test failed: the FIFO was full 181
-       cycles after the flushing frame's last byte, the word FIFOs of lanes 0
-       to 2 overflowed 67 cycles later, and six frames left egress with 22
-       bytes instead of 18, with no counter showing it.
+     - A descriptor queue of 24 entries on the core clock now stands between
+       the writer's descriptor FIFO (eight entries) and the intake, so 34
+       places hold the at most 24 descriptors of a drain or a rewrite at line
+       rate with the shortest frames. An empty queue passes a descriptor
+       straight on, so the latency stays at 20 cycles. Without the queue the
+       test failed: the FIFO was full 181 cycles after the flushing frame's
+       last byte, the word FIFOs of lanes 0 to 2 overflowed 67 cycles later,
+       and six frames left egress with 22 bytes instead of 18, with no counter
+       showing it.
      - ``flush_line_rate`` run

@@ -24,8 +24,11 @@ Frames move through the block as follows:
    cycle from the lanes in turn and writes it into the data banks. Each lane
    holds a prefetched page, so no write slot waits for an allocation. When a
    frame ends, the writer passes a descriptor (head and tail page, DSID,
-   sequence number, count, priority) to the resequencer. For a bad frame it
-   sends only an end event, from which the page manager frees the pages.
+   sequence number, count, priority) to the resequencer through the
+   descriptor queue (``rsq_descriptor_queue``, core clock), which holds the
+   descriptors that arrive while the resequencer drains a context. For a bad
+   frame it sends only an end event, from which the page manager frees the
+   pages.
 #. The page manager (``rsq_page_manager``) keeps the free list and the page
    chains in the link memory, and the page and queue reservations.
 #. The resequencer (``rsq_resequencer``) matches the DSID, holds early frames
@@ -252,7 +255,7 @@ samples the old value. A core register that never changes on a divided edge
 gives the same result in RTL simulation, in netlist simulation and in silicon.
 The divider flops are therefore plain registers, with no ordering trick for the
 simulator. The rule covers the retimed core reset, which changes only on odd
-core edges, the resequencer's ``descriptor_ready`` toward the lane writer, and
+core edges, the descriptor queue's ``writer_ready`` toward the lane writer, and
 the page manager's refills toward the writer and its reservation answers
 toward the lanes. The other
 direction needs no rule. A core register that samples a half or quarter
@@ -583,7 +586,7 @@ A word that takes the prefetch sends a refill event, and a last word sends an
 end event with the frame's good flag, head, tail and pages used. Both can be
 in one event. For a good frame the last word also pushes a descriptor (head,
 tail, pages, DSID, sequence number, count, priority and sequence flag) into
-the descriptor FIFO of 32 entries in the same half cycle. The page manager
+the descriptor FIFO of eight entries in the same half cycle. The page manager
 frees the chain of a bad frame from its end event, so bad frames never reach
 the resequencer.
 
@@ -751,6 +754,23 @@ Outcomes when requests meet
 What these outcomes show at the ports is given in the interface document
 (Crochet-RSQ interface, Requests that meet).
 
+Descriptor queue
+----------------
+
+The descriptor queue (``rsq_descriptor_queue``) runs on the core clock between
+the lane writer's descriptor FIFO and the resequencer's intake. It holds 24
+descriptors in registers, each entry on its own gated clock. Both of its sides
+move only on core edges that follow half edges, the edges on which the intake
+takes a descriptor. An empty queue offers the writer's descriptor straight to
+the intake and keeps it only when the intake does not take it, so a frame
+without contention meets no extra cycle. A queue that holds descriptors offers
+its oldest, and a descriptor from the writer joins it in the same cycle.
+``writer_ready`` is a register that rises on that edge for a descriptor that
+the queue or the intake took, and the writer pops it on its next edge. The
+queue ignores the writer until six core cycles after E0, like the intake,
+because in a four-state simulation the writer's outputs are unknown until
+E0 + 4.
+
 Resequencer
 -----------
 
@@ -885,8 +905,8 @@ one cycle gives data two cycles later through the wrapper's register.
 Intake
 ~~~~~~
 
-Descriptors enter a two-entry queue on core edges that follow half edges, and
-``descriptor_ready`` is a register that changes only on those edges. A matcher
+Descriptors enter a two-entry queue on core edges that follow half edges,
+taken from the descriptor queue (see `Descriptor queue`_). A matcher
 compares the DSID of the oldest unmatched entry with every enabled match entry
 in one cycle and encodes the lowest matching context in the next. A write of
 the match table during the compare cancels the result, and every queued
@@ -1093,14 +1113,14 @@ Limits
 A flush holds the descriptor stream until its drain ends. The drain takes one
 seek and one run for each run of held frames, and one walk step per frame, so
 it lasts up to about 64 slots (256 core cycles) with a full window of single
-held frames. Descriptors of other contexts wait behind it, two in the intake
-and 32 in the writer's descriptor FIFO, and while both are full the writer
-takes no last word, so the lanes' word FIFOs would then overflow. The shortest
-frames (18-byte PDUs and a six-byte header) on all eight lanes give one
-descriptor every 12 core cycles, so a drain of 256 cycles meets at most 22
-descriptors, and a write of word 0, which holds the descriptors back in the
-same way for up to about 280 cycles, at most 24. The FIFO holds them with a
-margin of eight.
+held frames. Descriptors of other contexts wait behind it, two in the intake,
+24 in the descriptor queue and eight in the writer's descriptor FIFO, and
+while all are full the writer takes no last word, so the lanes' word FIFOs
+would then overflow. The shortest frames (18-byte PDUs and a six-byte header)
+on all eight lanes give one descriptor every 12 core cycles, so a drain of 256
+cycles meets at most 22 descriptors, and a write of word 0, which holds the
+descriptors back in the same way for up to about 280 cycles, at most 24. The
+34 places hold them with a margin of ten.
 
 Skew timer
 ----------
@@ -1565,8 +1585,10 @@ and synthesis ignores:
 
 - ``release_check_two_cycles``: the release check selects the bitmap in phase 3
   and writes the walk end of the same context in the next cycle.
-- No launch toward a slower domain on a divided edge: ``descriptor_ready``
-  never changes on a half edge (``ready_between_half_edges``), and the page
+- No launch toward a slower domain on a divided edge: the descriptor queue's
+  ``writer_ready`` never changes on a half edge (``ready_between_half_edges``),
+  and the resequencer takes a descriptor only between half edges
+  (``take_between_half_edges``), and the page
   manager's reservation answers never change on a quarter edge and its refills
   never on a half edge.
 - The bitmaps set only a clear slot and clear only a set one, one row at a

@@ -158,16 +158,16 @@ module crochet_rsq #(
   logic        link_write_valid;
   logic [7:0]  link_write_page;
   logic [31:0] link_write_data;
-  logic        descriptor_valid;
-  logic        descriptor_ready;
-  logic [7:0]  descriptor_head;
-  logic [7:0]  descriptor_tail;
-  logic [5:0]  descriptor_pages;
-  logic [19:0] descriptor_dsid;
-  logic [15:0] descriptor_sequence;
-  logic        descriptor_change_count;
-  logic [2:0]  descriptor_priority;
-  logic        descriptor_has_sequence;
+  logic        writer_descriptor_valid;
+  logic        writer_descriptor_ready;
+  logic [7:0]  writer_descriptor_head;
+  logic [7:0]  writer_descriptor_tail;
+  logic [5:0]  writer_descriptor_pages;
+  logic [19:0] writer_descriptor_dsid;
+  logic [15:0] writer_descriptor_sequence;
+  logic        writer_descriptor_change_count;
+  logic [2:0]  writer_descriptor_priority;
+  logic        writer_descriptor_has_sequence;
 
   rsq_lane_writer u_lane_writer (
     .clk_half            (clk_half_root),
@@ -203,16 +203,47 @@ module crochet_rsq #(
     .link_write_valid    (link_write_valid),
     .link_write_page     (link_write_page),
     .link_write_data     (link_write_data),
-    .descriptor_valid    (descriptor_valid),
-    .descriptor_ready    (descriptor_ready),
-    .descriptor_head     (descriptor_head),
-    .descriptor_tail     (descriptor_tail),
-    .descriptor_pages    (descriptor_pages),
-    .descriptor_dsid     (descriptor_dsid),
-    .descriptor_sequence (descriptor_sequence),
-    .descriptor_change_count (descriptor_change_count),
-    .descriptor_priority (descriptor_priority),
-    .descriptor_has_sequence (descriptor_has_sequence)
+    .descriptor_valid    (writer_descriptor_valid),
+    .descriptor_ready    (writer_descriptor_ready),
+    .descriptor_head     (writer_descriptor_head),
+    .descriptor_tail     (writer_descriptor_tail),
+    .descriptor_pages    (writer_descriptor_pages),
+    .descriptor_dsid     (writer_descriptor_dsid),
+    .descriptor_sequence (writer_descriptor_sequence),
+    .descriptor_change_count (writer_descriptor_change_count),
+    .descriptor_priority (writer_descriptor_priority),
+    .descriptor_has_sequence (writer_descriptor_has_sequence)
+  );
+
+  // descriptor queue on the core clock
+  // It holds the descriptors that arrive while the resequencer drains a
+  // context, up to 24 at line rate with the shortest frames.
+  logic        descriptor_valid;
+  logic        descriptor_take;
+  logic [7:0]  descriptor_head;
+  logic [7:0]  descriptor_tail;
+  logic [5:0]  descriptor_pages;
+  logic [19:0] descriptor_dsid;
+  logic [15:0] descriptor_sequence;
+  logic        descriptor_change_count;
+  logic [2:0]  descriptor_priority;
+  logic        descriptor_has_sequence;
+
+  rsq_descriptor_queue u_descriptor_queue (
+    .clk               (clk_core_root),
+    .core_reset        (core_reset),
+    .half_tick         (half_tick),
+    .scan_en           (scan_en),
+    .writer_valid      (writer_descriptor_valid),
+    .writer_ready      (writer_descriptor_ready),
+    .writer_descriptor ({writer_descriptor_head, writer_descriptor_tail, writer_descriptor_pages,
+                         writer_descriptor_dsid, writer_descriptor_sequence, writer_descriptor_change_count,
+                         writer_descriptor_priority, writer_descriptor_has_sequence}),
+    .queue_valid       (descriptor_valid),
+    .queue_take        (descriptor_take),
+    .queue_descriptor  ({descriptor_head, descriptor_tail, descriptor_pages, descriptor_dsid,
+                         descriptor_sequence, descriptor_change_count, descriptor_priority,
+                         descriptor_has_sequence})
   );
 
   // data banks
@@ -348,7 +379,7 @@ module crochet_rsq #(
     .half_tick                (half_tick),
     .scan_en                  (scan_en),
     .descriptor_valid         (descriptor_valid),
-    .descriptor_ready         (descriptor_ready),
+    .descriptor_take          (descriptor_take),
     .descriptor_head          (descriptor_head),
     .descriptor_tail          (descriptor_tail),
     .descriptor_pages         (descriptor_pages),

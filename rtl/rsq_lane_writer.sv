@@ -56,7 +56,7 @@ module rsq_lane_writer
   output logic        descriptor_has_sequence
 );
 
-  localparam int DESCRIPTOR_DEPTH = 32;
+  localparam int DESCRIPTOR_DEPTH = 8;
   localparam int POINTER_BITS = $clog2(DESCRIPTOR_DEPTH);
   localparam int DESCRIPTOR_BITS = 63;
 

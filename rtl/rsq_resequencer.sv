@@ -10,7 +10,7 @@ module rsq_resequencer #(
 
   // descriptors from the lane writer
   input  logic        descriptor_valid,
-  output logic        descriptor_ready,
+  output logic        descriptor_take,
   input  logic [7:0]  descriptor_head,
   input  logic [7:0]  descriptor_tail,
   input  logic [5:0]  descriptor_pages,
@@ -160,7 +160,7 @@ module rsq_resequencer #(
     .core_reset              (core_reset),
     .half_tick               (half_tick),
     .descriptor_valid        (descriptor_valid),
-    .descriptor_ready        (descriptor_ready),
+    .descriptor_take         (descriptor_take),
     .descriptor_head         (descriptor_head),
     .descriptor_tail         (descriptor_tail),
     .descriptor_pages        (descriptor_pages),

@@ -7,9 +7,9 @@ module rsq_resequencer_intake #(
   input  logic                   core_reset,
   input  logic                   half_tick,
 
-  // descriptors from the lane writer, half-cycle timing
+  // descriptors from the descriptor queue, taken between half edges
   input  logic                   descriptor_valid,
-  output logic                   descriptor_ready,
+  output logic                   descriptor_take,
   input  logic [7:0]             descriptor_head,
   input  logic [7:0]             descriptor_tail,
   input  logic [5:0]             descriptor_pages,
@@ -50,11 +50,9 @@ module rsq_resequencer_intake #(
   logic [1:0]            count;
 
   // take a descriptor between half-clock edges
-  // The intake decides on the core edge after a half edge, where clk_half does
-  // not rise, and raises ready on that edge for the descriptor it took. The
-  // lane writer sees ready on its next edge and moves on. A launch on the
-  // half edge itself would reach the writer in zero cycles in zero-delay
-  // netlist simulation.
+  // The intake takes a descriptor only on the core edge after a half edge,
+  // where the queue in front of it decides too, and tells the queue in the
+  // same cycle.
   logic space;
   logic [2:0] settle_count;
   logic inputs_open;
@@ -85,16 +83,7 @@ module rsq_resequencer_intake #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      descriptor_ready <= 1'b0;
-    end else if (!half_tick) begin
-      descriptor_ready <= space;
-    end
-  end
-
-  ready_between_half_edges: assert property (@(posedge clk) disable iff (core_reset)
-    half_tick |=> $stable(descriptor_ready));
+  assign descriptor_take = push;
 
   // matcher, compare stage
   logic        compare_busy;

@@ -130,16 +130,6 @@ from = ["u_registers.bridge_acknowledge"]
 to = ["u_ring_node.u_acknowledge_sync.first_stage"]
 reason = "bridge acknowledge, a four-phase level from the core back to the ring node"
 
-# The functional SDC times every scan output on the core clock, and the
-# ring domain's chain ends on one of them, whichever flop stitching puts last.
-# This entry stands ahead of the qualified ones, which would take that path.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["*"]
-to = ["scan_out"]
-reason = "scan outputs carry data only in shift mode, where every flop is on clk_scan"
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.frame_command", "u_ring_node.frame_addr", "u_ring_node.frame_data"]
