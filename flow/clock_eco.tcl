@@ -149,8 +149,12 @@ for {set round 0} {$round < 2} {incr round} {
   # Mend hold behind the moved clocks
   # The clock edits move launch edges by a few tenths of a nanosecond, so the
   # last round repairs hold at the fast corner on the extracted wires.
+  # Repair slew and load first on the extracted wires, because the estimate
+  # that the earlier repairs saw misses some long nets by a third.
   if {$round == 1} {
+    repair_design -slew_margin 20 -cap_margin 20 -case_ports
     repair_timing -hold -hold_margin 0.05
+    repair_design -slew_margin 20 -cap_margin 20 -case_ports
   }
 
   # Legalize the new and resized cells alone
