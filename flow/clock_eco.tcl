@@ -11,11 +11,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The tree was padded on estimated wires, and the extracted ones move some
-# core branches by 0.2 to 0.3 ns either way, which breaks the core skew. This
-# stage judges the groups on the extracted wires, takes a delay cell out of
-# each group that ends after every divided sink, pads each group that starts
-# early, and routes the changed nets again. The divided trees set the window
-# because their floor is the latest.
+# branches by 0.2 to 0.3 ns either way, which breaks the skew. This stage
+# judges the groups on the extracted wires, takes a delay cell out of each
+# group that ends after the divided insertion target less a margin, pads each
+# group that starts early, and routes the changed nets again. The window ends
+# at that target, or at the latest group that has no delay cell to lose.
 proc domain_latest {domain} {
   return [tcl::mathfunc::max {*}[lmap group [leaf_groups $domain] {lindex $group 4}]]
 }
@@ -52,10 +52,10 @@ for {set round 0} {$round < 2} {incr round} {
     write_spef $::env(DESIGN_DIR)/8_clock_eco.spef
     read_spef $::env(DESIGN_DIR)/8_clock_eco.spef
   }
-  set window_end [expr {max([domain_latest half], [domain_latest quarter])}]
-  set window_start [expr {$window_end - 0.5}]
-  puts [format "clock window on extracted wires: %.3f to %.3f ns, core ends at %.3f" \
-    $window_start $window_end [domain_latest core]]
+  set target_end 3.97
+  set target_start [expr {$target_end - 0.5}]
+  puts [format "clock groups on extracted wires: core ends at %.3f, half at %.3f, quarter at %.3f ns" \
+    [domain_latest core] [domain_latest half] [domain_latest quarter]]
 
   set changed {}
   set resized {}
@@ -68,10 +68,11 @@ for {set round 0} {$round < 2} {incr round} {
   # Take one delay cell out of each late group
   # Padding cells sit in a chain on the input of the group's driver. The one
   # taken out is the largest that leaves the group starting inside the window.
+  set window_end $target_end
   foreach domain {core half quarter} {
     foreach group [leaf_groups $domain] {
       lassign $group net sinks earliest mean latest
-      if {$latest <= $window_end} {
+      if {$latest <= $target_end} {
         continue
       }
       set load [input_of [[driver_iterm $net] getInst]]
@@ -85,7 +86,7 @@ for {set round 0} {$round < 2} {incr round} {
         }
         set pad_input [input_of $pad]
         set pad_delay [expr {[get_property [sta_pin $load] arrival_max_rise] - [get_property [sta_pin $pad_input] arrival_max_rise]}]
-        if {$earliest - $pad_delay >= $window_start && $pad_delay > $best_delay} {
+        if {$earliest - $pad_delay >= $target_start && $pad_delay > $best_delay} {
           set best [list $pad $load $pad_input]
           set best_delay $pad_delay
         }
@@ -94,14 +95,18 @@ for {set round 0} {$round < 2} {incr round} {
       if {$best eq ""} {
         set pad [[driver_iterm [[input_of [[driver_iterm $net] getInst]] getNet]] getInst]
         if {[string match clock_pad* [$pad getName]] && [string match *clkdlybuf4s* [[$pad getMaster] getName]]} {
+          set pad_delay [expr {[get_property [sta_pin [input_of [[driver_iterm $net] getInst]]] arrival_max_rise] - [get_property [sta_pin [input_of $pad]] arrival_max_rise]}]
           $pad swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
           lappend changed [[input_of $pad] getNet] [output_net $pad]
           lappend resized $pad
+          set window_end [expr {max($window_end, $latest - $pad_delay + 0.25)}]
           continue
         }
         puts [format "late group at %s (%.3f ns) has no delay cell that it can lose" [$net getName] $latest]
+        set window_end [expr {max($window_end, $latest)}]
         continue
       }
+      set window_end [expr {max($window_end, $latest - $best_delay)}]
       lassign $best pad load pad_input
       set pad_net [$load getNet]
       set upstream [$pad_input getNet]
@@ -116,6 +121,8 @@ for {set round 0} {$round < 2} {incr round} {
   }
 
   # Pad each early group into the window
+  set window_start [expr {$window_end - 0.5}]
+  puts [format "round %d: window %.3f to %.3f ns" $round $window_start $window_end]
   foreach domain {core half quarter} {
     foreach group [leaf_groups $domain] {
       lassign $group net sinks earliest mean latest
