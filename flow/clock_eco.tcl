@@ -29,6 +29,59 @@ proc input_of {inst} {
   return NULL
 }
 
+# Drive the slow nets of the scan enable tree harder
+# Repair places its buffers on the straight line between driver and loads,
+# so a net from one bank channel to another runs round the bank column, and a
+# weak driver then gives it a slew far above the estimate. Such a net gets a
+# buf_16 as its driver: the buffer that drives it is resized, and any other
+# driver gets one beside it. Returns the resized cells.
+proc strengthen_slow_nets {limit} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  set seen {}
+  set resized {}
+  set inserted 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [driver_iterm $net]
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      set inst [$iterm getInst]
+      if {[regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+        lappend queue [output_net $inst]
+      }
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {$worst <= $limit || $driver eq "NULL" || ![llength $loads]} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[regexp {__buf_[0-9]+$} [[$driver_inst getMaster] getName]] && [[$driver_inst getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
+      $driver_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+      lappend resized $driver_inst
+      continue
+    }
+    lassign [center_of $driver_inst] x y
+    set name scan_enable_drive[incr ::scan_drives]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [$net getName] -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    incr inserted
+  }
+  puts "resized [llength $resized] drivers of slow scan enable nets and added $inserted"
+  return $resized
+}
+set ::scan_drives 0
+
 # Free the tree for the edits
 # No repair runs in this stage, so nothing else can touch the tree.
 foreach inst [$block getInsts] {
@@ -44,9 +97,10 @@ set_global_routing_layer_adjustment met4 $met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__*_0}
 
-# Balance in two rounds
+# Balance in two rounds, then repair once more
 # Each round judges the groups on the wires that the one before extracted.
-for {set round 0} {$round < 2} {incr round} {
+# The third round only repairs slew and load behind the second.
+for {set round 0} {$round < 3} {incr round} {
   if {$round > 0} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $::env(DESIGN_DIR)/8_clock_eco.spef
@@ -65,11 +119,14 @@ for {set round 0} {$round < 2} {incr round} {
   set before [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? [$inst getName] : [continue]}}]
   global_route -start_incremental
 
+  # Balance the clocks in the first two rounds only
+  set balanced [expr {$round < 2 ? {core half quarter} : {}}]
+
   # Take one delay cell out of each late group
   # Padding cells sit in a chain on the input of the group's driver. The one
   # taken out is the largest that leaves the group starting inside the window.
   set window_end $target_end
-  foreach domain {core half quarter} {
+  foreach domain $balanced {
     foreach group [leaf_groups $domain] {
       lassign $group net sinks earliest mean latest
       if {$latest <= $target_end} {
@@ -123,7 +180,7 @@ for {set round 0} {$round < 2} {incr round} {
   # Pad each early group into the window
   set window_start [expr {$window_end - 0.5}]
   puts [format "round %d: window %.3f to %.3f ns" $round $window_start $window_end]
-  foreach domain {core half quarter} {
+  foreach domain $balanced {
     foreach group [leaf_groups $domain] {
       lassign $group net sinks earliest mean latest
       set deficit [expr {$window_start + 0.1 - $earliest}]
@@ -157,11 +214,23 @@ for {set round 0} {$round < 2} {incr round} {
   # The clock edits move launch edges by a few tenths of a nanosecond, so the
   # last round repairs hold at the fast corner on the extracted wires.
   # Repair slew and load first on the extracted wires, because the estimate
-  # that the earlier repairs saw misses some long nets by a third.
+  # that the earlier repairs saw misses some long nets by a third. The scan
+  # enable is freed from its case analysis for these repairs, because a
+  # constant net shows no slew to the timer, while sign-off judges it.
   if {$round == 1} {
-    repair_design -slew_margin 20 -cap_margin 20 -case_ports
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 30 -cap_margin 20 -case_ports
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -hold -hold_margin 0.05
-    repair_design -slew_margin 20 -cap_margin 20 -case_ports
+  }
+  if {$round >= 1} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 30 -cap_margin 20 -case_ports
+    foreach inst [strengthen_slow_nets 1.0] {
+      lappend resized $inst
+      lappend changed [[input_of $inst] getNet] [output_net $inst]
+    }
+    set_case_analysis 0 [get_ports scan_en]
   }
 
   # Legalize the new and resized cells alone
