@@ -686,6 +686,9 @@ module crochet_rsq_tb;
           ring_rx_start_edge.push_back(ring_reply_start);
           ring_rx_open = 1'b0;
         end
+      end else begin
+        fail($sformatf("ring_out byte %02h at ring edge %0d belongs to no frame", ring_out_data,
+                       ring_edge));
       end
     end
   endfunction
@@ -2409,9 +2412,9 @@ module crochet_rsq_tb;
   // Ring node on the scan clock
 
   // Select the scan clock while every clock is low, so that no tree sees an
-  // extra edge, and serve a ring access and a frame for another node. This
-  // run toggles clk_scan, which the design description gives no period yet,
-  // so it is kept out of the regular list.
+  // extra edge, and serve a ring access and a frame for another node.
+  // clk_scan follows clk_ring here, so the ring clock first slows to the scan
+  // clock's 50 ns.
   task automatic run_scan_ring();
     logic [63:0] reply;
     logic [31:0] data;
@@ -2419,6 +2422,8 @@ module crochet_rsq_tb;
     bit answered;
     longint forward_cycles;
     note("scan_mode high with scan_en low: every register on clk_scan");
+    @(negedge clk_ring);
+    ring_period_ns = 50.0;
     @(negedge clk_ring);
     if (clk_core) @(negedge clk_core);
     scan_clock_on = 1'b1;
@@ -2510,10 +2515,7 @@ module crochet_rsq_tb;
       "flush_line_rate": run_flush_line_rate();
       "ordering": run_case_file("tests/cases/ordering.txt");
       "registers": run_case_file("tests/cases/registers.txt");
-      "scan_ring": begin
-        run_case_file("tests/cases/registers.txt");
-        run_scan_ring();
-      end
+      "scan_ring": run_scan_ring();
       "timeouts": run_case_file("tests/cases/timeouts.txt");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
