@@ -1451,9 +1451,10 @@ The self-checking testbench (``tb/crochet_rsq_tb.sv`` with ``tb/rsq_bench_pkg.sv
 drives the block at its pins only and checks every word, ``egress_tkeep``,
 ``egress_tlast`` and ``egress_tuser`` against the frames it sent, the order
 within each DSID, the counters, and that no page leaks (248 free pages and no
-frame in flight when idle). Every run starts with both resets at their minimum
-length, together. You choose a run with ``+test=NAME`` and a seed with
-``+seed=N``, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``:
+frame in flight when idle). Its ring monitor fails on any ``ring_out`` byte
+that belongs to no eight-byte frame. Every run starts with both resets at
+their minimum length, together. You choose a run with ``+test=NAME`` and a seed
+with ``+seed=N``, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``:
 
 .. list-table::
    :header-rows: 1
@@ -1504,6 +1505,10 @@ length, together. You choose a run with ``+test=NAME`` and a seed with
        ten times the drain. Every frame must leave egress unchanged and in the
        order of the rules, or be counted as an admission drop on its lane or as
        a late drop of the context, and no page may leak.
+   * - ``scan_ring``
+     - ``scan_mode`` high with ``scan_en`` low and ``clk_scan`` at 50 ns. A
+       frame for another node must leave two scan clock cycles after it
+       arrived, and a read of the identification must be answered 01.
 
 The runs print these figures:
 
@@ -1531,6 +1536,37 @@ The runs print these figures:
        contention, of the core cycles from the edge that samples the last byte
        at the lane pins to the edge that transfers the first egress word.
        ``workload`` does not print it.
+
+Three mutants of the RTL change nothing that a port can show, so no run can
+catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why no port sees it
+   * - ``inputs_open`` of the resequencer intake at ``settle_count`` 7 in
+       place of 6
+     - After a core reset the intake starts to take descriptors one core
+       cycle later, still within eight core cycles of E0. The first descriptor
+       can only come from a frame whose first byte was taken at E0 + 16 or
+       later, so the queue in front of the intake is empty until long after
+       that cycle.
+   * - Bit 1 of ``window_port1_enable`` set while ``walk_step`` is low
+     - Window memory 1 is read on its read port in every cycle without a walk
+       step, at the walk's current address. ``walk_slot`` changes at the end
+       of phase 0 and ``walk_pick`` at the end of phase 3, and head pages are
+       written only at the end of phase 0, so the extra read at the end of
+       phase 3 returns exactly the head page that the walk step read at the
+       end of phase 2. The release entry takes the read data at the end of
+       phase 1, before the next extra read reaches the read register.
+   * - ``result_head`` loaded in phases 0 to 2 in place of phase 3
+     - ``result_head`` is used only in phase 0, and then holds the intake's
+       oldest entry as it was in phase 2 in place of phase 3. The context lane
+       inserts only an entry that was resolved in phase 0, and the intake
+       pops and overwrites that entry only at the end of phase 3, so its head
+       page is the same in both phases.
 
 Reference model and directed cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1604,8 +1640,9 @@ Results
 ~~~~~~~
 
 The testbench runs below were made with Verilator, seed 1, at the core period
-of 11.659 ns, on the RTL of commit 35c12f7 and the testbench of commit 487eef9. ``make model`` was run on commit a39e29d, whose
-models are those of 2c66eab.
+of 11.659 ns, on the RTL of commit 19588e9 and the testbench of commit
+b44ba6a. ``make model`` was run on commit a39e29d, whose models are those of
+2c66eab.
 
 .. list-table::
    :header-rows: 1
@@ -1644,11 +1681,19 @@ models are those of 2c66eab.
      -
    * - ``flush_line_rate``
      - pass
-     - 
+     -
+   * - ``scan_ring``
+     - pass
+     - a frame for another node left after two scan clock cycles
    * - ``make model``
      - no error
      - ``rsq_frames`` 1,167,988 states in 67 s, ``rsq_slots`` 2,772,776 states
        in 42 s
+
+The sign-off mutant check on the same commits caught 28 of 30 mutants over all
+modules and 18 of 20 in control logic. Its four survivors are the three
+mutants in the table above and the inverted scan clock of the ring tree, which
+only ``scan_ring`` catches and which the sign-off runs do not include.
 
 The testbench was not run here on the four-state simulator, on a netlist or
 from a random start state, and ``make model-faults`` was not run.
