@@ -141,6 +141,53 @@ proc split_groups {points max_count max_cap} {
                  [split_groups [lrange $sorted $half end] $max_count $max_cap]]
 }
 
+# Split loads by place, never across the bank column
+# A bank blocks the routing layers, so a net from one bank channel to
+# another, or from a channel to the logic beside the column, runs round a
+# bank and is far longer than its box. Loads in different channels, and on
+# either side of the column, are therefore split first.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+    set box [$inst getBBox]
+    lappend bank_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set bank_boxes [lsort -real -index 1 $bank_boxes]
+
+proc bank_zone {x y} {
+  global bank_boxes
+  set column_x0 [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 0}]]
+  set column_x1 [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 2}]]
+  if {$x < $column_x0} {
+    return west
+  }
+  if {$x > $column_x1} {
+    return east
+  }
+  set zone 0
+  foreach box $bank_boxes {
+    if {$y < [lindex $box 1]} {
+      return channel$zone
+    }
+    incr zone
+  }
+  return channel$zone
+}
+
+proc zoned_groups {points max_count max_cap} {
+  array set zones {}
+  foreach point $points {
+    lappend zones([bank_zone [lindex $point 0] [lindex $point 1]]) $point
+  }
+  set groups {}
+  foreach zone [lsort [array names zones]] {
+    lappend groups {*}[split_groups $zones($zone) $max_count $max_cap]
+  }
+  return $groups
+}
+
 # Input capacitance of a clock load, from the slow corner's view
 proc load_cap {iterm} {
   set inst [$iterm getInst]
@@ -185,6 +232,28 @@ proc drives_gate {iterm} {
   return 0
 }
 
+# Put a gate into the fence where it now stands
+# A bare gate joined the fence that its neighbours voted for at the
+# floorplan, but a gate whose registers lie outside that fence must leave it,
+# or legalizing pulls it back far from them.
+proc refence {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [center_of $inst] x y
+    set inside 0
+    foreach fence [[$group getRegion] getBoundaries] {
+      if {$x * $dbu >= [$fence xMin] && $x * $dbu <= [$fence xMax] && $y * $dbu >= [$fence yMin] && $y * $dbu <= [$fence yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      $group removeInst $inst
+    }
+  }
+  join_fence $inst
+}
+
 # Copy the large clock gates
 # A gate copy drives at most six registers next to it: the clock pins behind
 # a gate with eight or more registers broke the slew limit at the typical
@@ -206,7 +275,7 @@ foreach inst [$block getInsts] {
   }
   $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
   set first 1
-  foreach members [split_groups $points 6 0.035] {
+  foreach members [zoned_groups $points 6 0.035] {
     lassign [middle $members] x y
     if {$first} {
       set first 0
@@ -220,9 +289,8 @@ foreach inst [$block getInsts] {
     $copy setPlacementStatus PLACED
     if {[$inst getGroup] ne "NULL"} {
       [$inst getGroup] addInst $copy
-    } else {
-      join_fence $copy
     }
+    refence $copy
     foreach pin {CLK GATE SCE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
@@ -260,10 +328,17 @@ foreach inst [$block getInsts] {
   lassign [middle $points] x y
   set master [$inst getMaster]
   $inst setLocation [expr {int($x * $dbu - [$master getWidth] / 2)}] [expr {int($y * $dbu - [$master getHeight] / 2)}]
-  join_fence $inst
+  refence $inst
   incr moved
 }
 puts "moved $moved clock gates to their registers"
+
+# Order loads by their distance from a point, nearest first
+proc compare_distance {point a b} {
+  set distance_a [distance $point [center_of [$a getInst]]]
+  set distance_b [distance $point [center_of [$b getInst]]]
+  return [expr {$distance_a < $distance_b ? -1 : ($distance_a > $distance_b ? 1 : 0)}]
+}
 
 # Build each tree from its leaves up
 # The sinks are grouped by place into leaf groups, each behind a buffer at
@@ -298,7 +373,7 @@ foreach domain {core half quarter} {
     }
     set points [lmap iterm $loads {load_point $iterm}]
     if {$level == 0} {
-      set groups [split_groups $points 16 0.07]
+      set groups [zoned_groups $points 16 0.07]
     } else {
       set groups [split_groups $points 8 0.18]
     }
@@ -326,11 +401,23 @@ foreach domain {core half quarter} {
     incr level
   }
   set root [center_of $mux]
+
+  # Feed the nearer core roots through one buffer beside the mux
+  # The divider flops share the core mux output with the roots, and eight
+  # loads there gave their clock pins a slew over the limit. The three
+  # farthest roots stay on the mux, and the nearer ones, which are padded
+  # anyway, move behind a buffer.
+  set loads [lsort -command [list compare_distance $root] $loads]
+  set near_count [expr {$domain eq "core" ? [llength $loads] - 3 : 0}]
+  if {$near_count > 1} {
+    set near_feed [clock_buffer $trunk_master clock_core_feed [lindex $root 0] [expr {[lindex $root 1] + 8.0}] $root_net]
+  }
   set index 0
   foreach iterm $loads {
     set target [center_of [$iterm getInst]]
     set name clock_${domain}_root$index
-    set net [clock_buffer $trunk_master $name [lindex $root 0] [expr {[lindex $root 1] + 8.0}] $root_net]
+    set feed [expr {$index < $near_count && $near_count > 1 ? $near_feed : $root_net}]
+    set net [clock_buffer $trunk_master $name [lindex $root 0] [expr {[lindex $root 1] + 16.0}] $feed]
     set wire [trunk_wire $name $net $root $target]
     $iterm disconnect
     $iterm connect $wire
