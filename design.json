@@ -46,7 +46,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -85,7 +85,8 @@
       "+test=registers",
       "+test=timeouts",
       "+test=ring_reset_rewrite",
-      "+test=flush_line_rate"
+      "+test=flush_line_rate",
+      "+test=scan_ring"
     ]
   },
   "spec": "doc/specification.rst",
