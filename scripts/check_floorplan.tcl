@@ -161,7 +161,9 @@ verdict keep_out $problems "nothing inside 0-400 x 0-400 um"
 # utilization at the floorplan
 # The plan defines it as cells and macros over the core less the keep-out.
 # Taps and the placement buffers come on top of the synthesized area, so the
-# placed figure may lie up to four points above the setting.
+# placed figure may lie up to four points above the setting. A routed layout
+# also holds the clock trees with their padding and the hold buffers, which
+# add up to six points more, so its figure may lie up to ten points above.
 set problems {}
 set planned [setting CORE_UTILIZATION]
 if {$planned eq ""} {
@@ -191,8 +193,9 @@ set keep_core_x [expr {max(0, min([$core xMax], $keep_x1) - [$core xMin])}]
 set keep_core_y [expr {max(0, min([$core yMax], $keep_y1) - [$core yMin])}]
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - [um $keep_core_x] * [um $keep_core_y]}]
 set measured [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
-if {$measured < 46.0 || $measured > 50.0} {
-  lappend problems [format "placed utilization %.1f%% lies outside 46-50%%" $measured]
+set allowed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) ? 10.0 : 4.0}]
+if {$measured < 46.0 || $measured > 46.0 + $allowed} {
+  lappend problems [format "placed utilization %.1f%% lies outside 46-%.0f%%" $measured [expr {46.0 + $allowed}]]
 }
 verdict utilization $problems [format "setting %s%%, placed %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" $planned $measured $cell_area $macro_area $free_area]
 

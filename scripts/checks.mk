@@ -78,7 +78,7 @@ TIMER_RUN ?= openroad -no_init -no_splash -exit
 
 crossing_table: $(MACRO_LIBS) $(MACRO_LEFS)
 	$(PYTHON) scripts/crossing_table.py --def $(CROSSING_DEF) --sdc $(CROSSING_SDC) \
-	  --signoff-parasitics $(SIGNOFF_PARASITICS) --flow-spef $(DESIGN_DIR)/7_route.spef \
+	  --signoff-parasitics $(SIGNOFF_PARASITICS) --flow-spef $(DESIGN_DIR)/8_clock_eco.spef \
 	  --out $(CROSSING_TABLE) --work $(CROSSING_DIR) --timer "$(TIMER_RUN)" --threads $(THREADS)
 
 test-crossing-table: $(MACRO_LIBS) $(MACRO_LEFS)
@@ -90,6 +90,6 @@ FINAL_DEF ?= $(DESIGN_DIR)/final.def
 floorplan_final: $(MACRO_LEFS)
 	@test -f $(FINAL_DEF) || { echo "FAIL floorplan_final: $(FINAL_DEF) is missing"; exit 1; }
 	@mkdir -p $(OWN_DIR)
-	DEF=$(FINAL_DEF) LEFS="$(MACRO_LEFS)" SETTINGS="Makefile flow/floorplan.tcl" $(TIMER_RUN) scripts/check_floorplan.tcl \
+	DEF=$(FINAL_DEF) ROUTED=1 LEFS="$(MACRO_LEFS)" SETTINGS="Makefile flow/floorplan.tcl" $(TIMER_RUN) scripts/check_floorplan.tcl \
 	  > $(OWN_DIR)/floorplan_final.log 2>&1; status=$$?; \
 	  grep -h "^PASS\|^FAIL\|^    " $(OWN_DIR)/floorplan_final.log; exit $$status
