@@ -18,3 +18,9 @@ signoff_first,2f6e1ee,50,detailed route,1.805,0.000,3.044,2.290,15.586,0.099,9,0
 port_buffers,2f6e1ee,50,detailed route,1.116,0.000,3.809,3.014,15.199,0.092,17,0,265392,2982975,0.4594,port_buffers.rst
 antenna_diode_view,2f6e1ee,50,detailed route,1.116,0.000,3.809,3.014,15.199,0.092,17,0,265392,2982975,0.4594,antenna_diode_view.rst
 cts_gate_copies,2f6e1ee,50,detailed route,1.316,0.000,3.632,2.997,15.165,0.058,16,0,265605,2982975,0.4594,cts_gate_copies.rst
+clock_trees_leaves_up,e7fdb42,50,detailed route,1.220,0.000,3.105,2.829,15.317,0.046,0,0,264334,2982975,0.4594,clock_trees_rebuilt.rst
+clock_eco_first,e7fdb42,50,clock ECO on the routed layout,0.891,0.000,3.092,2.679,15.322,0.067,0,0,264649,2982975,0.4594,clock_trees_rebuilt.rst
+descriptor_fifo_fenced,35c12f7,50,global route,1.130,0.000,2.843,2.584,14.893,0.074,247,not routed,50873,665615,0.4593,descriptor_queue.rst
+descriptor_fifo_east_banks,35c12f7,50,global route,1.362,0.000,3.344,2.496,15.630,0.085,671,not routed,51553,675037,0.4593,descriptor_queue.rst
+descriptor_fifo_unfenced,35c12f7,50,detailed route,1.229,0.000,2.562,2.987,14.715,0.068,0,0,272528,3066470,0.4593,descriptor_queue.rst
+signoff_second,19588e9,50,clock ECO on the routed layout,0.958,0.000,3.352,2.765,15.324,0.083,78,0,271455,3066470,0.4596,signoff_second.rst
