@@ -13,6 +13,10 @@ sources=$2
 cell_lib=$3
 shift 3
 macro_libs=("$@")
+if [ ! -s "$netlist" ]; then
+  echo "no netlist at $netlist"
+  exit 1
+fi
 job=${EQUIV_JOB:-tools/eqcheck/crochet_rsq.yaml}
 gate_job=${EQUIV_GATE_JOB:-tools/eqcheck/crochet_rsq_gates.yaml}
 synth=${SYNTH_OUT:-build/crochet_rsq/synth}
@@ -36,6 +40,9 @@ gatesyn ref --top crochet_rsq "${ref_args[@]}" --remove-port scan_out \
   exit 1
 }
 awk '{print $1}' "$work/in/ref.findings" | sort | uniq -c | tr -s " " | paste -sd "," || true
+
+# list the reads past an end, whose x the first job lets take any value
+grep "SV-276" "$work/ref.log" | cut -d" " -f3- || true
 
 # take the stitched scan outputs off a copy of the netlist
 echo "copying $netlist without scan_out"
