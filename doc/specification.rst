@@ -348,8 +348,13 @@ and 0.07 pF behind a ``clkbuf_16`` or ``clkbuf_8`` at the group's middle, and
 those buffers are grouped again into groups of at most eight loads and 0.18 pF,
 level by level, until at most eight remain. Each of those gets its own root
 buffer beside the mux and a trunk to it, with a repeater every 2.5 mm at most.
-A gate that feeds another gate joins one level higher. The muxes are
-``mux2_8`` cells. The ring tree is separate, local to the north, and built by
+Gate copies and leaf groups never mix loads from different bank channels, or
+from both sides of the bank column, because a bank blocks the routing layers
+and a wire round it is far longer than its box. A gate that feeds another gate
+joins one level higher. The muxes are ``mux2_8`` cells. The three farthest
+core roots hang on the core mux with the divider flops, and the nearer ones
+behind one buffer beside it, so that the divider flops' clock pins keep their
+slew under the limit. The ring tree is separate, local to the north, and built by
 the tree builder.
 
 The trees are balanced twice. On the placed layout with estimated wires, every
