@@ -40,6 +40,17 @@ proc center_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Weighted middle of a list of points, each {x y}
+proc middle {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
 # Divider flops on the root of the core clock
 proc divider_flops {} {
   set dividers {}
@@ -120,4 +131,180 @@ proc pad_cell {deficit} {
     return sky130_fd_sc_hd__clkdlybuf4s15_1
   }
   return sky130_fd_sc_hd__clkbuf_1
+}
+
+# Clock pin of a register or macro at one end of a crossing path
+# Ports and clock gates have none.
+proc crossing_clock_iterm {pin clock_name} {
+  if {[get_property $pin is_port]} {
+    return NULL
+  }
+  set inst [get_property $pin instance]
+  if {[string match *lclkp* [get_property $inst ref_name]]} {
+    return NULL
+  }
+  set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  foreach name $::clock_pin_names {
+    set iterm [$db_inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach clock [get_property [sta_pin $iterm] clocks] {
+      if {[get_name $clock] eq $clock_name} {
+        return $iterm
+      }
+    }
+  }
+  return NULL
+}
+
+# Crossing register pairs whose clock arrivals differ by more than a limit
+# Returns {launch capture skew} for each, with the skew as launch arrival
+# less capture arrival.
+proc crossing_skews {limit} {
+  set pairs {}
+  foreach launch {clk_core clk_half clk_quarter} {
+    foreach capture {clk_core clk_half clk_quarter} {
+      if {$launch eq $capture} {
+        continue
+      }
+      foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        set launch_iterm [crossing_clock_iterm [$path_end startpoint] $launch]
+        set capture_iterm [crossing_clock_iterm [$path_end pin] $capture]
+        if {$launch_iterm eq "NULL" || $capture_iterm eq "NULL"} {
+          continue
+        }
+        set skew [expr {[late_arrival $launch_iterm] - [late_arrival $capture_iterm]}]
+        if {abs($skew) > $limit} {
+          lappend pairs [list $launch_iterm $capture_iterm $skew]
+        }
+      }
+    }
+  }
+  return $pairs
+}
+
+# Delay cell nearest to a wanted delay, within the room left
+# The delays are at the slow corner with the late derate, on the input of a
+# leaf buffer or gate. Returns nothing where no cell comes nearer than no
+# cell at all.
+set pad_delays {sky130_fd_sc_hd__clkbuf_1 0.27 sky130_fd_sc_hd__clkdlybuf4s15_1 0.46 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkdlybuf4s50_1 0.93}
+proc pad_choice {wanted room} {
+  set best ""
+  set best_error $wanted
+  foreach {cell delay} $::pad_delays {
+    if {$delay <= $room && abs($delay - $wanted) < $best_error} {
+      set best $cell
+      set best_error [expr {abs($delay - $wanted)}]
+    }
+  }
+  return $best
+}
+
+proc pad_delay {cell} {
+  return [dict get $::pad_delays $cell]
+}
+
+# Domain of a sink, from the mux at the root of its tree
+proc clock_domain_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    foreach domain $::clock_domains {
+      if {$inst eq [clock_mux $domain]} {
+        return $domain
+      }
+    }
+    set input NULL
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set input $candidate
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Whether any of the sinks is an SRAM clock pin
+proc has_macro_pin {sinks} {
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Place a clock cell at a point and move loads behind it
+# Returns the new net that the cell drives.
+proc insert_clock_cell {master name x y input_net loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  join_fence $inst
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+# Delay a leaf group by about the wanted time, within the room left
+# A delay cell goes on the input of the group's driver. Sinks on a net that
+# also feeds gates or repeaters, or that the core mux drives, move behind a
+# clkbuf_16 of their own instead, with a delay cell before it where the
+# wanted time is longer. A delay cell never drives the sinks itself, since
+# its slew on a spread group breaks the clock slew limit. Returns the nets
+# whose pins changed, or nothing where no cell fits.
+set clock_pad_count 0
+proc pad_group {net sinks wanted room prefix} {
+  set driver_inst [[driver_iterm $net] getInst]
+  set shared [expr {[llength [$net getITerms]] != [llength $sinks] + 1 || $driver_inst eq [clock_mux core]}]
+  if {!$shared} {
+    set cell [pad_choice $wanted $room]
+    set input NULL
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$cell eq "" || $input eq "NULL" || [$input getInst] eq [clock_mux core]} {
+      return {}
+    }
+    set upstream [$input getNet]
+    lassign [center_of $driver_inst] x y
+    set name $prefix[incr ::clock_pad_count]
+    return [list $upstream [insert_clock_cell $cell $name $x $y $upstream [list $input]]]
+  }
+  set buffer_delay [pad_delay sky130_fd_sc_hd__clkbuf_1]
+  if {$room < $buffer_delay || $wanted < $buffer_delay / 2.0} {
+    return {}
+  }
+  lassign [middle [lmap iterm $sinks {center_of [$iterm getInst]}]] x y
+  set name $prefix[incr ::clock_pad_count]
+  set buffered [insert_clock_cell sky130_fd_sc_hd__clkbuf_16 $name $x $y $net $sinks]
+  set changed [list $net $buffered]
+  set cell [pad_choice [expr {$wanted - $buffer_delay}] [expr {$room - $buffer_delay}]]
+  if {$cell ne ""} {
+    set buffer [[driver_iterm $buffered] getInst]
+    set name $prefix[incr ::clock_pad_count]
+    lappend changed [insert_clock_cell $cell $name $x $y $net [list [$buffer findITerm A]]]
+  }
+  return $changed
 }

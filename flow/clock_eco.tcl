@@ -12,10 +12,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The tree was padded on estimated wires, and the extracted ones move some
 # branches by 0.2 to 0.3 ns either way, which breaks the skew. This stage
-# judges the groups on the extracted wires, takes a delay cell out of each
-# group that ends after the divided insertion target less a margin, pads each
-# group that starts early, and routes the changed nets again. The window ends
-# at that target, or at the latest group that has no delay cell to lose.
+# judges the leaf groups on the extracted wires. It first moves a core root
+# that ends late onto the mux, then takes a delay cell out of each group that
+# ends after its clock's target (3.45 ns core, 3.95 ns divided), pads each
+# group that starts before its window, and routes the changed nets again.
+# The windows are 0.45 ns wide and set as the tree stage sets them.
 proc domain_latest {domain} {
   return [tcl::mathfunc::max {*}[lmap group [leaf_groups $domain] {lindex $group 4}]]
 }
@@ -82,6 +83,76 @@ proc strengthen_slow_nets {limit} {
 }
 set ::scan_drives 0
 
+# Delay of the padding cells between a root and a leaf net
+proc padding_above {net root} {
+  set total 0.0
+  set driver [[driver_iterm $net] getInst]
+  while {$driver ne $root} {
+    set input [input_of $driver]
+    if {$input eq "NULL"} {
+      break
+    }
+    if {[string match *_pad* [$driver getName]]} {
+      set total [expr {$total + [late_arrival [driver_iterm [output_net $driver]]] - [late_arrival $input]}]
+    }
+    set driver [[driver_iterm [$input getNet]] getInst]
+  }
+  return $total
+}
+
+# Latest sink of a root's subtree with every padding cell taken out
+proc root_floor {root} {
+  set floor 0.0
+  foreach {net sinks} [clock_sinks [output_net $root]] {
+    set latest [tcl::mathfunc::max {*}[lmap iterm $sinks {late_arrival $iterm}]]
+    set floor [expr {max($floor, $latest - [padding_above $net $root])}]
+  }
+  return $floor
+}
+
+# Swap late feed roots with early mux roots
+# Returns the two nets whose pins changed, or nothing.
+proc swap_late_roots {target} {
+  set block [ord::get_db_block]
+  set mux_net [output_net [clock_mux core]]
+  set feed [$block findInst clock_core_feed]
+  if {$feed eq "NULL"} {
+    return {}
+  }
+  set feed_net [output_net $feed]
+  set on_mux {}
+  set on_feed {}
+  foreach {net side} [list $mux_net on_mux $feed_net on_feed] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^clock_core_root[0-9]+$} [$inst getName]]} {
+        lappend $side [list $inst [root_floor $inst] [late_arrival $iterm]]
+      }
+    }
+  }
+  set feed_delay [expr {[lindex $on_feed 0 2] - [lindex $on_mux 0 2]}]
+  set on_mux [lsort -real -index 1 $on_mux]
+  set on_feed [lsort -real -decreasing -index 1 $on_feed]
+  set swaps 0
+  foreach late $on_feed {
+    lassign $late late_root late_floor
+    set early [lindex $on_mux $swaps]
+    lassign $early early_root early_floor
+    if {$late_floor <= $target || $early eq "" || $early_floor + $feed_delay > $target - 0.05} {
+      break
+    }
+    [$late_root findITerm A] disconnect
+    [$early_root findITerm A] disconnect
+    [$late_root findITerm A] connect $mux_net
+    [$early_root findITerm A] connect $feed_net
+    puts [format "moved %s (%.3f ns without delay cells) onto the mux and %s (%.3f ns) onto the feed" \
+      [$late_root getName] $late_floor [$early_root getName] $early_floor]
+    incr swaps
+  }
+  puts [format "swapped %d core roots, the feed taking %.3f ns" $swaps $feed_delay]
+  return [expr {$swaps ? [list $mux_net $feed_net] : {}}]
+}
+
 # Free the tree for the edits
 # No repair runs in this stage, so nothing else can touch the tree.
 foreach inst [$block getInsts] {
@@ -106,8 +177,6 @@ for {set round 0} {$round < 3} {incr round} {
     write_spef $::env(DESIGN_DIR)/8_clock_eco.spef
     read_spef $::env(DESIGN_DIR)/8_clock_eco.spef
   }
-  set target_end 3.97
-  set target_start [expr {$target_end - 0.5}]
   puts [format "clock groups on extracted wires: core ends at %.3f, half at %.3f, quarter at %.3f ns" \
     [domain_latest core] [domain_latest half] [domain_latest quarter]]
 
@@ -122,14 +191,28 @@ for {set round 0} {$round < 3} {incr round} {
   # Balance the clocks in the first two rounds only
   set balanced [expr {$round < 2 ? {core half quarter} : {}}]
 
+  # Put the core roots that end late onto the mux
+  # The tree stage ranked the roots on estimated wires, but a trunk into a
+  # bank channel runs round the banks and ends later than its estimate. A
+  # root on the feed whose sinks end after the target even without their
+  # delay cells changes places with the mux root that has the most room.
+  if {$round == 0} {
+    lappend changed {*}[swap_late_roots 3.45]
+  }
+
   # Take one delay cell out of each late group
   # Padding cells sit in a chain on the input of the group's driver. The one
   # taken out is the largest that leaves the group starting inside the window.
-  set window_end $target_end
+  # The core target is its insertion limit less a margin, and the divided
+  # trees may end later, up to their own limit less a margin.
+  array set target_end {core 3.45 half 3.95 quarter 3.95}
+  array set domain_end {core 0.0 half 0.0 quarter 0.0}
   foreach domain $balanced {
+    set target_start [expr {$target_end($domain) - 0.5}]
     foreach group [leaf_groups $domain] {
       lassign $group net sinks earliest mean latest
-      if {$latest <= $target_end} {
+      if {$latest <= $target_end($domain)} {
+        set domain_end($domain) [expr {max($domain_end($domain), $latest)}]
         continue
       }
       set load [input_of [[driver_iterm $net] getInst]]
@@ -149,6 +232,25 @@ for {set round 0} {$round < 3} {incr round} {
         }
         set load $pad_input
       }
+      # Take out a buffer that the tree stage put between a shared net and
+      # this group's sinks, which then return to the shared net.
+      set driver_inst [[driver_iterm $net] getInst]
+      if {$best eq "" && [string match clock_pad* [$driver_inst getName]]} {
+        set shared [[input_of $driver_inst] getNet]
+        set pad_delay [expr {$earliest - [get_property [sta_pin [input_of $driver_inst]] arrival_max_rise]}]
+        if {[llength [$shared getITerms]] > 2 && $earliest - $pad_delay >= $target_start} {
+          foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $shared
+          }
+          odb::dbInst_destroy $driver_inst
+          odb::dbNet_destroy $net
+          lappend changed $shared
+          set domain_end($domain) [expr {max($domain_end($domain), $latest - $pad_delay)}]
+          incr removed
+          continue
+        }
+      }
       if {$best eq ""} {
         set pad [[driver_iterm [[input_of [[driver_iterm $net] getInst]] getNet]] getInst]
         if {[string match clock_pad* [$pad getName]] && [string match *clkdlybuf4s* [[$pad getMaster] getName]]} {
@@ -156,14 +258,14 @@ for {set round 0} {$round < 3} {incr round} {
           $pad swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
           lappend changed [[input_of $pad] getNet] [output_net $pad]
           lappend resized $pad
-          set window_end [expr {max($window_end, $latest - $pad_delay + 0.25)}]
+          set domain_end($domain) [expr {max($domain_end($domain), $latest - $pad_delay + 0.25)}]
           continue
         }
         puts [format "late group at %s (%.3f ns) has no delay cell that it can lose" [$net getName] $latest]
-        set window_end [expr {max($window_end, $latest)}]
+        set domain_end($domain) [expr {max($domain_end($domain), $latest)}]
         continue
       }
-      set window_end [expr {max($window_end, $latest - $best_delay)}]
+      set domain_end($domain) [expr {max($domain_end($domain), $latest - $best_delay)}]
       lassign $best pad load pad_input
       set pad_net [$load getNet]
       set upstream [$pad_input getNet]
@@ -177,35 +279,53 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 
-  # Pad each early group into the window
-  set window_start [expr {$window_end - 0.5}]
-  puts [format "round %d: window %.3f to %.3f ns" $round $window_start $window_end]
+  # Set the windows as the tree stage does
+  if {[llength $balanced]} {
+    set divided_end [expr {max($domain_end(half), $domain_end(quarter))}]
+    set core_end [expr {max($domain_end(core), min($target_end(core), $divided_end))}]
+    set divided_end [expr {max($divided_end, $core_end)}]
+    array set window [list core [list [expr {$core_end - 0.45}] $core_end]]
+    foreach domain {half quarter} {
+      set window($domain) [list [expr {$divided_end - 0.45}] $divided_end]
+    }
+    puts [format "round %d: core window %.3f to %.3f ns, half and quarter %.3f to %.3f ns" $round {*}$window(core) {*}$window(half)]
+
+    # Raise the window of core registers on crossings
+    array unset floor
+    set divided_middle [expr {[lindex $window(half) 0] + 0.2}]
+    foreach pair [crossing_skews 0.0] {
+      lassign $pair launch capture skew
+      foreach {sink partner} [list $launch $capture $capture $launch] {
+        if {[clock_domain_of $sink] ne "core" || [clock_domain_of $partner] eq "core"} {
+          continue
+        }
+        set need [expr {max([late_arrival $partner], $divided_middle) - 0.45}]
+        if {![info exists floor($sink)] || $floor($sink) < $need} {
+          set floor($sink) $need
+        }
+      }
+    }
+  }
+
+  # Pad each early group into its window
   foreach domain $balanced {
+    lassign $window($domain) window_low high
     foreach group [leaf_groups $domain] {
       lassign $group net sinks earliest mean latest
-      set deficit [expr {$window_start + 0.1 - $earliest}]
-      if {$deficit < 0.08 || $latest + $deficit > $window_end + 0.05} {
+      set low $window_low
+      foreach iterm $sinks {
+        if {[info exists floor($iterm)]} {
+          set low [expr {min(max($low, $floor($iterm)), $high - 0.1)}]
+        }
+      }
+      if {$earliest >= $low + 0.03} {
         continue
       }
-      set driver_input [input_of [[driver_iterm $net] getInst]]
-      if {$driver_input eq "NULL" || [[$driver_input getInst] getName] eq "u_clock_reset.u_core_mux.u_cell"} {
-        continue
+      set edited [pad_group $net $sinks [expr {($low + $high) / 2.0 - $mean}] [expr {$high + 0.03 - $latest}] clock_eco_pad${round}_]
+      if {[llength $edited]} {
+        lappend changed {*}$edited
+        incr added
       }
-      set upstream [$driver_input getNet]
-      lassign [center_of [$driver_input getInst]] x y
-      set name clock_eco_pad${round}_$added
-      set pad [odb::dbInst_create $block [[ord::get_db] findMaster [pad_cell $deficit]] $name]
-      $pad setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-      $pad setPlacementStatus PLACED
-      join_fence $pad
-      set padded [odb::dbNet_create $block ${name}_net]
-      $padded setSigType CLOCK
-      $driver_input disconnect
-      [$pad findITerm A] connect $upstream
-      [$pad findITerm X] connect $padded
-      $driver_input connect $padded
-      lappend changed $upstream $padded
-      incr added
     }
   }
   puts "round $round: took out $removed delay cells, made [llength $resized] smaller and added $added"

@@ -10,9 +10,11 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__*_0}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-set repeater_spacing [expr {[info exists ::env(TRUNK_SPACING)] ? $::env(TRUNK_SPACING) : 2500.0}]
+# Repeat a trunk only beyond 3 mm
+# A repeater costs more than the slew of an unbroken trunk at these
+# lengths, so the longest core trunk, about 2.9 mm, runs unbroken.
+set repeater_spacing 3000.0
 set trunk_master sky130_fd_sc_hd__clkbuf_16
-array set window {core {3.1 3.4} half {3.4 3.7} quarter {3.4 3.7}}
 
 
 # Keep the divider outputs free of repair buffers
@@ -65,7 +67,11 @@ proc clock_buffer {master_name name x y input_net} {
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $net
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
   lappend trunk_cells $inst
   return $net
 }
@@ -92,17 +98,6 @@ proc trunk_wire {name net from to} {
     set net [clock_buffer $trunk_master ${name}_repeater$index $x $y $net]
   }
   return $net
-}
-
-# Weighted middle of a list of points, each {x y}
-proc middle {points} {
-  set sx 0.0
-  set sy 0.0
-  foreach point $points {
-    set sx [expr {$sx + [lindex $point 0]}]
-    set sy [expr {$sy + [lindex $point 1]}]
-  }
-  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
 }
 
 proc distance {a b} {
@@ -352,7 +347,15 @@ set dividers [divider_flops]
 foreach divider $dividers {
   $divider swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
 }
-set root_limit 8
+# Use inverters on the two levels above the leaves
+# A clkinv_16 stage takes about 0.2 ns less than a clkbuf_16 stage at the
+# slow corner, so a pair of them saves about 0.4 ns on every sink. The pair
+# keeps the clock's sense, and every tree must therefore have exactly two
+# levels above its leaf buffers. The core tree stops at up to 20 roots to
+# get there, and the divided trees at up to 8. An inverter's input takes
+# five times the capacitance of a clkbuf_16's, so the top level takes more.
+set upper_master sky130_fd_sc_hd__clkinv_16
+array set root_limit {core 20 half 8 quarter 8}
 foreach domain {core half quarter} {
   set mux [clock_mux $domain]
   $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
@@ -366,7 +369,7 @@ foreach domain {core half quarter} {
   }
   set level 0
   set deep {}
-  while {$level == 0 || [llength $loads] > $root_limit} {
+  while {$level == 0 || [llength $loads] > $root_limit($domain)} {
     if {$level == 0} {
       set deep [lmap iterm $loads {expr {[drives_gate $iterm] ? $iterm : [continue]}}]
       set loads [lmap iterm $loads {expr {$iterm in $deep ? [continue] : $iterm}}]
@@ -375,13 +378,13 @@ foreach domain {core half quarter} {
     if {$level == 0} {
       set groups [zoned_groups $points 16 0.07]
     } else {
-      set groups [split_groups $points 8 0.18]
+      set groups [split_groups $points 8 [expr {$level == 1 ? 0.25 : 0.35}]]
     }
     set next {}
     set index 0
     foreach members $groups {
       lassign [middle $members] x y
-      set master [expr {$level > 0 || [group_cap $members] > 0.035 ? $trunk_master : "sky130_fd_sc_hd__clkbuf_8"}]
+      set master [expr {$level > 0 ? $upper_master : ([group_cap $members] > 0.035 ? $trunk_master : "sky130_fd_sc_hd__clkbuf_8")}]
       set net [clock_buffer $master clock_${domain}_level${level}_$index $x $y $root_net]
       set buffer [lindex $trunk_cells end]
       foreach member $members {
@@ -400,15 +403,19 @@ foreach domain {core half quarter} {
     }
     incr level
   }
+  if {$level != 3} {
+    error "clock $domain has [expr {$level - 1}] inverting levels, so its sinks would see an inverted clock"
+  }
   set root [center_of $mux]
 
   # Feed the nearer core roots through one buffer beside the mux
   # The divider flops share the core mux output with the roots, and eight
-  # loads there gave their clock pins a slew over the limit. The three
-  # farthest roots stay on the mux, and the nearer ones, which are padded
-  # anyway, move behind a buffer.
+  # loads there gave their clock pins a slew over the limit, while each one
+  # more delays the divided trees. Four roots stay on the mux, and the rest
+  # move behind a buffer. Which four is decided once the tree is timed.
   set loads [lsort -command [list compare_distance $root] $loads]
-  set near_count [expr {$domain eq "core" ? [llength $loads] - 3 : 0}]
+  set mux_roots 4
+  set near_count [expr {$domain eq "core" ? [llength $loads] - $mux_roots : 0}]
   if {$near_count > 1} {
     set near_feed [clock_buffer $trunk_master clock_core_feed [lindex $root 0] [expr {[lindex $root 1] + 8.0}] $root_net]
   }
@@ -438,6 +445,38 @@ keep_fenced
 detailed_placement
 estimate_parasitics -placement
 
+# Put the slowest core roots on the mux
+# Distance alone ranks the roots poorly, because a root's subtree can be
+# deep or heavily loaded. The roots whose sinks arrive latest move from the
+# feed buffer to the mux, as many as the mux drives.
+if {[info exists near_feed]} {
+  set feed_net [output_net $near_feed]
+  set ranked {}
+  foreach iterm [concat [$feed_net getITerms] [[output_net [clock_mux core]] getITerms]] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match clock_core_root* [$inst getName]]} {
+      continue
+    }
+    set latest 0.0
+    foreach {net sinks} [clock_sinks [output_net $inst]] {
+      foreach sink $sinks {
+        set latest [expr {max($latest, [late_arrival $sink] - [late_arrival $iterm])}]
+      }
+    }
+    lappend ranked [list $iterm $latest]
+  }
+  set ranked [lsort -real -decreasing -index 1 $ranked]
+  set index 0
+  foreach entry $ranked {
+    lassign $entry iterm below
+    $iterm disconnect
+    $iterm connect [expr {$index < $mux_roots ? [output_net [clock_mux core]] : $feed_net}]
+    puts [format "clock core root %s: %.3f ns below it, on the %s" [[$iterm getInst] getName] $below [expr {$index < $mux_roots ? "mux" : "feed"}]]
+    incr index
+  }
+  estimate_parasitics -placement
+}
+
 proc domain_spread {domain} {
   set low 1e9
   set high -1e9
@@ -456,83 +495,121 @@ foreach domain {core half quarter} {
   puts [format "clock %s before balancing: %.3f to %.3f ns, latest at %s" $domain {*}[domain_spread $domain]]
 }
 
-# Pad early leaf groups to the middle of their window
-# Where the latest group is already beyond its window, the window moves up
-# to end there, so that skew stays small even though insertion is missed.
-# A delay cell goes on the input of the group's driver, which then drives
-# nothing but these sinks. Sinks on a net that also feeds gates or
-# repeaters first move behind a buffer of their own.
-set padding 0
-
-# Balance the three related clocks into one window
-# The window ends at the latest sink of any of them, and every early group is
-# padded into it, so that skew within each domain and across every crossing
-# stays under the limit with the least insertion delay. The divided trees
-# are the latest, because of the divider flops and their second mux.
+# Set a window for each related clock
+# The core window ends at the core insertion target less a margin. The
+# divided trees start after the divider flops and their second mux, and
+# their window ends at their latest group. Where every tree ends before the
+# core target, one window serves all three. A window that a group already
+# passes moves up to end there, so that skew stays small even though
+# insertion is missed.
 proc latest_arrival {domain} {
   return [tcl::mathfunc::max {*}[lmap group [leaf_groups $domain] {lindex $group 4}]]
 }
-set window_end [tcl::mathfunc::max [latest_arrival core] [latest_arrival half] [latest_arrival quarter]]
-foreach domain {core half quarter} {
-  set window($domain) [list [expr {$window_end - 0.45}] $window_end]
+set core_target 3.45
+set divided_end [expr {max([latest_arrival half], [latest_arrival quarter])}]
+set core_end [expr {max([latest_arrival core], min($core_target, $divided_end))}]
+set divided_end [expr {max($divided_end, $core_end)}]
+array set window [list core [list [expr {$core_end - 0.45}] $core_end]]
+foreach domain {half quarter} {
+  set window($domain) [list [expr {$divided_end - 0.45}] $divided_end]
 }
-puts [format "balancing to %.3f to %.3f ns" {*}$window(core)]
+puts [format "balancing core to %.3f to %.3f ns, half and quarter to %.3f to %.3f ns" {*}$window(core) {*}$window(half)]
 
+# Raise the window of core registers on crossings
+# A core register that faces a late divided one needs a later clock than
+# the core window's start. Each such register gets a floor from its
+# partner's arrival, where an early partner counts as padded to the middle
+# of its window.
+set divided_middle [expr {[lindex $window(half) 0] + 0.2}]
+foreach pair [crossing_skews 0.0] {
+  lassign $pair launch capture skew
+  foreach {sink partner} [list $launch $capture $capture $launch] {
+    if {[clock_domain_of $sink] ne "core" || [clock_domain_of $partner] eq "core"} {
+      continue
+    }
+    set need [expr {max([late_arrival $partner], $divided_middle) - 0.45}]
+    if {![info exists floor($sink)] || $floor($sink) < $need} {
+      set floor($sink) $need
+    }
+  }
+}
+puts "[array size floor] core registers on crossings have a raised window"
+
+# Pad early leaf groups to the middle of their window
 for {set round 0} {$round < 12} {incr round} {
   set inserted 0
   foreach domain {core half quarter} {
-    lassign $window($domain) low high
-    set groups [leaf_groups $domain]
-    set middle [expr {($low + $high) / 2.0}]
-    foreach group $groups {
+    lassign $window($domain) window_low high
+    foreach group [leaf_groups $domain] {
       lassign $group net sinks earliest mean latest
-      set deficit [expr {$middle - $mean}]
-      if {$earliest >= $low + 0.03 || $deficit < 0.08 || $latest + 0.05 > $high} {
+      set low $window_low
+      foreach iterm $sinks {
+        if {[info exists floor($iterm)]} {
+          set low [expr {min(max($low, $floor($iterm)), $high - 0.1)}]
+        }
+      }
+      set middle [expr {($low + $high) / 2.0}]
+      if {$earliest >= $low + 0.03} {
         continue
       }
-      set driver [driver_iterm $net]
-      set driver_inst [$driver getInst]
-      set others [expr {[llength [$net getITerms]] - 1 - [llength $sinks]}]
-      if {$others > 0 || [$driver_inst getName] eq "u_clock_reset.u_core_mux.u_cell"} {
-        lassign [middle [lmap iterm $sinks {center_of [$iterm getInst]}]] x y
-        set new_net [odb::dbNet_create $block clock_pad_net$padding]
-        $new_net setSigType CLOCK
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_pad$padding]
-        $pad setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-        $pad setPlacementStatus PLACED
-        join_fence $pad
-        foreach iterm $sinks {
-          $iterm disconnect
-          $iterm connect $new_net
-        }
-        [$pad findITerm A] connect $net
-        [$pad findITerm X] connect $new_net
-        incr padding
+      if {[llength [pad_group $net $sinks [expr {$middle - $mean}] [expr {$high - $latest}] clock_pad]]} {
         incr inserted
-        continue
       }
-      foreach iterm [$driver_inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-          set input $iterm
-        }
-      }
-      set upstream [$input getNet]
-      lassign [center_of $driver_inst] x y
-      set new_net [odb::dbNet_create $block clock_pad_net$padding]
-      $new_net setSigType CLOCK
-      set pad [odb::dbInst_create $block [[ord::get_db] findMaster [pad_cell $deficit]] clock_pad$padding]
-      $pad setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-      $pad setPlacementStatus PLACED
-      join_fence $pad
-      $input disconnect
-      $input connect $new_net
-      [$pad findITerm A] connect $upstream
-      [$pad findITerm X] connect $new_net
-      incr padding
-      incr inserted
     }
   }
   puts "balancing round $round: $inserted cells"
+  if {$inserted == 0} {
+    break
+  }
+  keep_fenced
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Pad the early end of each wide crossing
+# The windows of the core and divided trees overlap only in part, so a core
+# register early in its window can face a divided one late in its own. The
+# early register's group is padded towards its partner, as far as its
+# window allows.
+# Where the group has no room, its early registers alone are padded.
+for {set round 0} {$round < 4} {incr round} {
+  array unset wanted
+  array unset early_sinks
+  foreach pair [crossing_skews 0.5] {
+    lassign $pair launch capture skew
+    set early [expr {$skew < 0 ? $launch : $capture}]
+    set net [$early getNet]
+    set deficit [expr {abs($skew) - 0.35}]
+    if {![info exists wanted($net)] || $wanted($net) < $deficit} {
+      set wanted($net) $deficit
+    }
+    if {![info exists early_sinks($net)] || $early ni $early_sinks($net)} {
+      lappend early_sinks($net) $early
+    }
+  }
+  set inserted 0
+  foreach domain {core half quarter} {
+    lassign $window($domain) low high
+    foreach group [leaf_groups $domain] {
+      lassign $group net sinks earliest mean latest
+      if {![info exists wanted($net)]} {
+        continue
+      }
+      if {[llength [pad_group $net $sinks $wanted($net) [expr {$high - $latest}] clock_pad]]} {
+        incr inserted
+        continue
+      }
+      set subset $early_sinks($net)
+      if {[llength $subset] == [llength $sinks]} {
+        continue
+      }
+      set subset_latest [tcl::mathfunc::max {*}[lmap iterm $subset {late_arrival $iterm}]]
+      if {[llength [pad_group $net $subset $wanted($net) [expr {$high - $subset_latest}] clock_pad]]} {
+        incr inserted
+      }
+    }
+  }
+  puts "crossing round $round: [array size wanted] groups on wide crossings, $inserted padded"
   if {$inserted == 0} {
     break
   }
