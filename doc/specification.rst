@@ -336,36 +336,61 @@ The requirements limit insertion delay from the ``clk_core`` pin to 3.5 ns for
 core sinks (registers and SRAM clock pins) and 4.0 ns for divided sinks at the
 slow corner, and skew to 0.6 ns within each domain and between launch and
 capture registers on paths among the three related clocks. The divided trees
-start about 1.1 ns after the core tree (divider clock-to-output and a second
-mux), so the divided targets bind. Because every crossing pair must lie within
-0.6 ns, the three related trees are balanced into one common window that ends
-at the latest divided sink.
+start about 1.3 ns after the core mux (divider clock-to-output and a second
+mux), so they end later than the core tree. Each tree is therefore balanced
+into a window of its own, 0.45 ns wide. The core window ends at 3.45 ns at
+most, and the divided windows end at the latest divided sink, at most 3.95 ns.
+A core register that faces a divided register on a crossing gets a later
+window start, taken from its partner's arrival less 0.45 ns, so that every
+crossing pair stays within 0.6 ns although the two windows overlap only in
+part.
 
 Each tree is built by script from its leaves up. Registers behind a clock gate
 are split among copies of the gate, at most six registers each, next to them.
 Sinks and gates are then grouped by place into leaf groups of at most 16 loads
-and 0.07 pF behind a ``clkbuf_16`` or ``clkbuf_8`` at the group's middle, and
-those buffers are grouped again into groups of at most eight loads and 0.18 pF,
-level by level, until at most eight remain. Each of those gets its own root
-buffer beside the mux and a trunk to it, with a repeater every 2.5 mm at most.
-Gate copies and leaf groups never mix loads from different bank channels, or
-from both sides of the bank column, because a bank blocks the routing layers
-and a wire round it is far longer than its box. A gate that feeds another gate
-joins one level higher. The muxes are ``mux2_8`` cells. The three farthest
-core roots hang on the core mux with the divider flops, and the nearer ones
-behind one buffer beside it, so that the divider flops' clock pins keep their
-slew under the limit. The ring tree is separate, local to the north, and built by
-the tree builder.
+and 0.07 pF behind a ``clkbuf_16`` or ``clkbuf_8`` at the group's middle. The
+two levels above the leaves are ``clkinv_16`` inverters, in groups of at most
+eight loads and 0.25 pF on the first level and 0.35 pF on the second. An
+inverter stage takes about 0.2 ns less than a ``clkbuf_16`` stage at the slow
+corner, and a pair keeps the clock's sense, so every tree must have exactly two
+inverter levels, and the build stops with an error if one does not. For that
+the core tree ends with up to 20 second-level inverters and each divided tree
+with up to eight. Each of those gets its own root ``clkbuf_16`` beside the mux
+and an unbroken trunk to it. A trunk gets repeaters only beyond 3 mm, because
+at these lengths a repeater costs more delay than the slew of an unbroken
+trunk, and the longest core trunk is about 2.9 mm. Gate copies and leaf groups
+never mix loads from different bank channels, or from both sides of the bank
+column, because a bank blocks the routing layers and a wire round it is far
+longer than its box. A gate that feeds another gate joins one level higher.
 
-The trees are balanced twice. On the placed layout with estimated wires, every
-leaf group that starts early is padded with a delay cell on its driver's input
-into a window of 0.45 ns that ends at the latest sink of the three trees. The
-extracted wires move some core branches by up to 0.3 ns against that estimate,
-so the routed layout is balanced again in a scripted stage (``8_clock_eco``):
-it judges each group on the extracted wires against a window of 0.5 ns that
-ends at the latest divided sink, takes a delay cell out of each group that ends
-after it, pads each group that starts before it, repairs hold and routes the
-changed nets again, in two rounds.
+The muxes are ``mux2_8`` cells. Four core roots hang on the core mux with the
+divider flops, and the rest behind one ``clkbuf_16`` beside it (the feed),
+which adds about 0.43 ns. More loads on the mux would break the slew limit at
+the divider flops' clock pins and delay the divided trees. The four roots on
+the mux are those whose sinks end latest once the tree is timed on estimated
+wires. The ring tree is separate, local to the north, and built by the tree
+builder.
+
+The trees are balanced twice. On the placed layout with estimated wires,
+every leaf group that starts before its window is padded towards the middle of
+the window with a delay cell on its driver's input. The cells are
+``clkbuf_1``, ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` and
+``clkdlybuf4s50_1``, which add about 0.27, 0.46, 0.60 and 0.93 ns there. A
+group on a net that also feeds gates or repeaters, or on the core mux, moves
+behind a ``clkbuf_16`` of its own instead, with a delay cell before it where
+needed, because a delay cell that drives a spread group breaks the clock slew
+limit. Crossing pairs whose arrivals still differ by more than 0.5 ns then get
+their early side padded, as far as its window allows.
+
+The extracted wires move some core branches by up to 0.3 ns against that
+estimate, and a trunk into a bank channel runs round the banks and ends later
+than estimated. The routed layout is therefore balanced again in a scripted
+stage (``8_clock_eco``). It first moves a core root on the feed whose sinks end
+after 3.45 ns even without their delay cells onto the mux, in place of the mux
+root that has the most room. It then judges each group on the extracted wires,
+takes a delay cell out of each group that ends after its clock's target, pads
+each group that starts before its window, repairs hold and routes the changed
+nets again, in two rounds.
 
 In shift every tree runs on ``clk_scan``, whose pin is on the north edge. A
 trunk takes it to the three muxes beside ``clk_core``, and delay cells on the
