@@ -354,14 +354,16 @@ eight loads and 0.25 pF on the first level and 0.35 pF on the second. An
 inverter stage takes about 0.2 ns less than a ``clkbuf_16`` stage at the slow
 corner, and a pair keeps the clock's sense, so every tree must have exactly two
 inverter levels, and the build stops with an error if one does not. For that
-the core tree ends with up to 20 second-level inverters and each divided tree
+the core tree ends with up to 24 second-level inverters and each divided tree
 with up to eight. Each of those gets its own root ``clkbuf_16`` beside the mux
 and an unbroken trunk to it. A trunk gets repeaters only beyond 3 mm, because
 at these lengths a repeater costs more delay than the slew of an unbroken
 trunk, and the longest core trunk is about 2.9 mm. Gate copies and leaf groups
 never mix loads from different bank channels, or from both sides of the bank
 column, because a bank blocks the routing layers and a wire round it is far
-longer than its box. A gate that feeds another gate joins one level higher.
+longer than its box. The inverter levels keep the channels apart in the same
+way, so that a channel's subtree enters it on one trunk. A gate that feeds
+another gate joins one level higher.
 
 The muxes are ``mux2_8`` cells. Four core roots hang on the core mux with the
 divider flops, and the rest behind one ``clkbuf_16`` beside it (the feed),
@@ -390,7 +392,10 @@ after 3.45 ns even without their delay cells onto the mux, in place of the mux
 root that has the most room. It then judges each group on the extracted wires,
 takes a delay cell out of each group that ends after its clock's target, pads
 each group that starts before its window, repairs hold and routes the changed
-nets again, in two rounds.
+nets again, in two rounds. Further rounds repair slew and load alone on the
+extracted wires, until no pin is over its limit or six rounds in all have run,
+because a repair buffer at the mouth of a bank channel can be routed round the
+bank and break the slew limit again.
 
 In shift every tree runs on ``clk_scan``, whose pin is on the north edge. A
 trunk takes it to the three muxes beside ``clk_core``, and delay cells on the

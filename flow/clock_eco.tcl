@@ -168,14 +168,26 @@ set_global_routing_layer_adjustment met4 $met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__*_0}
 
-# Balance in two rounds, then repair once more
+# Balance in two rounds, then repair until the extracted wires pass
 # Each round judges the groups on the wires that the one before extracted.
-# The third round only repairs slew and load behind the second.
-for {set round 0} {$round < 3} {incr round} {
+# Later rounds only repair slew and load, because a repair buffer at the
+# mouth of a bank channel can be routed round the bank, far longer than
+# its estimate, and break the slew limit again. They stop once no pin is
+# over its slew or capacitance limit, and after six rounds in all.
+for {set round 0} {$round < 6} {incr round} {
   if {$round > 0} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $::env(DESIGN_DIR)/8_clock_eco.spef
     read_spef $::env(DESIGN_DIR)/8_clock_eco.spef
+  }
+  if {$round >= 3} {
+    unset_case_analysis [get_ports scan_en]
+    set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 [get_ports scan_en]
+    puts "round $round: $over pins over their slew or capacitance limit on the extracted wires"
+    if {$over == 0} {
+      break
+    }
   }
   puts [format "clock groups on extracted wires: core ends at %.3f, half at %.3f, quarter at %.3f ns" \
     [domain_latest core] [domain_latest half] [domain_latest quarter]]

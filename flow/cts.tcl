@@ -351,11 +351,15 @@ foreach divider $dividers {
 # A clkinv_16 stage takes about 0.2 ns less than a clkbuf_16 stage at the
 # slow corner, so a pair of them saves about 0.4 ns on every sink. The pair
 # keeps the clock's sense, and every tree must therefore have exactly two
-# levels above its leaf buffers. The core tree stops at up to 20 roots to
+# levels above its leaf buffers. The core tree stops at up to 24 roots to
 # get there, and the divided trees at up to 8. An inverter's input takes
 # five times the capacitance of a clkbuf_16's, so the top level takes more.
+# Every level keeps the loads of each bank channel apart, as the leaves
+# do. With mixed upper groups, clock nets of several subtrees crossed the
+# west mouth of a channel beside the lane writer's nets, and repair buffers
+# there were routed round the bank and broke the slew limit.
 set upper_master sky130_fd_sc_hd__clkinv_16
-array set root_limit {core 20 half 8 quarter 8}
+array set root_limit {core 24 half 8 quarter 8}
 foreach domain {core half quarter} {
   set mux [clock_mux $domain]
   $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
@@ -378,7 +382,7 @@ foreach domain {core half quarter} {
     if {$level == 0} {
       set groups [zoned_groups $points 16 0.07]
     } else {
-      set groups [split_groups $points 8 [expr {$level == 1 ? 0.25 : 0.35}]]
+      set groups [zoned_groups $points 8 [expr {$level == 1 ? 0.25 : 0.35}]]
     }
     set next {}
     set index 0
