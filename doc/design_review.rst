@@ -92,9 +92,11 @@ Findings
      - The divided trees carry 1.1 to 1.2 ns more than the core tree, so one
        window of 3.1 +/- 0.25 ns cannot hold lane 7.
      - Serious
-     - Separate targets for core and divided sinks, repeaters about every
-       1 mm, a quarter trunk up the west side.
+     - Separate windows for core and divided sinks and a quarter trunk up
+       the west side. Trunks get repeaters only beyond 3 mm, and inverter
+       pairs replace two buffer levels (specification, Clock trees).
      - Clock-tree trial, the skew and insertion-delay script
+       (``runs/clock_inverter_levels.rst``)
    * - B2
      - The cell limit of 74,000 would allow 111,000 cells.
      - Serious

@@ -24,3 +24,5 @@ descriptor_fifo_fenced,35c12f7,50,global route,1.130,0.000,2.843,2.584,14.893,0.
 descriptor_fifo_east_banks,35c12f7,50,global route,1.362,0.000,3.344,2.496,15.630,0.085,671,not routed,51553,675037,0.4593,descriptor_queue.rst
 descriptor_fifo_unfenced,35c12f7,50,detailed route,1.229,0.000,2.562,2.987,14.715,0.068,0,0,272528,3066470,0.4593,descriptor_queue.rst
 signoff_second,19588e9,50,clock ECO on the routed layout,0.958,0.000,3.352,2.765,15.324,0.083,78,0,271455,3066470,0.4596,signoff_second.rst
+clock_root_swap,19588e9,50,clock ECO on the routed layout,1.498,0.000,3.703,2.974,15.217,0.098,not recorded,0,273118,3066470,0.4596,clock_inverter_levels.rst
+clock_inverter_levels,19588e9,50,clock ECO on the routed layout,1.590,0.000,3.741,2.953,15.201,0.097,566,0,272890,3066470,0.4596,clock_inverter_levels.rst
