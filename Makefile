@@ -305,3 +305,4 @@ clean-flow:
 
 -include scripts/checks.mk
 -include scripts/views.mk
+-include eco/eco.mk
