@@ -100,10 +100,10 @@ floorplan_final: $(MACRO_LEFS)
 # layout, where the supply pins are. power_sources_write puts them there.
 power_sources:
 	@test -f $(FINAL_DEF) || { echo "FAIL power_sources: $(FINAL_DEF) is missing"; exit 1; }
-	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --config signoff/$(TOP).toml
+	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --config signoff/$(TOP)_common.toml
 
 power_sources_write:
-	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --config signoff/$(TOP).toml --write
+	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --config signoff/$(TOP)_common.toml --write
 
 # Worst paths of the routed layout for the run records
 # Setup at ss and hold at ff in each mode, on sign-off's extraction.
