@@ -335,6 +335,9 @@ answered 01. A read answered 11 returns 0 in bytes 4 to 7.
      - ``ring_out``
    * - Read of the identification
      - 00 00 00 00 00 00 00 00
+     - 00 01 00 00 52 53 51 31
+   * - The same read in revision 0
+     - 00 00 00 00 00 00 00 00
      - 00 01 00 00 52 53 51 30
    * - Write of 0x1AB to CONTROL
      - 00 80 00 01 00 00 01 AB
@@ -352,7 +355,9 @@ answered 01. A read answered 11 returns 0 in bytes 4 to 7.
 Register map
 ------------
 
-Addresses count 32-bit registers. Counters wrap and are cleared by a core reset.
+Addresses count 32-bit registers. Every counter is cleared by a core reset.
+The lane counters and the two 32-bit counters wrap, and the counters of
+context word 3 follow the rules in `Context words`_.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +369,8 @@ Addresses count 32-bit registers. Counters wrap and are cleared by a core reset.
      - Content
    * - 0x0000
      - RO
-     - 0x52535130
-     - Identification
+     - 0x52535131
+     - Identification, "RSQ1" (see `Revisions`_)
    * - 0x0001
      - RW
      - 0x00000010
@@ -393,12 +398,38 @@ Addresses count 32-bit registers. Counters wrap and are cleared by a core reset.
      -
      - Word w of context c, c below ``CONTEXTS``
 
+Revisions
+~~~~~~~~~
+
+This document gives revision 1. Revision 0 differs only in the identification
+value and in the word 3 counters, and you can tell the two apart by reading
+the identification register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 30 46
+
+   * - Revision
+     - Release
+     - Identification
+     - Skips, late drops and duplicate drops (word 3)
+   * - 0
+     - 1.0
+     - 0x52535130 ("RSQ0")
+     - Wrap from 255 to 0
+   * - 1
+     - 1.1
+     - 0x52535131 ("RSQ1")
+     - Stop at 255
+
 Context words
 -------------
 
 Each of the ``CONTEXTS`` DSID contexts (50 in this build) has four words at
 0x0100 + 4c + w. Addresses from 0x0100 + 4 x ``CONTEXTS`` up are unused and
-answered with status 11. Counters wrap.
+answered with status 11. The frames accepted count of word 3 wraps from 255 to
+0, while skips, late drops and duplicate drops stop at 255 and keep that value
+until the context is made fresh again. In revision 0 all four counts wrap.
 
 .. list-table::
    :header-rows: 1
@@ -455,19 +486,19 @@ answered with status 11. Counters wrap.
    * - 3
      - 7:0
      - RO
-     - Frames accepted (released at once or held)
+     - Frames accepted (released at once or held), wraps
    * - 3
      - 15:8
      - RO
-     - Skips
+     - Skips, stops at 255
    * - 3
      - 23:16
      - RO
-     - Late drops
+     - Late drops, stops at 255
    * - 3
      - 31:24
      - RO
-     - Duplicate drops
+     - Duplicate drops, stops at 255
 
 Words 2 and 3 read 0 while the context is fresh. A write of word 0 to a
 context that holds frames waits until its held frames have been released in

@@ -956,6 +956,17 @@ older operation to the newer one. The SRAM never sees a read and a write of
 one address in one cycle except in this bypassed case. An operation on another
 context reads the SRAM.
 
+Word 3 holds the context's four 8-bit counts. The operation builds the new
+word in cycle 4 from the word it read, or from the bypassed one, by adding one
+to the count of its outcome, and writes it in cycle 5. The first frame of a
+fresh context sets the word to one frame accepted and no other event. Frames
+accepted wraps. Skips, late drops and duplicate drops stop at 255, because
+they count rare faults that software samples slowly, and a wrapped count
+would read as a small one. A count that has reached 255 is written back
+unchanged, so the bypass passes 255 on as well. In revision 0 (Release 1.0)
+all four counts wrap. The revisions are listed in the interface document
+(Crochet-RSQ interface, Revisions).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 14 14 12 11 12 12 19
@@ -1325,8 +1336,9 @@ The register block (``rsq_registers``, core clock) holds CONTROL, the counters
 and the core side of the bridge. The ring node (``rsq_ring_node``, ring clock)
 forwards ring frames, takes the frames addressed to it and holds the ring side
 of the bridge. The ring frame, the register map and the context words are given
-in the interface document (Crochet-RSQ interface, Register ring, Register map
-and Context words).
+in the interface document (Crochet-RSQ interface, Register ring, Register map,
+Revisions and Context words). Revision 1 has its own identification value, so
+that software can tell it from revision 0.
 
 Counters
 ~~~~~~~~
