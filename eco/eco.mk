@@ -16,3 +16,61 @@ eco-copy:
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_COPY) < $$patch || exit 1; done
 	$(PYTHON) $(ECO_COPY)/model/make_cases.py
 	$(PYTHON) $(ECO_COPY)/model/make_cases.py --check
+
+# Layout of revision 1
+# The ECO starts from Release 1.0's routed database, which the flow above
+# builds when it is missing. The patched RTL is synthesized on its own, for
+# the logic patch and for the equivalence proof.
+ECO_DIR := $(BUILD)/eco/$(TOP)
+ECO_PREFIX := rev1_
+ECO_KEYS := $(ECO_DIR)/keys
+ECO_NETLIST := $(ECO_DIR)/synth.v
+ECO_DEF := $(ECO_DIR)/final.def
+ECO_GDS := $(ECO_DIR)/final.gds
+ECO_STAGE = DESIGN_DIR=$(ECO_DIR) ECO_PREFIX=$(ECO_PREFIX)
+
+.PHONY: eco eco-synth eco-layout eco-gds
+
+eco:
+	$(MAKE) synth floorplan scan place detail cts groute THREADS=$(THREADS)
+	$(MAKE) route THREADS=$(ROUTE_THREADS)
+	$(MAKE) clock_eco gds THREADS=$(THREADS)
+	$(MAKE) eco-synth eco-layout eco-gds THREADS=$(THREADS)
+
+eco-synth: eco-copy
+	$(MAKE) synth RTL_DIR=$(ECO_COPY)/rtl DESIGN_DIR=$(ECO_DIR) THREADS=$(THREADS)
+
+# Logic patch, placement, routing of the changed nets and fill
+ECO_INPUTS = $(ECO) $(NETLIST) $(ECO_NETLIST) eco/changed_registers.txt scripts/eco_patch.py scripts/def_splice.py \
+  flow/eco_patch.tcl flow/eco_route.tcl flow/eco_finish.tcl $(FLOW_COMMON)
+$(ECO_KEYS)/eco.key: FORCE
+	$(call content_key,$(ECO_INPUTS),$(ECO_PREFIX) $(LAYER_ADJUST))
+
+$(ECO_DEF): $(ECO_KEYS)/eco.key
+	$(PYTHON) scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --registers eco/changed_registers.txt \
+	  --prefix $(ECO_PREFIX) --out $(ECO_DIR)/patch.tcl
+	STAGE_INPUT=$(ECO) ECO_PATCH=$(ECO_DIR)/patch.tcl $(ECO_STAGE) $(PNR_RUN) flow/eco_patch.tcl > $(ECO_DIR)/9_eco_placed.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/9_eco_placed.log; exit 1; }
+	@grep -h "^added\|^moved\|^swept\|^eco:" $(ECO_DIR)/9_eco_placed.log
+	$(ECO_STAGE) $(PNR) -threads $(ROUTE_THREADS) -no_splash -exit flow/eco_route.tcl > $(ECO_DIR)/9_eco_route.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/9_eco_route.log; exit 1; }
+	@grep -h "^eco:" $(ECO_DIR)/9_eco_route.log
+	$(PYTHON) scripts/def_splice.py --into $(ECO_DIR)/9_eco_placed.def --wiring $(ECO_DIR)/9_eco_route.def \
+	  --nets $(ECO_DIR)/eco_routed_nets.txt --out $(ECO_DIR)/9_eco_routed.def
+	$(ECO_STAGE) $(PNR_RUN) flow/eco_finish.tcl > $(ECO_DIR)/9_eco.log 2>&1 || { tail -30 $(ECO_DIR)/9_eco.log; exit 1; }
+	@grep -h "^clk_\|^cells\|ANT-0002" $(ECO_DIR)/9_eco.log
+
+eco-layout: $(ECO_DEF)
+
+# Stream-out of the ECO layout
+$(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(CELL_LEF) $(MACRO_LEFS)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --reference-dir $(ECO_DIR)
+
+$(ECO_GDS): $(ECO_DEF) $(ECO_DIR)/klayout.lyt flow/pin_datatype.py
+	$(STREAM) -zz -rd design_name=$(TOP) -rd in_def=$(ECO_DEF) -rd in_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$(ECO_DIR)/final_stream.gds -rd tech_file=$(ECO_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	$(STREAM) -zz -rd source=$(ECO_DIR)/final_stream.gds -rd target=$@ -r flow/pin_datatype.py
+
+eco-gds: $(ECO_GDS)

@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+"""Logic patch of a functional ECO from two synthesized netlists.
+
+The changed registers' fan-in cones are taken from the new netlist, up to
+registers, macros and ports, whose names match the routed layout's. The
+patch is written as Tcl lists that flow/eco_patch.tcl applies.
+"""
+
+import argparse
+import re
+import sys
+
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
+
+
+def parse_netlist(path):
+    text = open(path).read()
+    cells = {}
+    pattern = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[\w$.\[\]]+)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(text):
+        master, name, body = match.groups()
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", body, re.S):
+            pins[pin.group(1)] = pin.group(2)
+        cells[name.lstrip("\\")] = (master, pins)
+    ports = set()
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:\[[^]]*\]\s*)?(\\\S+|\w+)\s*;", text, re.M):
+        ports.add(match.group(2).lstrip("\\"))
+    return cells, ports
+
+
+def is_output(master, pin):
+    if master.startswith("sky130_sram"):
+        return pin.startswith("dout")
+    return pin in OUTPUT_PINS
+
+
+def is_boundary(master):
+    kind = master.split("__")[-1]
+    return master.startswith("sky130_sram") or kind.startswith(("df", "sdf", "edf", "sedf", "dl", "sdl"))
+
+
+def drivers(cells):
+    table = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if is_output(master, pin):
+                table[net] = (name, pin)
+    return table
+
+
+def register_names(cells, listing):
+    names = []
+    for line in open(listing):
+        line = line.split("#")[0].split()
+        if not line:
+            continue
+        base, low, high = line[0], int(line[1]), int(line[2])
+        for bit in range(low, high + 1):
+            found = [name for name in cells if name.startswith("%s[%d]$" % (base, bit)) or name == "%s[%d]" % (base, bit)]
+            if len(found) != 1:
+                sys.exit("eco_patch: %s[%d] matches %d registers" % (base, bit, len(found)))
+            names.append(found[0])
+    return names
+
+
+def tcl_word(text):
+    return "{%s}" % text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="synthesized netlist of the layout's RTL")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--registers", required=True)
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    old_cells, _ = parse_netlist(arguments.old)
+    new_cells, new_ports = parse_netlist(arguments.new)
+    old_drivers = drivers(old_cells)
+    new_drivers = drivers(new_cells)
+    registers = register_names(new_cells, arguments.registers)
+    print("eco_patch: %d changed registers" % len(registers))
+
+    # Keep every other pin of a changed register as it was
+    for name in registers:
+        if name not in old_cells:
+            sys.exit("eco_patch: %s is not in the old netlist" % name)
+        old_master, old_pins = old_cells[name]
+        master, pins = new_cells[name]
+        for pin, net in pins.items():
+            if pin == "D" or is_output(master, pin):
+                continue
+            new_source = new_drivers.get(net, (net, None))[0]
+            old_source = old_drivers.get(old_pins.get(pin), (old_pins.get(pin), None))[0]
+            if new_source != old_source:
+                sys.exit("eco_patch: %s pin %s comes from %s, was %s" % (name, pin, new_source, old_source))
+
+    # Collect the cones
+    cone = []
+    seen = set()
+    leaves = {}
+
+    def walk(net):
+        if net in seen or net in leaves:
+            return
+        if re.fullmatch(r"1'b[01]", net):
+            leaves[net] = "tie" + net[-1]
+            return
+        if net not in new_drivers:
+            port = net.lstrip("\\")
+            if port not in new_ports:
+                sys.exit("eco_patch: net %s has no driver" % net)
+            leaves[net] = "port %s" % tcl_word(port)
+            return
+        name, pin = new_drivers[net]
+        master, pins = new_cells[name]
+        if is_boundary(master):
+            leaves[net] = "pin %s %s" % (tcl_word(name), pin)
+            return
+        seen.add(net)
+        for input_pin, input_net in sorted(pins.items()):
+            if not is_output(master, input_pin):
+                walk(input_net)
+        cone.append(name)
+
+    for name in registers:
+        walk(new_cells[name][1]["D"])
+
+    def new_net(net):
+        return arguments.prefix + "net" + re.sub(r"\W", "_", net.lstrip("\\")).strip("_")
+
+    def reference(net):
+        if net in leaves:
+            return "{%s}" % leaves[net]
+        return "{net %s}" % new_net(net)
+
+    # Write the patch
+    with open(arguments.out, "w") as out:
+        out.write("# Generated by scripts/eco_patch.py from %s and %s\n" % (arguments.old, arguments.new))
+        out.write("set eco_cells {\n")
+        for name in cone:
+            master, pins = new_cells[name]
+            cell = arguments.prefix + "cell" + re.sub(r"\W", "_", name).strip("_")
+            connections = " ".join("%s %s" % (pin, reference(net)) for pin, net in sorted(pins.items()))
+            out.write("  {%s %s {%s}}\n" % (cell, master, connections))
+        out.write("}\n")
+        out.write("set eco_registers {\n")
+        for name in registers:
+            out.write("  {%s %s}\n" % (tcl_word(name), reference(new_cells[name][1]["D"])))
+        out.write("}\n")
+    masters = {}
+    for name in cone:
+        masters[new_cells[name][0]] = masters.get(new_cells[name][0], 0) + 1
+    print("eco_patch: %d cells in the cones, %d leaves" % (len(cone), len(leaves)))
+    print("eco_patch: wrote %s" % arguments.out)
+
+
+if __name__ == "__main__":
+    main()
