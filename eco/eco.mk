@@ -45,7 +45,7 @@ ECO_DEF := $(ECO_DIR)/final.def
 ECO_GDS := $(ECO_DIR)/final.gds
 ECO_STAGE = DESIGN_DIR=$(ECO_DIR) ECO_PREFIX=$(ECO_PREFIX)
 
-.PHONY: eco eco-synth eco-layout eco-gds
+.PHONY: eco eco-synth eco-layout eco-gds eco-picture eco-except eco-except-write
 
 eco:
 	$(MAKE) synth floorplan scan place detail cts groute THREADS=$(THREADS)
@@ -90,3 +90,26 @@ $(ECO_GDS): $(ECO_DEF) $(ECO_DIR)/klayout.lyt flow/pin_datatype.py
 	$(STREAM) -zz -rd source=$(ECO_DIR)/final_stream.gds -rd target=$@ -r flow/pin_datatype.py
 
 eco-gds: $(ECO_GDS)
+
+# Picture of the ECO layout with the new cells ringed
+ECO_PNG := $(ECO_DIR)/eco.png
+$(ECO_PNG): $(ECO_DEF) flow/picture.tcl scripts/mark_cells.py
+	PICTURE_DEF=$(abspath $(ECO_DEF)) PICTURE_PNG=$(abspath $(ECO_DIR))/eco_full.png PICTURE_WIDTH=1400 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	$(PYTHON) scripts/mark_cells.py --def $(ECO_DEF) --prefix $(ECO_PREFIX) --picture $(ECO_DIR)/eco_full.png \
+	  --out $(ECO_DIR)/eco_marked.png --convert $(SHRINK)
+	$(SHRINK) $(ECO_DIR)/eco_marked.png -resize 800x -colors 16 $@
+
+eco-picture: $(ECO_PNG)
+
+-include scripts/eco_checks.mk
+
+# Cells that the ECO swept, against the frozen check's except list
+ECO_CONFIG := signoff/$(TOP)_rev1.toml
+
+eco-except:
+	@test -f $(ECO_DIR)/eco_removed.txt || { echo "FAIL eco_except: $(ECO_DIR)/eco_removed.txt is missing"; exit 1; }
+	$(PYTHON) scripts/eco_except.py --removed $(ECO_DIR)/eco_removed.txt --config $(ECO_CONFIG)
+
+eco-except-write:
+	$(PYTHON) scripts/eco_except.py --removed $(ECO_DIR)/eco_removed.txt --config $(ECO_CONFIG) --write

@@ -66,10 +66,12 @@ global_connect
 
 # Move the changed registers onto the new cones
 set old_nets {}
+set cone_of {}
 foreach register $eco_registers {
   lassign $register name leaf
   set iterm [[$block findInst $name] findITerm D]
   lappend old_nets [$iterm getNet]
+  dict set cone_of [[$iterm getNet] getName] $name
   $iterm disconnect
   $iterm connect [leaf_net $leaf]
 }
@@ -93,6 +95,7 @@ set pending $old_nets
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  set register [dict get $cone_of [$net getName]]
   if {[$net isSpecial] || [is_read $net]} {
     continue
   }
@@ -102,7 +105,7 @@ while {[llength $pending]} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "NULL" || [$driver getName] in $removed} {
+  if {$driver eq "NULL"} {
     continue
   }
   set master [[$driver getMaster] getName]
@@ -128,10 +131,13 @@ while {[llength $pending]} {
     if {[$iterm isInputSignal]} {
       lappend pending $input
       lappend lost $input
+      if {![dict exists $cone_of [$input getName]]} {
+        dict set cone_of [$input getName] $register
+      }
     }
   }
-  lappend removed [$driver getName]
-  puts "removed [$driver getName] ($master)"
+  lappend removed [list [$driver getName] $master $register]
+  puts "removed [$driver getName] ($master) of the old cone of $register"
   odb::dbInst_destroy $driver
 }
 
@@ -151,8 +157,9 @@ foreach name $lost_names {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend removed [$inst getName]
-    puts "removed [$inst getName] ([[$inst getMaster] getName])"
+    set register [dict get $cone_of $name]
+    lappend removed [list [$inst getName] [[$inst getMaster] getName] $register]
+    puts "removed [$inst getName] ([[$inst getMaster] getName]) of the old cone of $register"
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
@@ -274,7 +281,7 @@ set file [open $out/eco_nets.txt w]
 puts $file [join $changed_names \n]
 close $file
 set file [open $out/eco_removed.txt w]
-puts $file [join [lsort $removed] \n]
+puts $file [join [lmap entry [lsort -index 0 $removed] {join $entry \t}] \n]
 close $file
 puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $changed_names] nets to route"
 
