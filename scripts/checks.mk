@@ -48,13 +48,14 @@ test-scan-shift:
 RESET_RTL_DIR ?= rtl
 RESET_NETLIST ?=
 RESET_DIR ?= $(OWN_DIR)/reset_four_state
+RESET_BENCH_DIR ?= tb
 RESET_RTL := $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 RESET_SOURCES = $(if $(RESET_NETLIST),$(RESET_NETLIST),$(RESET_RTL))
 
 reset_four_state: $(OWN_SRAM_MODELS)
 	@test -z "$(RESET_NETLIST)" || test -f "$(RESET_NETLIST)" || { echo "FAIL reset_four_state: $(RESET_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(RESET_DIR)
-	@printf '%s\n' $(SIM_MODELS) $(RESET_SOURCES) tb/rsq_bench_pkg.sv tb/reset_x_tb.sv > $(RESET_DIR)/files.f
+	@printf '%s\n' $(SIM_MODELS) $(RESET_SOURCES) $(RESET_BENCH_DIR)/rsq_bench_pkg.sv $(RESET_BENCH_DIR)/reset_x_tb.sv > $(RESET_DIR)/files.f
 	@echo "resetting $(if $(RESET_NETLIST),$(RESET_NETLIST),the RTL in $(RESET_RTL_DIR)) from all X"
 	@$(call simulate,$(RESET_DIR)/files.f,reset_x_tb,$(RESET_DIR)/reset.log,); status=$$?; \
 	  grep -h "ns: \|^checked\|^RESET" $(RESET_DIR)/reset.log; \
@@ -73,12 +74,13 @@ CROSSING_DEF ?= $(DESIGN_DIR)/final.def
 CROSSING_SDC ?= $(SDC_FUNC)
 CROSSING_TABLE ?= doc/crossings.rst
 CROSSING_DIR ?= $(OWN_DIR)/crossings
+CROSSING_FLOW_SPEF ?= $(DESIGN_DIR)/8_clock_eco.spef
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
 TIMER_RUN ?= openroad -no_init -no_splash -exit
 
 crossing_table: $(MACRO_LIBS) $(MACRO_LEFS)
 	$(PYTHON) scripts/crossing_table.py --def $(CROSSING_DEF) --sdc $(CROSSING_SDC) \
-	  --signoff-parasitics $(SIGNOFF_PARASITICS) --flow-spef $(DESIGN_DIR)/8_clock_eco.spef \
+	  --signoff-parasitics $(SIGNOFF_PARASITICS) --flow-spef $(CROSSING_FLOW_SPEF) \
 	  --out $(CROSSING_TABLE) --work $(CROSSING_DIR) --timer "$(TIMER_RUN)" --threads $(THREADS)
 
 test-crossing-table: $(MACRO_LIBS) $(MACRO_LEFS)
@@ -86,13 +88,14 @@ test-crossing-table: $(MACRO_LIBS) $(MACRO_LEFS)
 
 # Floorplan and scan targets on the routed layout
 FINAL_DEF ?= $(DESIGN_DIR)/final.def
+FLOORPLAN_LOG ?= $(OWN_DIR)/floorplan_final.log
 
 floorplan_final: $(MACRO_LEFS)
 	@test -f $(FINAL_DEF) || { echo "FAIL floorplan_final: $(FINAL_DEF) is missing"; exit 1; }
-	@mkdir -p $(OWN_DIR)
+	@mkdir -p $(dir $(FLOORPLAN_LOG))
 	DEF=$(FINAL_DEF) ROUTED=1 LEFS="$(MACRO_LEFS)" SETTINGS="Makefile flow/floorplan.tcl" $(TIMER_RUN) scripts/check_floorplan.tcl \
-	  > $(OWN_DIR)/floorplan_final.log 2>&1; status=$$?; \
-	  grep -h "^PASS\|^FAIL\|^    " $(OWN_DIR)/floorplan_final.log; exit $$status
+	  > $(FLOORPLAN_LOG) 2>&1; status=$$?; \
+	  grep -h "^PASS\|^FAIL\|^    " $(FLOORPLAN_LOG); exit $$status
 
 # Feed points of the grid
 # The drop analysis of sign-off feeds the grid at the points that its
