@@ -65,6 +65,18 @@ eco_floorplan_final:
 eco_power_sources:
 	@$(MAKE) --no-print-directory power_sources FINAL_DEF=$(ECO_FINAL_DEF)
 
+# Hand-off views of Release 1.1
+# The views rules take the ECO layout and its sign-off extraction unless
+# VIEW_RELEASE is 1.0, which gives Release 1.0's views from its own layout.
+VIEW_RELEASE ?= 1.1
+ifeq ($(VIEW_RELEASE),1.1)
+VIEW_LAYOUT_DIR = $(ECO_DIR)
+FINAL_ODB = $(ECO_ODB)
+VIEW_PARASITICS = $(ECO_PARASITICS)
+else ifneq ($(VIEW_RELEASE),1.0)
+$(error VIEW_RELEASE is $(VIEW_RELEASE), but must be 1.0 or 1.1)
+endif
+
 # Failing cases of the ECO checks
 # Scan shift and the crossing table rerun their own tests on the ECO's files.
 # The other checks are run once on a broken copy and must fail on it.
