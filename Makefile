@@ -283,6 +283,8 @@ equivalence: $(DETAIL)
 # The stages are made one at a time so that detailed routing gets its own
 # thread count. Every check runs even after one fails, and the target fails
 # at the end if any did. OWN_CHECKS lists the project's own check targets.
+# Release 1.1's ECO layout follows with its own sign-off run and the checks of
+# ECO_OWN_CHECKS.
 ROUTE_THREADS ?= 8
 SIGNOFF := signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
@@ -298,6 +300,10 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	@for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) || echo $$check >> $(SIGNOFF_FAILED); done
+
+	$(MAKE) eco THREADS=$(THREADS) || echo eco >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/$(TOP)_rev1.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff-rev1 >> $(SIGNOFF_FAILED)
+	@for check in $(ECO_OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 clean-flow:
