@@ -113,3 +113,12 @@ except = [
   "_50395_",  # nand2b_1 of the old cone of u_resequencer.w3_value[31]$_DFFE_PP_
   "_50396_",  # o31ai_1 of the old cone of u_resequencer.w3_value[31]$_DFFE_PP_
 ]
+
+# A deliberate test bug in revision 1's copy: frames accepted stops at 255
+# like the other counts of word 3. The patch names build/eco/rev1, which make
+# eco-copy writes; the faults check plants it in its copy of the project,
+# where the build link becomes a folder of its own, so patch reaches the file
+# there (patch -p1 in the project itself refuses a path through the link).
+[[fault]]
+patch = "eco/faults/accepted_saturates.patch"
+fails = "bench:run/test=counter_limits"
