@@ -14,12 +14,13 @@ ECO_OWN_CHECKS := eco_clock_report eco_crossing_table eco_scan_shift eco_reset_f
   test-eco-reset-four-state test-eco-floorplan test-eco-power-sources
 
 # Insertion delay and skew at ss
-# The rule reads the ECO's database and extraction by name, because the
-# clock_report target would first remake Release 1.0's balancing stage.
+# The rule only checks that its inputs exist, because the clock_report target
+# would first remake Release 1.0's balancing stage and the view rules would
+# rewrite Release 1.0's copies of the SRAM views.
 ECO_CLOCK_DIR ?= $(ECO_DIR)
 
-eco_clock_report: | $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS)
-	@for file in $(ECO_ODB) $(ECO_SPEF); do test -f $$file || { echo "FAIL eco_clock_report: $$file is missing"; exit 1; }; done
+eco_clock_report:
+	@for file in $(ECO_ODB) $(ECO_SPEF) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS); do test -f $$file || { echo "FAIL eco_clock_report: $$file is missing"; exit 1; }; done
 	@mkdir -p $(ECO_CLOCK_DIR)
 	STAGE_INPUT=$(ECO_ODB) SPEF=$(ECO_SPEF) DESIGN_DIR=$(ECO_CLOCK_DIR) CORNERS=slow CLOCK_REPORT=9_eco.clocks \
 	  $(PNR_RUN) flow/clock_report.tcl > $(ECO_CLOCK_DIR)/9_eco.clocks.log 2>&1; \
@@ -109,7 +110,7 @@ endef
 
 # The unbalanced case starts from the ECO's placement before fill, because
 # the filled rows leave no site for its delay cells.
-test-eco-clock-report: | $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS)
+test-eco-clock-report:
 	@mkdir -p $(ECO_TEST_DIR)
 	@echo "delaying one quarter branch of the ECO layout"
 	STAGE_INPUT=$(ECO_DIR)/9_eco_placed.odb OUT=$(ECO_TEST_DIR)/unbalanced.odb CORNERS=slow $(PNR_RUN) tests/cases/unbalanced_tree.tcl \
