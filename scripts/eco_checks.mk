@@ -8,7 +8,7 @@ ECO_FINAL_DEF ?= $(ECO_DEF)
 ECO_FINAL_NETLIST ?= $(ECO_DIR)/final.v
 ECO_OWN_DIR ?= $(OWN_DIR)/eco
 
-ECO_OWN_CHECKS := eco_clock_report eco_crossing_table eco_scan_shift eco_reset_four_state eco_reset_four_state_netlist \
+ECO_OWN_CHECKS := eco-except eco_clock_report eco_crossing_table eco_scan_shift eco_reset_four_state eco_reset_four_state_netlist \
   eco_reset_four_state_routed eco_floorplan_final eco_power_sources
 .PHONY: $(ECO_OWN_CHECKS) test-eco-checks test-eco-clock-report test-eco-crossing-table test-eco-scan-shift \
   test-eco-reset-four-state test-eco-floorplan test-eco-power-sources

@@ -114,6 +114,19 @@ except = [
   "_50396_",  # o31ai_1 of the old cone of u_resequencer.w3_value[31]$_DFFE_PP_
 ]
 
+# bounds of the ECO, from the trial run of the stage
+[[goal]]
+figure = "cells_added"
+max = 125
+
+[[goal]]
+figure = "cells_removed"
+max = 97
+
+[[goal]]
+figure = "nets_rerouted"
+max = 276
+
 # A deliberate test bug in revision 1's copy: frames accepted stops at 255
 # like the other counts of word 3. The patch names build/eco/rev1, which make
 # eco-copy writes; the faults check plants it in its copy of the project,
