@@ -45,7 +45,7 @@ ECO_DEF := $(ECO_DIR)/final.def
 ECO_GDS := $(ECO_DIR)/final.gds
 ECO_STAGE = DESIGN_DIR=$(ECO_DIR) ECO_PREFIX=$(ECO_PREFIX)
 
-.PHONY: eco eco-synth eco-layout eco-gds eco-picture eco-except eco-except-write
+.PHONY: eco eco-synth eco-layout eco-gds eco-picture eco-except eco-except-write eco_worst_paths
 
 eco:
 	$(MAKE) synth floorplan scan place detail cts groute THREADS=$(THREADS)
@@ -113,3 +113,10 @@ eco-except:
 
 eco-except-write:
 	$(PYTHON) scripts/eco_except.py --removed $(ECO_DIR)/eco_removed.txt --config $(ECO_CONFIG) --write
+
+# Worst paths of the ECO layout, and through its new cells
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)-rev1
+
+eco_worst_paths:
+	THROUGH='$(ECO_PREFIX)*' $(MAKE) --no-print-directory worst_paths FINAL_DEF=$(ECO_DEF) \
+	  SIGNOFF_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics WORST_DIR=$(OWN_DIR)/eco/worst_paths

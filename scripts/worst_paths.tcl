@@ -71,6 +71,26 @@ puts $out ""
 puts $out [path_report $worst]
 puts "worst $check slack [format %.3f [get_property $worst slack]] ns"
 
+# worst path through the cells that THROUGH names
+if {[info exists ::env(THROUGH)] && $::env(MODE) eq "func"} {
+  set pins [get_pins -quiet -of_objects [get_cells $::env(THROUGH)] -filter "direction == output"]
+  if {![llength $pins]} {
+    puts "FAIL worst_paths: no cell matches $::env(THROUGH)"
+    exit 1
+  }
+  set through [lindex [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -sort_by_slack] 0]
+  if {$through eq ""} {
+    puts "FAIL worst_paths: no $check path through $::env(THROUGH)"
+    exit 1
+  }
+  puts $out "worst $check path through $::env(THROUGH), mode $::env(MODE), $corner"
+  puts $out $header
+  puts $out [summary $through]
+  puts $out ""
+  puts $out [path_report $through]
+  puts "worst $check slack through $::env(THROUGH) [format %.3f [get_property $through slack]] ns"
+}
+
 # three worst register paths between the related clocks
 if {$::env(MODE) eq "func"} {
   set related {clk_core clk_half clk_quarter}
