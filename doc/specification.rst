@@ -1591,6 +1591,97 @@ straps, and met5 carries nothing else. The SRAMs' met4 supply pins join met5
 straps that cross them. The block is fed at the ends of its met5 straps on the
 die edges. Static drop is at most 3% per rail, with each SRAM taken as 3.5 mW.
 
+Revision 1 as an ECO
+--------------------
+
+Release 1.1 carries revision 1 (see the interface document, Revisions) as a
+functional ECO on the routed layout of Release 1.0. The RTL, model, testbench
+and flow of Release 1.0 stay as they are, so ``make`` still rebuilds that
+layout exactly. The changes to the RTL, the reference model and the testbench
+are patches in ``eco/``, and ``make eco-copy`` applies them to a copy in
+``build/eco/rev1``, where the case files are written again from the patched
+model. ``make eco`` then builds Release 1.0's layout if it is missing,
+synthesizes the patched copy, and runs the ECO stage on a copy of the routed
+database.
+
+Logic patch
+~~~~~~~~~~~
+
+No tool derives a functional patch, and a new synthesis maps unchanged logic
+differently, so the two netlists cannot simply be compared. The registers
+whose next state revision 1 changes are listed in
+``eco/changed_registers.txt``: bits 31:8 of ``u_resequencer.w3_value`` and
+bit 0 of ``u_registers.bridge_read_data``. ``scripts/eco_patch.py`` takes the
+fan-in cone of each from the patched synthesis, up to registers, macros and
+ports, whose names are those of the layout. It also fails when a changed
+register's clock or other inputs differ between the two syntheses. The stage
+(``flow/eco_patch.tcl``) adds the cones to the routed database and moves each
+changed register's D pin onto its new cone. Whole cones are larger than the
+change itself (each 8-bit field brings its incrementer and field
+multiplexer), which the bounds below allow for. Sign-off's equivalence check
+proves the patched layout against the patched synthesis, which shows that the
+list of registers is complete.
+
+The old cones that no register reads after the patch are swept, with the
+antenna diodes on their nets. Each removed cell stands in the frozen check's
+``except`` list with the register whose old cone it belonged to. ``make
+eco-except-write`` writes that list, and ``make eco-except`` fails when it
+differs from the cells that the stage removed.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell starts at the centre of the cells that it connects to. The
+fill is taken out, every existing cell is locked, and the new cells are
+legalized alone. The met1 shapes and vias within about 60 um of the new cells are
+placement blockages during that step, because a new cell under another net's
+met1 could only have its pins reached by moving that wire. The fill goes back
+after routing, and the frozen check does not compare fill, decap or tap cells.
+
+The router also moves wires of other nets near the ones that it routes,
+clock trunks among them, whatever their wire type, and the core clock passes
+its insertion-delay limit by only 19 ps. The changed nets are therefore
+routed in a scratch session (``flow/eco_route.tcl``) that reads the patched
+layout from its DEF and makes every other routed net special, with its
+shapes as special wiring, which the router leaves alone. Only the changed
+nets' wiring is taken back, by ``scripts/def_splice.py``, into the patched
+DEF. Every other net keeps its wiring exactly. A changed net is a new one, or
+an old one that gained or lost a pin. The trial needed no hold repair: the new
+paths run from register to register within one core period and pass hold at
+every corner in sign-off. A repair, if one is ever needed, is limited to the
+new endpoints, so that no other path changes.
+
+Bounds
+~~~~~~
+
+A trial run of the stage set the bounds, which the ECO's sign-off
+configuration gives as goals on the frozen check's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Trial
+     - Bound
+     - Release 1.1
+   * - Cells added
+     - 125
+     - 125
+     - 125
+   * - Cells removed (old cones, listed)
+     - 97
+     - 97
+     - 97
+   * - Nets rerouted: 179 routed again and 97 removed with the old cones
+     - 276
+     - 276
+     - 276
+
+The bounds equal the trial's figures, so any change in the patch, the
+synthesis or the stage shows as a failed goal and must be explained before
+the bounds move.
+
 Verification
 ------------
 
