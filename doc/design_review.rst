@@ -252,3 +252,83 @@ Findings of the layout
      - The outline is fixed in the flow's settings and derived once in the
        specification.
      - Floorplan check in CI and in ``make signoff``
+
+Findings of the revision 1 plan
+-------------------------------
+
+The plan for revision 1 as a functional ECO on Release 1.0's routed layout was
+reviewed by reading, against the released project. E marks its serious
+findings, and the lesser ones have no number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The patched RTL answers 0x52535131, while the register cases, the
+       reference model and the testbench's identification constant still
+       expect 0x52535130, and the model wraps every count of word 3.
+     - Serious
+     - The patches in ``eco/`` cover the RTL, the model, the testbench's
+       constant and case paths, and ``eco/design.json`` describes the copy.
+       The copy's cases are written again from the patched model.
+     - ``make eco-copy`` (the generator's check fails on Release 1.0's cases
+       and passes on the written ones), the copy's testbench in CI and in the
+       ECO's sign-off
+   * - E2
+     - A patch that also stopped frames accepted at 255 would pass cases that
+       only fail on the old RTL, and equivalence proves whatever RTL was
+       written.
+     - Serious
+     - The run ``counter_limits`` takes each stopping count through 254, 255
+       and 255 on its own while the others count, and wraps frames accepted
+       from 255 to 0 while the other three hold at 255.
+     - ``counter_limits``, which fails on Release 1.0's RTL
+       (``runs/rev1_bench.rst``), and the fault
+       ``eco/faults/accepted_saturates.patch``, which it catches
+   * - E3
+     - The frozen check does not compare fill, decap or tap cells, whole
+       cones add more cells than the change itself, and sweeping the old
+       cones removes start cells.
+     - Serious
+     - No fill is listed. The bounds come from a trial run of the stage, and
+       each swept cell is listed under ``except`` with its old cone.
+     - The ECO sign-off's frozen check and goals, ``make eco-except``
+   * - E4
+     - On a routed layout the router also moves neighbouring wires and clock
+       trunks, while the core clock has 19 ps of insertion-delay margin.
+     - Serious
+     - The changed nets are routed in a scratch session in which every other
+       net is held as special wiring, and only their wiring is spliced back.
+     - The frozen check's ``nets_rerouted`` goal, ``make eco_clock_report``
+       and the crossing table on the ECO layout
+   * - E5
+     - The testbench already has 11 of its 12 runs, and all runs must finish
+       within 40 s, so 256 timeouts of 8,577 cycles each are out of reach.
+     - Serious
+     - Both changes share one new run, and skips come from a low-water mark
+       above the free pages.
+     - The copy's design and bench checks in CI
+   * - \-
+     - The views and their check read Release 1.0's sign-off extraction, so
+       Release 1.1 could ship Release 1.0's SPEF and still pass.
+     - Minor
+     - ``make views`` takes the ECO layout and the ECO sign-off's extraction.
+     - ``make views``
+   * - \-
+     - The crossing table generator rewrites one committed table.
+     - Minor
+     - The ECO layout's table is ``doc/crossings_rev1.rst``.
+     - ``make eco_crossing_table`` in ``make signoff``
+   * - \-
+     - Hold repair on the whole layout would move the 0.055 ns lane FIFO
+       path and other paths that the change does not touch.
+     - Minor
+     - A repair, if needed, is limited to the new endpoints. The trial
+       needed none.
+     - The ECO sign-off's slack check, ``make eco_worst_paths``
