@@ -57,10 +57,10 @@ eco-synth: eco-copy
 	$(MAKE) synth RTL_DIR=$(ECO_COPY)/rtl DESIGN_DIR=$(ECO_DIR) THREADS=$(THREADS)
 
 # Logic patch, placement, routing of the changed nets and fill
-ECO_INPUTS = $(ECO) $(NETLIST) $(ECO_NETLIST) eco/changed_registers.txt scripts/eco_patch.py scripts/def_splice.py \
+ECO_LAYOUT_INPUTS = $(ECO) $(NETLIST) $(ECO_NETLIST) eco/changed_registers.txt scripts/eco_patch.py scripts/def_splice.py \
   flow/eco_patch.tcl flow/eco_route.tcl flow/eco_finish.tcl $(FLOW_COMMON)
 $(ECO_KEYS)/eco.key: FORCE
-	$(call content_key,$(ECO_INPUTS),$(ECO_PREFIX) $(LAYER_ADJUST))
+	$(call content_key,$(ECO_LAYOUT_INPUTS),$(ECO_PREFIX) $(LAYER_ADJUST))
 
 $(ECO_DEF): $(ECO_KEYS)/eco.key
 	$(PYTHON) scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --registers eco/changed_registers.txt \
