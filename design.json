@@ -86,7 +86,8 @@
       "+test=timeouts",
       "+test=ring_reset_rewrite",
       "+test=flush_line_rate",
-      "+test=scan_ring"
+      "+test=scan_ring",
+      "+test=counter_limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,7 +44,7 @@ module rsq_registers #(
 
   import rsq_pkg::*;
 
-  localparam logic [31:0] DEVICE_ID = 32'h52535130;
+  localparam logic [31:0] DEVICE_ID = 32'h52535131;
   localparam logic [8:0] LOW_WATER_RESET = 9'd16;
   localparam logic [8:0] WINDOW_WORDS = 9'(4 * CONTEXTS);
 

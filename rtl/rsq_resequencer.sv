@@ -704,6 +704,7 @@ module rsq_resequencer #(
   end
 
   // phase 0: counters
+  // Frames accepted wrap; skips, late drops and duplicate drops stop at 255.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       w3_write <= 1'b0;
@@ -737,13 +738,19 @@ module rsq_resequencer #(
           w3_value[7:0] <= result_counters[7:0] + 8'd1;
         end
         ACTION_RUN: begin
-          w3_value[15:8] <= result_counters[15:8] + 8'd1;
+          if (result_counters[15:8] != 8'hff) begin
+            w3_value[15:8] <= result_counters[15:8] + 8'd1;
+          end
         end
         ACTION_LATE: begin
-          w3_value[23:16] <= result_counters[23:16] + 8'd1;
+          if (result_counters[23:16] != 8'hff) begin
+            w3_value[23:16] <= result_counters[23:16] + 8'd1;
+          end
         end
         ACTION_DUPLICATE: begin
-          w3_value[31:24] <= result_counters[31:24] + 8'd1;
+          if (result_counters[31:24] != 8'hff) begin
+            w3_value[31:24] <= result_counters[31:24] + 8'd1;
+          end
         end
         default: begin
           w3_value <= result_counters;
