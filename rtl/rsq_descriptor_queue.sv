@@ -90,7 +90,13 @@ module rsq_descriptor_queue #(
   end
 
   // entries, each on its own gated clock
-  logic [DEPTH-1:0][BITS-1:0] entry;
+  // Zeros stand past the last entry, so the read keeps in range for every
+  // pointer value and the equivalence proof needs no x taken as don't care.
+  logic [2**POINTER_BITS-1:0][BITS-1:0] entry;
+
+  for (genvar index = DEPTH; index < 2**POINTER_BITS; index++) begin : g_unused
+    assign entry[index] = '0;
+  end
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic entry_clk;
