@@ -2,8 +2,10 @@ Crochet-RSQ hand-off views
 ==========================
 
 Crochet-RSQ is delivered as one flat hard block, ``crochet_rsq``. These views
-are written by ``make views`` from the routed layout that passed sign-off, and
-the same target checks them against that layout before you receive them.
+are written by ``make views`` from the main flow's routed layout, with the
+extraction of its sign-off, and the same target checks them against that
+layout before you receive them. From Release 1.2 on, that layout carries
+revision 1 of the block (Crochet-RSQ interface, Revisions).
 
 Files
 -----

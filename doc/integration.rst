@@ -7,9 +7,12 @@ and eight SRAMs. It takes the demodulator's eight lanes on its west edge and
 streams frames to the packet DMA from its east edge, and the demodulator's PLL
 sits in its south-west corner.
 
-The measured figures below come from the fourth whole sign-off of the routed
-layout (flow 96924e1, RTL 19588e9), recorded in the run record Fourth whole
-sign-off, and from the project's clock report on the same layout.
+The measured figures below come from the fourth whole sign-off of Release
+1.0's routed layout (flow 96924e1, RTL 19588e9), recorded in the run record
+Fourth whole sign-off, and from the project's clock report on the same layout.
+Release 1.1 left all of them unchanged. Release 1.2 rebuilds the layout with
+the same outline, keep-out and pins, so those hold for it, but its timing,
+clock and IR figures come from its own sign-off and are not yet given here.
 Every figure that rests on the SRAMs' Liberty is an estimate (see
 `SRAM timing`_).
 
@@ -261,9 +264,10 @@ late 1.10) and their setup and hold checks late by 10%.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database of
-``make signoff`` into one folder under ``build/``. They match the signed-off
-layout only when both come from the same build.
+``make views`` writes the hand-off views from the main flow's routed layout,
+with the extraction of its sign-off in ``make signoff``, into one folder under
+``build/``. They match the signed-off layout only when both come from the
+same build.
 
 ======================  ===================================================
 View                    Use
@@ -312,3 +316,29 @@ treats the SRAMs as black boxes. The chip's own DRC, density fill and LVS must
 cover the block. The IR analysis is static only, and the clock report measures
 insertion delay and skew at ss only. No timing analysis can check the byte
 clock phase rule.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Release
+     - Commit
+     - Change
+   * - 1.0
+     - 89a2379
+     - First release
+   * - 1.1
+     - ef4c52c
+     - Revision 1 as a functional ECO on the layers of Release 1.0. The
+       identification reads 0x52535131 ("RSQ1"), and the skips, late drops
+       and duplicate drops of context word 3 stop at 255 (Crochet-RSQ
+       interface, Context words). The outline and pins are those of Release
+       1.0.
+   * - 1.2
+     -
+     - Revision 1 in the sources. The layout is rebuilt from synthesis with
+       the same outline, pins and floorplan, and spare cells are added so
+       that a later change can be made in metal alone.

@@ -336,9 +336,6 @@ answered 01. A read answered 11 returns 0 in bytes 4 to 7.
    * - Read of the identification
      - 00 00 00 00 00 00 00 00
      - 00 01 00 00 52 53 51 31
-   * - The same read in revision 0
-     - 00 00 00 00 00 00 00 00
-     - 00 01 00 00 52 53 51 30
    * - Write of 0x1AB to CONTROL
      - 00 80 00 01 00 00 01 AB
      - 00 81 00 01 00 00 01 AB
@@ -370,7 +367,7 @@ context word 3 follow the rules in `Context words`_.
    * - 0x0000
      - RO
      - 0x52535131
-     - Identification, "RSQ1" (see `Revisions`_)
+     - Identification, "RSQ1"
    * - 0x0001
      - RW
      - 0x00000010
@@ -398,30 +395,6 @@ context word 3 follow the rules in `Context words`_.
      -
      - Word w of context c, c below ``CONTEXTS``
 
-Revisions
-~~~~~~~~~
-
-This document gives revision 1. Revision 0 differs only in the identification
-value and in the word 3 counters, and you can tell the two apart by reading
-the identification register.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 30 46
-
-   * - Revision
-     - Release
-     - Identification
-     - Skips, late drops and duplicate drops (word 3)
-   * - 0
-     - 1.0
-     - 0x52535130 ("RSQ0")
-     - Wrap from 255 to 0
-   * - 1
-     - 1.1
-     - 0x52535131 ("RSQ1")
-     - Stop at 255
-
 Context words
 -------------
 
@@ -429,7 +402,7 @@ Each of the ``CONTEXTS`` DSID contexts (50 in this build) has four words at
 0x0100 + 4c + w. Addresses from 0x0100 + 4 x ``CONTEXTS`` up are unused and
 answered with status 11. The frames accepted count of word 3 wraps from 255 to
 0, while skips, late drops and duplicate drops stop at 255 and keep that value
-until the context is made fresh again. In revision 0 all four counts wrap.
+until the context is made fresh again.
 
 .. list-table::
    :header-rows: 1
@@ -696,3 +669,33 @@ CRC-32 is wrong; otherwise as a good frame. Only good frames reach egress.
 
 A byte with ``lane_start`` always begins a new frame. Bytes outside a frame
 are ignored.
+
+Revisions
+---------
+
+This document gives revision 1 of the block. Release 1.0 differs from it only
+in the identification, which reads 0x52535130 ("RSQ0") there, and in word 3,
+where all four counts wrap from 255 to 0. Software can read the identification
+register to tell the two apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Release
+     - Commit
+     - Change
+   * - 1.0
+     - 89a2379
+     - First release
+   * - 1.1
+     - ef4c52c
+     - Revision 1 (identification 0x52535131, and skips, late drops and
+       duplicate drops of word 3 stop at 255), made as a functional ECO on
+       the layers of Release 1.0
+   * - 1.2
+     -
+     - Revision 1 in the RTL. The layout is rebuilt from synthesis with the
+       same outline, pins and floorplan, and spare cells are added so that a
+       later change can be made in metal alone. The ports and registers are
+       those of Release 1.1.

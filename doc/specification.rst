@@ -963,9 +963,7 @@ fresh context sets the word to one frame accepted and no other event. Frames
 accepted wraps. Skips, late drops and duplicate drops stop at 255, because
 they count rare faults that software samples slowly, and a wrapped count
 would read as a small one. A count that has reached 255 is written back
-unchanged, so the bypass passes 255 on as well. In revision 0 (Release 1.0)
-all four counts wrap. The revisions are listed in the interface document
-(Crochet-RSQ interface, Revisions).
+unchanged, so the bypass passes 255 on as well.
 
 .. list-table::
    :header-rows: 1
@@ -1336,9 +1334,8 @@ The register block (``rsq_registers``, core clock) holds CONTROL, the counters
 and the core side of the bridge. The ring node (``rsq_ring_node``, ring clock)
 forwards ring frames, takes the frames addressed to it and holds the ring side
 of the bridge. The ring frame, the register map and the context words are given
-in the interface document (Crochet-RSQ interface, Register ring, Register map,
-Revisions and Context words). Revision 1 has its own identification value, so
-that software can tell it from revision 0.
+in the interface document (Crochet-RSQ interface, Register ring, Register map
+and Context words). The identification register reads 0x52535131 ("RSQ1").
 
 Counters
 ~~~~~~~~
@@ -1591,96 +1588,41 @@ straps, and met5 carries nothing else. The SRAMs' met4 supply pins join met5
 straps that cross them. The block is fed at the ends of its met5 straps on the
 die edges. Static drop is at most 3% per rail, with each SRAM taken as 3.5 mW.
 
-Revision 1 as an ECO
---------------------
-
-Release 1.1 carries revision 1 (see the interface document, Revisions) as a
-functional ECO on the routed layout of Release 1.0. The RTL, model, testbench
-and flow of Release 1.0 stay as they are, so ``make`` still rebuilds that
-layout exactly. The changes to the RTL, the reference model and the testbench
-are patches in ``eco/``, and ``make eco-copy`` applies them to a copy in
-``build/eco/rev1``, where the case files are written again from the patched
-model. ``make eco`` then builds Release 1.0's layout if it is missing,
-synthesizes the patched copy, and runs the ECO stage on a copy of the routed
-database.
-
-Logic patch
-~~~~~~~~~~~
-
-No tool derives a functional patch, and a new synthesis maps unchanged logic
-differently, so the two netlists cannot simply be compared. The registers
-whose next state revision 1 changes are listed in
-``eco/changed_registers.txt``: bits 31:8 of ``u_resequencer.w3_value`` and
-bit 0 of ``u_registers.bridge_read_data``. ``scripts/eco_patch.py`` takes the
-fan-in cone of each from the patched synthesis, up to registers, macros and
-ports, whose names are those of the layout. It also fails when a changed
-register's clock or other inputs differ between the two syntheses. The stage
-(``flow/eco_patch.tcl``) adds the cones to the routed database and moves each
-changed register's D pin onto its new cone. Whole cones are larger than the
-change itself (each 8-bit field brings its incrementer and field
-multiplexer), which the bounds below allow for. Sign-off's equivalence check
-proves the patched layout against the patched synthesis, which shows that the
-list of registers is complete.
-
-The old cones that no register reads after the patch are swept, with the
-antenna diodes on their nets. Each removed cell stands in the frozen check's
-``except`` list with the register whose old cone it belonged to. ``make
-eco-except-write`` writes that list, and ``make eco-except`` fails when it
-differs from the cells that the stage removed.
-
-Placement and routing
-~~~~~~~~~~~~~~~~~~~~~
-
-Each new cell starts at the centre of the cells that it connects to. The
-fill is taken out, every existing cell is locked, and the new cells are
-legalized alone. The met1 shapes and vias within about 60 um of the new cells are
-placement blockages during that step, because a new cell under another net's
-met1 could only have its pins reached by moving that wire. The fill goes back
-after routing, and the frozen check does not compare fill, decap or tap cells.
-
-The router also moves wires of other nets near the ones that it routes,
-clock trunks among them, whatever their wire type, and the core clock passes
-its insertion-delay limit by only 19 ps. The changed nets are therefore
-routed in a scratch session (``flow/eco_route.tcl``) that reads the patched
-layout from its DEF and makes every other routed net special, with its
-shapes as special wiring, which the router leaves alone. Only the changed
-nets' wiring is taken back, by ``scripts/def_splice.py``, into the patched
-DEF. Every other net keeps its wiring exactly. A changed net is a new one, or
-an old one that gained or lost a pin. The trial needed no hold repair: the new
-paths run from register to register within one core period and pass hold at
-every corner in sign-off. A repair, if one is ever needed, is limited to the
-new endpoints, so that no other path changes.
-
-Bounds
-~~~~~~
-
-A trial run of the stage set the bounds, which the ECO's sign-off
-configuration gives as goals on the frozen check's figures.
+Revisions
+---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 12 14 74
 
-   * - Figure
-     - Trial
-     - Bound
-     - Release 1.1
-   * - Cells added
-     - 125
-     - 125
-     - 125
-   * - Cells removed (old cones, listed)
-     - 97
-     - 97
-     - 97
-   * - Nets rerouted: 179 routed again and 97 removed with the old cones
-     - 276
-     - 276
-     - 276
+   * - Release
+     - Commit
+     - Change
+   * - 1.0
+     - 89a2379
+     - First release
+   * - 1.1
+     - ef4c52c
+     - Revision 1 (identification 0x52535131, and skips, late drops and
+       duplicate drops of context word 3 stop at 255), made as a functional
+       ECO on the layers of Release 1.0
+   * - 1.2
+     -
+     - Revision 1 in the RTL, reference model and testbench. The layout is
+       rebuilt from synthesis with the same outline, pins and floorplan, and
+       spare cells are added so that a later change can be made in metal
+       alone.
 
-The bounds equal the trial's figures, so any change in the patch, the
-synthesis or the stage shows as a failed goal and must be explained before
-the bounds move.
+Release 1.1's ECO
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 kept the RTL and the routed layout of Release 1.0 and applied
+revision 1 as patches to a copy of the sources. The fan-in cones of the
+changed registers were taken from the copy's synthesis and added to the routed
+database, the old cones were swept, and only the changed nets were routed
+again, with every other cell and net held as it was. The ECO was bounded at
+125 cells added, 97 removed and 276 nets rerouted, and its stage is kept in
+that release's commit alone.
 
 Verification
 ------------
