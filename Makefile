@@ -283,8 +283,6 @@ equivalence: $(DETAIL)
 # The stages are made one at a time so that detailed routing gets its own
 # thread count. Every check runs even after one fails, and the target fails
 # at the end if any did. OWN_CHECKS lists the project's own check targets.
-# Release 1.1's ECO layout follows with its own sign-off run and the checks of
-# ECO_OWN_CHECKS.
 ROUTE_THREADS ?= 8
 SIGNOFF := signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
@@ -300,15 +298,30 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	@for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) || echo $$check >> $(SIGNOFF_FAILED); done
-
-	$(MAKE) eco THREADS=$(THREADS) || echo eco >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/$(TOP)_rev1.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff-rev1 >> $(SIGNOFF_FAILED)
-	@for check in $(ECO_OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+
+# Metal-only change
+# METAL_DEF is a copy of the routed DEF with its connections edited, and
+# METAL_NETS lists the nets that the edit touched, one a line. They are
+# routed again with every other net held, and their wiring is spliced into a
+# copy of METAL_DEF.
+METAL_DIR ?= $(BUILD)/metal
+METAL_DEF ?=
+METAL_NETS ?=
+.PHONY: held_route
+
+held_route: $(CELL_LEF) $(MACRO_LEFS)
+	@test -f "$(METAL_DEF)" && test -f "$(METAL_NETS)" || { echo "held_route: set METAL_DEF and METAL_NETS to an edited DEF and its nets"; exit 1; }
+	@mkdir -p $(METAL_DIR)
+	DEF=$(METAL_DEF) NETS=$(METAL_NETS) OUT=$(METAL_DIR)/held_route.def DRC_REPORT=$(METAL_DIR)/held_route.drc.rpt \
+	  $(PNR_RUN) flow/held_route.tcl > $(METAL_DIR)/held_route.log 2>&1 || { tail -30 $(METAL_DIR)/held_route.log; exit 1; }
+	@grep -h "^held_route:" $(METAL_DIR)/held_route.log
+	@grep -h "Number of violations" $(METAL_DIR)/held_route.log | tail -1
+	$(PYTHON) scripts/def_splice.py --into $(METAL_DEF) --wiring $(METAL_DIR)/held_route.def --nets $(METAL_NETS) \
+	  --out $(METAL_DIR)/spliced.def
 
 clean-flow:
 	rm -rf $(DESIGN_DIR)
 
 -include scripts/checks.mk
 -include scripts/views.mk
--include eco/eco.mk

@@ -47,11 +47,6 @@ open_step() {
 # testbench on the RTL, and the mutants that it must catch
 step bench signoff run signoff/crochet_rsq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
-# revision 1: the patched copy in build/eco/rev1 (its cases written by its own
-# model), then its testbench on the patched RTL, and the mutants it must catch
-step eco_copy make eco-copy
-step bench_rev1 signoff run signoff/crochet_rsq_rev1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rev1_bench
-
 # flow through global placement, then equivalence of its netlist
 step flow make ci-flow
 open_step equivalence make equivalence

@@ -2,8 +2,13 @@ include = ["signoff/crochet_rsq.limits.toml", "signoff/crochet_rsq_common.toml"]
 design = "design.json"
 patience = 3
 
-# Release 1.0
+# Release 1.2, built from synthesis with revision 1 in the RTL
 [files]
 synth = "build/crochet_rsq/synth.v"
 def = "build/crochet_rsq/final.def"
 gds = "build/crochet_rsq/final.gds"
+
+# frames accepted stopping at 255 like the other counts of context word 3
+[[fault]]
+patch = "signoff/faults/accepted_saturates.patch"
+fails = "bench:run/test=counter_limits"

@@ -852,9 +852,9 @@ module crochet_rsq_tb;
   // ---------------------------------------------------------------------
   // Directed cases from the reference model
 
-  // Case files of revision 1's copy, written by its own model; the bench runs
-  // from the project's root
-  localparam string CASES = "build/eco/rev1/tests/cases";
+  // Case files written by the reference model; the bench runs from the
+  // project's root
+  localparam string CASES = "tests/cases";
 
   int case_frame [int];
 

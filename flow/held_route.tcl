@@ -1,0 +1,91 @@
+# Routing of listed nets with the others held
+
+# The router also moves wires of other nets near the ones that it routes,
+# clock trunks among them, whatever their wire type. This scratch session
+# therefore turns every other routed net into a special net, whose wiring
+# the router leaves alone. Only the listed nets' wiring is taken from here.
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set_thread_count $::env(THREADS)
+
+set block [ord::get_db_block]
+
+# Clear the old wiring of the listed nets
+set listed {}
+set file [open $::env(NETS)]
+foreach name [split [string trim [read $file]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "held_route: no net $name in $::env(DEF)"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set listed $name 1
+}
+close $file
+
+# Split a rectangle into ones of even width and height
+# A special wire is kept as a centre line, so a patch that is an odd number
+# of database units wide becomes two overlapping ones, each 5 units less.
+proc even_spans {low high} {
+  if {($high - $low) % 2 == 0} {
+    return [list [list $low $high]]
+  }
+  return [list [list $low [expr {$high - 5}]] [list [expr {$low + 5}] $high]]
+}
+
+proc even_boxes {xmin ymin xmax ymax} {
+  set boxes {}
+  foreach xs [even_spans $xmin $xmax] {
+    foreach ys [even_spans $ymin $ymax] {
+      lappend boxes [list [lindex $xs 0] [lindex $ys 0] [lindex $xs 1] [lindex $ys 1]]
+    }
+  }
+  return $boxes
+}
+
+# Hold every other routed net as special wiring
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set held 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $listed [$net getName]]} {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+      set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      foreach box [even_boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+        odb::dbSBox_create $special [$shape getTechLayer] {*}$box NONE
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "held_route: held $held nets as special wiring, routing [dict size $listed]"
+
+# Route the listed nets on met1 to met4
+lassign $::env(LAYER_ADJUST) met1 met2 met3 met4
+set_global_routing_layer_adjustment met1 $met1
+set_global_routing_layer_adjustment met2 $met2
+set_global_routing_layer_adjustment met3 $met3
+set_global_routing_layer_adjustment met4 $met4
+set_routing_layers -signal met1-met4 -clock met3-met4
+global_route -verbose
+detailed_route -output_drc $::env(DRC_REPORT) -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+write_def $::env(OUT)
