@@ -5,8 +5,8 @@ KIT_VERILOG := $(PDK_LIB)/sky130_fd_sc_hd/verilog
 
 include tools/own_checks.mk
 
-OWN_CHECKS += scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources
-.PHONY: scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources power_sources_write worst_paths sram_slew \
+OWN_CHECKS += chain_list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources
+.PHONY: chain_list test-chain-list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources power_sources_write worst_paths sram_slew \
   test-scan-shift test-reset-four-state test-crossing-table
 
 # Simulation models
@@ -43,6 +43,15 @@ scan_shift_routed:
 
 test-scan-shift:
 	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) tests/test_scan_shift.sh
+
+# Chain list against the scan flops of the routed layout
+CHAIN_DEF ?= $(DESIGN_DIR)/final.def
+
+chain_list:
+	$(PYTHON) scripts/check_chain_list.py --def $(CHAIN_DEF) --chains $(SCAN_CHAINS) --lef $(KIT_CELL_LEF)
+
+test-chain-list:
+	tests/test_chain_list.sh $(CHAIN_DEF) $(SCAN_CHAINS) $(KIT_CELL_LEF)
 
 # Four-state reset of the RTL, or of a netlist given as RESET_NETLIST
 RESET_RTL_DIR ?= rtl

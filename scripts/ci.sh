@@ -53,6 +53,11 @@ open_step equivalence make equivalence
 step scan_shift make scan_shift
 step scan_shift_case make test-scan-shift
 
+# every scan flop of the placed layout in the chain list, and the check's
+# own failing cases
+step chain_list make chain_list CHAIN_DEF=build/crochet_rsq/placed.def
+step chain_list_case make test-chain-list CHAIN_DEF=build/crochet_rsq/placed.def
+
 # constraints and taps of the placed layout
 placed=build/crochet_rsq/placed.def
 step early signoff run signoff/crochet_rsq.toml --early $placed --out build/signoff/ci_early
