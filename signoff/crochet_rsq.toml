@@ -12,3 +12,10 @@ gds = "build/crochet_rsq/final.gds"
 [[fault]]
 patch = "signoff/faults/accepted_saturates.patch"
 fails = "bench:run/test=counter_limits"
+
+# outline and pins of Release 1.1, written from its routed DEF by
+# scripts/write_pin_def.py
+[frozen]
+start = "signoff/release_1_1_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a drop-in replacement for the integrator: the same ports, pins, pin order and outline as Release 1.1"
