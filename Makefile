@@ -47,10 +47,13 @@ KEEPOUT ?= 400
 BANK_X ?= 520
 PLACE_DENSITY ?= 0.55
 PLACE_SEED ?= 1
+# Pitch of the spare cell groups in um, halved over the resequencer and the
+# register block
+SPARE_PITCH ?= 250
 CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_2
 
 export TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LIBS MACRO_LEFS PLATFORM_DIR
-export TOP THREADS DIE_AREA CORE_AREA UTILIZATION KEEPOUT BANK_X PLACE_DENSITY PLACE_SEED
+export TOP THREADS DIE_AREA CORE_AREA UTILIZATION KEEPOUT BANK_X PLACE_DENSITY PLACE_SEED SPARE_PITCH
 FLOW_DIR := flow
 export DESIGN_DIR FLOW_DIR
 export SDC := $(SDC_FUNC)
@@ -64,7 +67,7 @@ PLACED_DEF := $(DESIGN_DIR)/placed.def
 CTS_TRIAL := $(DESIGN_DIR)/5_cts_trial.odb
 PICTURE_PNG := $(DESIGN_DIR)/placed.png
 
-.PHONY: all synth floorplan scan place detail ci-flow checks cts_trial cts clock_report clock_report_cts clock_eco test-clock-report groute route gds routed_picture picture equivalence signoff clean-flow FORCE
+.PHONY: all synth floorplan scan place detail ci-flow checks cts_trial cts clock_report clock_report_cts clock_eco test-clock-report groute route gds routed_picture spare_picture picture equivalence signoff clean-flow FORCE
 all: detail
 
 # Content keys
@@ -142,9 +145,9 @@ $(SCAN): $(KEYS)/scan.key
 	STAGE_INPUT=$(FLOORPLAN) $(call run_stage,scan_swap,2_scan)
 scan: $(SCAN)
 
-PLACE_INPUTS = $(SCAN) $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/reports.tcl
+PLACE_INPUTS = $(SCAN) $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reports.tcl
 $(KEYS)/place.key: FORCE $(SCAN)
-	$(call content_key,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PLACE_SEED))
+	$(call content_key,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PLACE_SEED) $(SPARE_PITCH))
 $(PLACE): $(KEYS)/place.key
 	STAGE_INPUT=$(SCAN) $(call run_stage,global_place,3_place)
 place: $(PLACE)
@@ -240,6 +243,23 @@ clock_report_cts: $(CTS)
 	STAGE_INPUT=$(CTS) CORNERS=slow CLOCK_REPORT=5_cts.clocks $(PNR_RUN) flow/clock_report.tcl > $(DESIGN_DIR)/5_cts.clocks.log 2>&1; \
 	  status=$$?; grep -h "^PASS\|^FAIL\|^clock report" $(DESIGN_DIR)/5_cts.clocks.log; exit $$status
 
+# Spare cell list
+# The committed list gives every spare cell with its clock and place, and
+# spare_list fails when it differs from the final layout.
+SPARE_LIST := doc/spare_cells.txt
+.PHONY: spare_list spare_list_write
+spare_list_write: $(ECO)
+	STAGE_INPUT=$(ECO) SPARE_LIST=$(SPARE_LIST) $(PNR_RUN) flow/spare_list.tcl > $(DESIGN_DIR)/spare_list.log 2>&1 \
+	  || { tail -20 $(DESIGN_DIR)/spare_list.log; exit 1; }
+	@grep -h "^listed" $(DESIGN_DIR)/spare_list.log
+
+spare_list: $(ECO)
+	STAGE_INPUT=$(ECO) SPARE_LIST=$(DESIGN_DIR)/spare_cells.txt $(PNR_RUN) flow/spare_list.tcl > $(DESIGN_DIR)/spare_list.log 2>&1 \
+	  || { tail -20 $(DESIGN_DIR)/spare_list.log; echo "FAIL spare_list: the list could not be written"; exit 1; }
+	@grep -h "^listed" $(DESIGN_DIR)/spare_list.log
+	@if diff -q $(SPARE_LIST) $(DESIGN_DIR)/spare_cells.txt > /dev/null; then echo "PASS spare_list: $(SPARE_LIST) matches the layout"; \
+	  else diff $(SPARE_LIST) $(DESIGN_DIR)/spare_cells.txt | head -10; echo "FAIL spare_list: $(SPARE_LIST) differs from the layout"; exit 1; fi
+
 # Stream-out
 # The technology file's LEF paths count from the DEF's folder.
 GDS := $(DESIGN_DIR)/final.gds
@@ -262,6 +282,14 @@ $(ROUTED_PNG): $(ECO) flow/picture.tcl
 	  $(PICTURE_RUN) flow/picture.tcl > $(DESIGN_DIR)/routed_picture.log 2>&1
 	$(SHRINK) $(DESIGN_DIR)/routed_full.png -resize 800x -colors 16 $@
 routed_picture: $(ROUTED_PNG)
+
+# Picture of the routed layout with the spare cells ringed
+SPARE_PNG := $(DESIGN_DIR)/spares.png
+$(SPARE_PNG): $(ROUTED_PNG) scripts/mark_cells.py
+	$(PYTHON) scripts/mark_cells.py --def $(DESIGN_DIR)/final.def --prefix spare_ --picture $(DESIGN_DIR)/routed_full.png \
+	  --out $(DESIGN_DIR)/spares_marked.png --convert $(SHRINK)
+	$(SHRINK) $(DESIGN_DIR)/spares_marked.png -resize 800x -colors 16 $@
+spare_picture: $(SPARE_PNG)
 
 # Picture of the placed layout
 $(PICTURE_PNG): $(DETAIL) flow/picture.tcl
@@ -287,7 +315,7 @@ ROUTE_THREADS ?= 8
 SIGNOFF := signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_FAILED := $(SIGNOFF_OUT).failed
-OWN_CHECKS ?= clock_report
+OWN_CHECKS ?= clock_report spare_list
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record
 SIGNOFF_ARGS ?=
 

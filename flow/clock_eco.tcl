@@ -154,9 +154,12 @@ proc swap_late_roots {target} {
 }
 
 # Free the tree for the edits
-# No repair runs in this stage, so nothing else can touch the tree.
+# The spare gates stay kept, since the repairs of the later rounds would
+# otherwise be free to resize or remove them.
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  if {![string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
 }
 
 # Route on the flow's layers and capacities
@@ -478,6 +481,9 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(DESIGN_DIR)/8_clock_eco.antenna.rpt
+
+# Wire the spare outputs' stubs
+draw_spare_stubs
 
 write_stage 8_clock_eco
 write_def $::env(DESIGN_DIR)/final.def

@@ -24,6 +24,9 @@ foreach row [$block getRows] {
 # Place for timing at the slow corner
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Make the spare cells among the first placement
+source $::env(FLOW_DIR)/spares.tcl
+
 # Stitch the chains by the first placement
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

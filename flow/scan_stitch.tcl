@@ -4,39 +4,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 
-# Trace a clock pin back to the mux at the root of its tree
-proc clock_domain {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-        break
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[regexp {u_(core|half|quarter|ring)_mux} [$inst getName] -> domain]} {
-      return $domain
-    }
-    set master_name [[$inst getMaster] getName]
-    if {[string match *lclkp* $master_name]} {
-      set iterm [$inst findITerm CLK]
-    } elseif {[regexp {__(clk)?(buf|inv)} $master_name]} {
-      set iterm [$inst findITerm A]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Sort the scan flops of each domain
 array set domain_flops {}
 set lost {}
@@ -88,11 +55,6 @@ while {$given < $free_chains} {
 }
 if {[info exists domain_flops(ring)]} {
   set domain_chains(ring) 1
-}
-
-proc inst_xy {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Order a strip of flops as a snake of bands
@@ -201,7 +163,7 @@ close $chain_file
 
 # Remove tie cells that drove only the scan outputs
 foreach inst [$block getInsts] {
-  if {![string match *conb* [[$inst getMaster] getName]]} {
+  if {![string match *conb* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set used 0
