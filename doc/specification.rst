@@ -1588,6 +1588,99 @@ straps, and met5 carries nothing else. The SRAMs' met4 supply pins join met5
 straps that cross them. The block is fed at the ends of its met5 straps on the
 die edges. Static drop is at most 3% per rail, with each SRAM taken as 3.5 mW.
 
+Spare cells
+-----------
+
+Spare cells let a later change of a few dozen gates be made in metal alone,
+on met1 to met4 and their vias, with every cell, fill and tap where it
+stands. The mix is sized by revision 1, whose cones were built from
+inverters, NAND, NOR and AND-OR gates, with XOR for incrementers, NAND3 for
+compares and MUX2 for field selects. Each group holds one of each of the
+cells below, two of the inverters, NAND2 and NOR2, and one tie cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``inv_2``
+     - 2
+     - Inversion, polarity fixes
+   * - ``buf_2``
+     - 1
+     - Buffering a new load
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - General logic, incrementer carries
+   * - ``nand3_1``, ``and2_1``
+     - 1 each
+     - Compares and enables
+   * - ``xor2_1``
+     - 1
+     - Incrementer and compare bits
+   * - ``a21oi_1``, ``o21ai_1``, ``a22oi_1``
+     - 1 each
+     - Hold and select terms
+   * - ``mux2_1``
+     - 1
+     - Field selects
+   * - ``conb_1``
+     - 1
+     - Ties every gate input of the group low (LO), and keeps HI for a
+       change
+
+The groups stand at a pitch of 250 um in x and y, starting half a pitch
+inside the core, and at half that pitch over the resequencer and the register
+block (the middle 80% of their cells along each axis, from the first global
+placement). A group takes two or three rows of about 24 um, and no group
+stands within 40 um of an SRAM or of the keep-out, so the bank channels and
+the channels of the memory group hold none. The settings give the pitch
+(``SPARE_PITCH``), and ``flow/spares.tcl`` makes the groups right after the
+first global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Groups
+     - 40
+   * - Spare gates and ties
+     - 600
+   * - Spare flip-flops (core, half, quarter, ring)
+     - 28 (12, 4, 8, 4)
+   * - Spare cells against the design's cells
+     - about 1.4%
+
+Spare gates are fixed in place and kept from optimization, as are their tie
+nets. Every gate output, and the tie's HI output, is alone on a net of its
+own with an mcon on its li1 pin and a met1 stub of 0.17 um along the pin, so
+that a change reaches it from met1 without a new contact. The stubs stand as
+met1 obstructions of their own shape while the layout is routed, so that no
+other wire comes within spacing of them, and become wiring in the clock
+balance stage.
+
+Spare flip-flops are scan flip-flops (``sdfxtp_1``) on their domain's clock,
+made with the gates, before the chains are stitched, so that every one sits
+in a chain. Each domain's flops go to the groups that stand among at least
+eight of that domain's registers within 100 um, and each flop is placed at
+the middle of the eight nearest, so that no tree reaches further than
+before. Groups outside those areas hold gates alone. The flops are left to
+the tree builder, which stops on a flop that it may not touch, and their D
+pins are tied to their group's LO net.
+
+To use a spare, you disconnect its inputs from the group's LO net, connect
+them and its output net to the logic of the change, route only the touched
+nets with every other net held, and sign the layout off with the base layers
+frozen, as the README describes under Metal-only changes. A spare flop's D and Q are rewired the
+same way, and its scan connection stays. ``doc/spare_cells.txt`` lists every
+spare cell with its clock and place. It is written from the routed layout by
+``make spare_list_write``, and ``make spare_list``, one of the own checks of
+``make signoff``, fails when the two differ.
+
 Revisions
 ---------
 
