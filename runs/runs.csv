@@ -32,3 +32,6 @@ core_window_3.32_small_leaves,19588e9,50,clock ECO on the routed layout,0.584,no
 core_window_3.40,19588e9,50,clock ECO on the routed layout,-0.995,not recorded,not recorded,not recorded,not recorded,0.090,569,0,not recorded,not recorded,0.4596,core_insertion_margin.rst
 sram_slew_limit_alone,19588e9,50,global route,0.164,0.000,2.512,2.561,15.226,0.065,7 edges short,not routed,50881,667306,0.4596,signoff_fourth.rst
 signoff_fourth,19588e9,50,clock ECO on the routed layout,1.379,0.000,2.961,2.784,15.449,0.061,23,0,273386,3070013,0.4596,signoff_fourth.rst
+respin_no_spares,3ab0573,50,clock ECO on the routed layout,1.472,0.000,3.434,2.891,14.986,0.073,504,0,274479,3070013,0.4595,spare_cells.rst
+spares_stubs_beside_inputs,3ab0573,50,detailed route,not reached,not reached,not reached,not reached,not reached,not reached,679,56,not recorded,not recorded,0.4595,spare_cells.rst
+spares_final,e39c48f,50,clock ECO on the routed layout,1.224,0.000,3.650,2.492,14.909,0.081,340,0,275163,3070013,0.4595,spare_cells.rst
