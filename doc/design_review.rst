@@ -258,7 +258,9 @@ Findings of the revision 1 plan
 
 The plan for revision 1 as a functional ECO on Release 1.0's routed layout was
 reviewed by reading, against the released project. E marks its serious
-findings, and the lesser ones have no number.
+findings, and the lesser ones have no number. The checks named here belong to
+Release 1.1 (ef4c52c) and retired with the ECO once revision 1 went into the
+sources.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +334,85 @@ findings, and the lesser ones have no number.
      - A repair, if needed, is limited to the new endpoints. The trial
        needed none.
      - The ECO sign-off's slack check, ``make eco_worst_paths``
+
+Findings of the Release 1.2 plan
+--------------------------------
+
+The plan for Release 1.2, a full-layer respin of revision 1 with spare
+cells, was reviewed by reading, against Release 1.1. P marks its serious
+findings, and the lesser ones have no number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The stitcher takes only flops that already have a scan input and scan
+       enable, so a plain spare flop made after the stitch sits in no chain,
+       and the scan-shift bench checks only the chains of the chain list.
+     - Serious
+     - Spare flops are scan flops made after the first global placement and
+       before the stitch, on their domain's tree with scan enable on
+       ``scan_en``.
+     - ``make chain_list`` in ``make signoff`` and CI, which
+       ``tests/test_chain_list.sh`` shows failing on a flop left out; 28
+       spare flops among 13,758 listed (``runs/spare_cells.rst``)
+   * - P2
+     - Cell pins are on li1 and the router starts at met1, so a spare output
+       that was never routed has no contact, and using it needs a new mcon.
+     - Serious
+     - Every spare output and the kept tie output get an mcon and a met1
+       stub when the spares are made.
+     - The metal-only trial (``runs/spare_trial.rst``) and the sign-off DRC
+       and LVS of the layout
+   * - P3
+     - With the patches gone, ``make eco-copy``'s must-fail check passes and
+       CI fails, and the ECO stage cannot make a metal-only change.
+     - Serious
+     - The patched copy, its configuration, its CI steps and the ECO stage
+       retire together. Held routing and the DEF splice stay for metal-only
+       changes.
+     - CI on the landing that retired them (9827b8c) and on every later one
+   * - P4
+     - Spare core flops at a regular pitch would stand up to 1.5 mm beyond
+       the farthest core sink, against 19 ps of insertion margin.
+     - Serious
+     - Spare flops go only where eight or more of their domain's registers
+       stand within 100 um, each at the middle of the eight nearest, and
+       groups elsewhere hold gates alone.
+     - The tree trial (``make clock_report_cts``, core 3.458 ns) and the
+       clock report at sign-off (``runs/spare_cells.rst``,
+       ``runs/release_1_2.rst``)
+   * - P5
+     - The bench already drives its inputs after the edge, so the gain of
+       the falling-edge trial was overstated, and the bench is held fixed
+       after this release.
+     - Minor
+     - The bench drives at the falling edge, shortens the timeouts run, and
+       is measured in instructions executed as well as seconds.
+     - ``runs/bench_speed.rst``
+   * - \-
+     - A range clamp on the descriptor queue's read has an arm that no state
+       reaches, which costs branch coverage.
+     - Minor
+     - Zeros stand past the last entry, so the read needs no arm.
+     - Coverage in sign-off, and the first equivalence job with x taken as
+       free (``make equivalence``)
+   * - \-
+     - With core spare flops alone, the lanes, the lane writer and the ring
+       node would have no spare register on their own clock.
+     - Minor
+     - Each clocked domain gets spare flops: core 12, half 4, quarter 8,
+       ring 4.
+     - ``doc/spare_cells.txt``, checked by ``make spare_list``
+   * - \-
+     - The first spare mix lacked the cells that revision 1's cones used.
+     - Minor
+     - XOR2, NAND3, AOI21, OAI21, AOI22 and MUX2 are in every group.
+     - The specification (Spare cells)
+
