@@ -284,3 +284,6 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+
+# Join the spares to the supplies
+global_connect
