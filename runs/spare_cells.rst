@@ -111,5 +111,22 @@ equal to the layout and failed on a copy with one place changed.
      - not reached
      - 3.480 ns
 
+Supply pins
+-----------
+
+CI's check of the placed design then failed on the spares' supply pins::
+
+    FAIL supplies: 2512 problems
+      spare_0_conb_1_0/VGND is not on VGND
+
+Cells made in the database get no supply connection until the next global
+connection, which the flow makes only at detailed routing. The spare stage
+now connects them itself (4d23677). The tree stage came out the same (core
+3.458 ns in the tree trial), but the antenna repair placed its diodes
+elsewhere, and the layout differs from there on. On that layout every clock
+target is met again, with the core at 3.474 ns, half at 3.733 ns, quarter at
+3.795 ns, and at most 0.495 ns of skew on a crossing (``clk_half`` to
+``clk_core``). The spare list is unchanged.
+
 Not checked here: sign-off of these layouts, which the release run covers,
 and the use of a spare, which the metal-only trial covers.
