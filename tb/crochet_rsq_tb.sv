@@ -9,8 +9,6 @@ module crochet_rsq_tb;
   // run settings
   real core_period_ns;
   real ring_period_ns;
-  real lane_delay_ns;
-  real ring_delay_ns;
   string test_name;
   int unsigned seed;
   longint watchdog_cycles;
@@ -144,6 +142,8 @@ module crochet_rsq_tb;
     return slot;
   endfunction
 
+  // Inputs change on the falling edge, in the time step that the clock
+  // already takes, so that no step of its own is spent on them.
   initial begin
     clk_core = 1'b0;
     wait (settings_ready);
@@ -151,10 +151,9 @@ module crochet_rsq_tb;
       #(core_period_ns / 2.0);
       core_sample();
       clk_core = 1'b1;
-      #(lane_delay_ns);
-      core_drive();
-      #(core_period_ns / 2.0 - lane_delay_ns);
+      #(core_period_ns / 2.0);
       clk_core = 1'b0;
+      core_drive();
     end
   end
 
@@ -649,10 +648,9 @@ module crochet_rsq_tb;
       #(ring_period_ns / 2.0);
       ring_sample();
       clk_ring = 1'b1;
-      #(ring_delay_ns);
-      ring_drive();
-      #(ring_period_ns / 2.0 - ring_delay_ns);
+      #(ring_period_ns / 2.0);
       clk_ring = 1'b0;
+      ring_drive();
     end
   end
 
@@ -2785,8 +2783,6 @@ module crochet_rsq_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $timeformat(-9, 0, " ns", 0);
-    lane_delay_ns = 2.0;
-    ring_delay_ns = 5.0;
     error_limit = 20;
     core_edge = 0;
     e0_edge = 0;
@@ -2824,7 +2820,7 @@ module crochet_rsq_tb;
     // both resets at their minimum length, together
     #(1.0);
     repeat (4) @(posedge clk_ring);
-    #(ring_delay_ns);
+    @(negedge clk_ring);
     rst_ring_n = 1'b1;
     wait (core_reset_countdown == 0);
     while (!reset_sampled_high) @(posedge clk_core);
