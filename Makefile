@@ -353,3 +353,4 @@ clean-flow:
 
 -include scripts/checks.mk
 -include scripts/views.mk
+-include scripts/spare_trial.mk
