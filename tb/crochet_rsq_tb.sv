@@ -143,15 +143,21 @@ module crochet_rsq_tb;
   endfunction
 
   // Inputs change on the falling edge, in the time step that the clock
-  // already takes, so that no step of its own is spent on them.
+  // already takes, so that no step of its own is spent on them. The clock is
+  // high for 1 ns only, so that the falling edge also shares the step in
+  // which the SRAM models set their outputs to x, 1 ns after the rising edge.
+  // Every register of the RTL takes the rising edge, and the SRAM read data
+  // follows the falling edge by 3 ns, long before the next rising edge.
+  localparam real CORE_HIGH_NS = 1.0;
+
   initial begin
     clk_core = 1'b0;
     wait (settings_ready);
     forever begin
-      #(core_period_ns / 2.0);
+      #(core_period_ns - CORE_HIGH_NS);
       core_sample();
       clk_core = 1'b1;
-      #(core_period_ns / 2.0);
+      #(CORE_HIGH_NS);
       clk_core = 1'b0;
       core_drive();
     end
@@ -639,6 +645,10 @@ module crochet_rsq_tb;
 
   always @(clk_ring) clk_scan = scan_clock_on && clk_ring;
 
+  // The case runner stops the ring clock while it only waits, with no access
+  // open, because every ring edge costs a pass over the design.
+  bit ring_clock_held = 1'b0;
+
   initial begin
     clk_ring = 1'b0;
     wait (settings_ready);
@@ -651,6 +661,7 @@ module crochet_rsq_tb;
       #(ring_period_ns / 2.0);
       clk_ring = 1'b0;
       ring_drive();
+      wait (!ring_clock_held);
     end
   end
 
@@ -923,6 +934,15 @@ module crochet_rsq_tb;
     arrived.delete();
   endtask
 
+  task automatic wait_core_ring_held(int cycles);
+    if (ring_tx.size() > 0 || ring_rx_open) begin
+      fail("ring clock held while a ring frame was open");
+    end
+    ring_clock_held = 1'b1;
+    wait_core(cycles);
+    ring_clock_held = 1'b0;
+  endtask
+
   task automatic run_case_file(string path);
     int file;
     string line;
@@ -1028,12 +1048,12 @@ module crochet_rsq_tb;
         "settle": begin
           count = $sscanf(line, "%s %d", keyword, value);
           wait_lanes_idle();
-          wait_core(value);
+          wait_core_ring_held(value);
         end
         "ticks": begin
           count = $sscanf(line, "%s %d", keyword, value);
           wait_lanes_idle();
-          wait_core(value * TICK_CYCLES);
+          wait_core_ring_held(value * TICK_CYCLES);
         end
         "ready": begin
           count = $sscanf(line, "%s %s", keyword, ready_name);
@@ -1997,8 +2017,11 @@ module crochet_rsq_tb;
   // Test: jumbo
 
   task automatic run_jumbo();
-    int id;
+    int ids [3][LANES];
     int admission;
+    int holes;
+    int skips;
+    logic [31:0] counters;
     flow_order_check = 1'b1;
     ready_mode = READY_HIGH;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2008,23 +2031,43 @@ module crochet_rsq_tb;
       align_lanes();
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane < 4) begin
-          id = new_frame(lane, KIND_NONE, 20'h0, 16'h0, 1'b0, 3'd0, 1518);
+          ids[round][lane] = new_frame(lane, KIND_NONE, 20'h0, 16'h0, 1'b0, 3'd0, 1518);
         end else begin
-          id = new_frame(lane, KIND_DS, 20'h3c000 + 20'(lane), 16'(round), 1'b0, 3'd7, 1518);
+          ids[round][lane] = new_frame(lane, KIND_DS, 20'h3c000 + 20'(lane), 16'(round), 1'b0,
+                                       3'd7, 1518);
         end
-        frames[id].expect_delivery = 1'b1;
-        send_frame(id, lane);
+        frames[ids[round][lane]].expect_delivery = 1'b1;
+        send_frame(ids[round][lane], lane);
       end
       note($sformatf("round %0d: eight 1518-byte PDUs aligned", round));
     end
     wait_lanes_idle();
-    // a dropped frame leaves a hole that the timeout skips
-    wait_core(3 * TICK_CYCLES);
-    wait_egress_idle(2000, 200000);
+
+    // A frame held behind a dropped one is skipped between one and two ticks
+    // (the timeout of 1) after it arrived, plus a sweep, and then drains.
+    wait_drained(2 * TICK_CYCLES + 6000);
     lane_counter_sum(LANE_ADMISSION, admission);
     if (admission == 0) begin
       fail("eight aligned 1518-byte PDUs caused no admission drop");
     end
+
+    // a flow has a hole where a dropped frame follows a delivered one and precedes another
+    holes = 0;
+    for (int lane = 4; lane < LANES; lane++) begin
+      ring_read(REG_CONTEXT_BASE + 16'(4 * lane + 3), counters);
+      skips = (frames[ids[0][lane]].delivered == 1 && frames[ids[1][lane]].delivered == 0 &&
+               frames[ids[2][lane]].delivered == 1) ? 1 : 0;
+      holes += skips;
+      if (counters[15:8] != skips) begin
+        fail($sformatf("lane %0d: frames delivered %0d%0d%0d by round, %0d skips counted, expected %0d",
+                       lane, frames[ids[0][lane]].delivered, frames[ids[1][lane]].delivered,
+                       frames[ids[2][lane]].delivered, counters[15:8], skips));
+      end
+    end
+    if (holes == 0) begin
+      fail("no flow lost a frame between two delivered ones, so no hole was skipped");
+    end
+    note($sformatf("%0d admission drops, %0d holes skipped", admission, holes));
     check_delivery_accounting("jumbo");
     check_no_leak("after the jumbo drain");
   endtask
