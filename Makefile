@@ -225,7 +225,11 @@ route: $(ROUTE)
 
 # Clock balance on the routed layout
 ECO := $(DESIGN_DIR)/8_clock_eco.odb
-ECO_INPUTS = $(ROUTE) $(FLOW_COMMON) flow/clock_eco.tcl flow/clock_common.tcl flow/reports.tcl
+# The slew rounds of the clock balance extract with the PDK's maximum rules,
+# as sign-off does at the slow corner.
+SLEW_RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export SLEW_RCX_RULES
+ECO_INPUTS = $(ROUTE) $(FLOW_COMMON) flow/clock_eco.tcl flow/clock_common.tcl flow/reports.tcl $(SLEW_RCX_RULES)
 $(KEYS)/clock_eco.key: FORCE $(ROUTE)
 	$(call content_key,$(ECO_INPUTS),$(LAYER_ADJUST))
 $(ECO): $(KEYS)/clock_eco.key

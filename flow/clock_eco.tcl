@@ -83,6 +83,109 @@ proc strengthen_slow_nets {limit} {
 }
 set ::scan_drives 0
 
+# Tie the loads of constant buffers locally
+# Repair hangs buffers and inverters on tie nets, and the flow's timer takes
+# their nets as constants, so their slew is never repaired. Sign-off times
+# them in full: a tie net of 1 mm into an inv_12, whose output ran 1.3 mm on,
+# gave 1.69 ns of slew there. Each logic load behind such a buffer gets a tie
+# cell of its own and the right value, beside its pin, and the buffers go.
+# The bank pin drivers stay, as loads, and so do the spare groups' ties.
+# Returns the changed nets.
+proc tie_loads {net value loads_name buffers_name} {
+  upvar $loads_name loads $buffers_name buffers
+  if {$net eq "NULL"} {
+    return
+  }
+  if {[llength [$net getBTerms]]} {
+    lappend loads port
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master_name [[$load getMaster] getName]
+    if {[string match bank_pin_driver* [$load getName]]} {
+      lappend loads [list $iterm $value]
+    } elseif {[regexp {__buf_[0-9]+$} $master_name]} {
+      lappend buffers $load
+      tie_loads [output_net $load] $value loads buffers
+    } elseif {[regexp {__inv_[0-9]+$} $master_name]} {
+      lappend buffers $load
+      tie_loads [output_net $load] [expr {!$value}] loads buffers
+    } else {
+      lappend loads [list $iterm $value]
+    }
+  }
+}
+
+proc local_ties {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+  set nets {}
+  set count 0
+  set removed 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tie_master && ![string match spare_* [$inst getName]]} {
+      lappend ties $inst
+    }
+  }
+  foreach tie $ties {
+    foreach output [$tie getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set buffers {}
+      set loads {}
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp {__(buf|inv)_[0-9]+$} [[$load getMaster] getName]] && ![string match bank_pin_driver* [$load getName]]} {
+          lappend buffers $load
+          set value [expr {[[$output getMTerm] getName] eq "HI"}]
+          if {[string match *inv* [[$load getMaster] getName]]} {
+            set value [expr {!$value}]
+          }
+          tie_loads [output_net $load] $value loads buffers
+        }
+      }
+      if {![llength $buffers] || "port" in $loads} {
+        continue
+      }
+      foreach item $loads {
+        lassign $item iterm value
+        set load [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        set name [$load getName]_[[$iterm getMTerm] getName]_tie
+        set local [odb::dbInst_create $block $tie_master $name]
+        $local setLocation $x $y
+        $local setPlacementStatus PLACED
+        join_fence $local
+        set local_net [odb::dbNet_create $block ${name}_net]
+        [$local findITerm [expr {$value ? "HI" : "LO"}]] connect $local_net
+        $iterm disconnect
+        $iterm connect $local_net
+        lappend nets $local_net
+        incr count
+      }
+      foreach buffer [lsort -unique $buffers] {
+        set out [output_net $buffer]
+        odb::dbInst_destroy $buffer
+        if {$out ne "NULL" && ![llength [$out getITerms]]} {
+          odb::dbNet_destroy $out
+        }
+        incr removed
+      }
+      lappend nets $net
+    }
+  }
+  global_connect
+  puts "took out $removed buffers on tie nets and gave $count loads behind them a tie cell of their own"
+  return $nets
+}
+
 # Delay of the padding cells between a root and a leaf net
 proc padding_above {net root} {
   set total 0.0
@@ -177,9 +280,13 @@ set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd
 # mouth of a bank channel can be routed round the bank, far longer than
 # its estimate, and break the slew limit again. They stop once no pin is
 # over its slew or capacitance limit, and after six rounds in all.
+# The slew rounds extract with the PDK's maximum rules, as sign-off does at
+# ss: on the platform's rules a 1.3 mm net in a bank channel read 0.73 ns of
+# slew, where sign-off read 1.69 ns against the 1.5 ns limit.
 for {set round 0} {$round < 6} {incr round} {
   if {$round > 0} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set rules [expr {$round >= 3 ? $::env(SLEW_RCX_RULES) : "$::env(PLATFORM_DIR)/rcx_patterns.rules"}]
+    extract_parasitics -ext_model_file $rules
     write_spef $::env(DESIGN_DIR)/8_clock_eco.spef
     read_spef $::env(DESIGN_DIR)/8_clock_eco.spef
   }
@@ -202,6 +309,11 @@ for {set round 0} {$round < 6} {incr round} {
   remove_fillers
   set before [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? [$inst getName] : [continue]}}]
   global_route -start_incremental
+
+  # Tie the buffers on tie nets locally
+  if {$round == 0} {
+    lappend changed {*}[local_ties]
+  }
 
   # Balance the clocks in the first two rounds only
   set balanced [expr {$round < 2 ? {core half quarter} : {}}]
