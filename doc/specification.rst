@@ -1728,9 +1728,14 @@ drives the block at its pins only and checks every word, ``egress_tkeep``,
 ``egress_tlast`` and ``egress_tuser`` against the frames it sent, the order
 within each DSID, the counters, and that no page leaks (248 free pages and no
 frame in flight when idle). Its ring monitor fails on any ``ring_out`` byte
-that belongs to no eight-byte frame. Every run starts with both resets at
-their minimum length, together. You choose a run with ``+test=NAME`` and a seed
-with ``+seed=N``, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``:
+that belongs to no eight-byte frame, such as a frame cut short by a new start
+or a byte during a ring reset. Every run starts with both resets at their
+minimum length, together. The testbench changes each input on the falling
+edge of its clock and holds ``clk_core`` high for 1 ns of each period, so that
+the inputs and the SRAM models' outputs, which change 1 ns after the rising
+edge, share the clock's time steps. The case runner stops ``clk_ring`` while
+it only waits. You choose a run with ``+test=NAME`` and a seed with
+``+seed=N``, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``:
 
 .. list-table::
    :header-rows: 1
@@ -1743,26 +1748,39 @@ with ``+seed=N``, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``:
        512 bytes, six flows reordered across lanes, copies and late frames.
        Then a backlog of 24 frames of 256 bytes is stored with
        ``egress_tready`` low and drained while all lanes send frames of 64 to
-       96 bytes without sequence numbers at line rate.
+       96 bytes without sequence numbers at line rate. Every frame of the
+       line-rate phase must be carried as the rules require.
    * - ``latency``
      - In-order frames of 18 to 1,522 bytes, one at a time on every lane, and a
        frame without a sequence number on every lane, with ``egress_tready``
-       high
+       high. None may take more than 24 cycles. Then, for each lane, a frame
+       on that lane alone and a frame on every lane at once, which must leave
+       in lane order from the next lane on.
    * - ``backpressure``
-     - Random ``egress_tready``, low 30% and then 50% of the time, then
-       single-cycle drops with idle quarter cycles inside lane frames
+     - Random ``egress_tready``, low in 30% and then 50% of the cycles in
+       stalls of 1 to 13 cycles, then in single-cycle drops only, with idle
+       quarter cycles inside lane frames. Then 40 frames with
+       ``egress_tready`` low, of which the 32 whose headers end first take the
+       release-queue entries and leave, and the other eight are dropped and
+       counted.
    * - ``jumbo``
-     - Three rounds of eight aligned 1,518-byte PDUs. Admission drops must be
-       whole and counted, no page may leak, and the hole that a dropped frame
-       leaves is skipped by the timeout.
+     - Three rounds of eight aligned 1,518-byte PDUs, with a timeout of one
+       tick. Admission drops must be whole and counted, and no page may leak.
+       A flow that loses a frame between two delivered ones has a hole, which
+       the timeout must skip: the frames must have drained within two ticks
+       and 6,000 cycles of the last one, and each flow's skip count must equal
+       its holes.
    * - ``resets``
      - Each reset alone in mid-traffic, a core reset inside an egress frame
        held by ``egress_tready``, a ring access during a long core reset, both
        resets together, a ring reset and a core reset in each cycle of a
        bridge transfer, and a core reset in each cycle of a frame's way from
        the lane into the core. After each core reset a clean frame starts on
-       every lane at E0 + 16, and an access follows each reset in its first
-       allowed cycle.
+       every lane at E0 + 16. An access follows each reset in its first
+       allowed cycle and must be answered 01. After a core reset its last byte
+       is taken on the second ring edge after E0 + 5, or as soon as the ring is
+       free when the access that the reset cut is still on it. After a ring
+       reset it starts on the third ring edge after the release.
    * - ``ordering``
      - Directed cases from ``tests/cases/ordering.txt``
    * - ``registers``
@@ -1772,7 +1790,7 @@ with ``+seed=N``, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``:
    * - ``ring_reset_rewrite``
      - A ring reset that cuts a context rewrite while the context drains its
        held frames, then a read of the identification, which must get its own
-       answer
+       answer. Every frame must leave egress, and no page may leak.
    * - ``flush_line_rate``
      - A context that holds 16 single frames in every other slot of its window
        is flushed by a frame beyond the window, and then one that holds 31
@@ -1785,6 +1803,13 @@ with ``+seed=N``, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``:
      - ``scan_mode`` high with ``scan_en`` low and ``clk_scan`` at 50 ns. A
        frame for another node must leave two scan clock cycles after it
        arrived, and a read of the identification must be answered 01.
+   * - ``counter_limits``
+     - Three contexts each take one of the counts that stop (skips, late
+       drops, duplicate drops) through 254 and 255 and stay at 255, while
+       their other counts go on. The first then takes all three to 255 while
+       its frames accepted wraps from 255 to 0. Word 3 and the next sequence
+       number are read at each step. Skips come from a low-water mark above
+       the free pages.
 
 The runs print these figures:
 

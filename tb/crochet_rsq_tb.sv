@@ -95,6 +95,7 @@ module crochet_rsq_tb;
   // Core clock, reset and the demodulator's byte clock
 
   longint core_edge = 0;
+  longint core_rise_ps = 0;
   longint e0_edge = 0;
   longint reset_low_edge = -1;
   bit     reset_sampled_high = 1'b0;
@@ -156,6 +157,7 @@ module crochet_rsq_tb;
     forever begin
       #(core_period_ns - CORE_HIGH_NS);
       core_sample();
+      core_rise_ps = longint'($realtime * 1000.0);
       clk_core = 1'b1;
       #(CORE_HIGH_NS);
       clk_core = 1'b0;
@@ -245,28 +247,52 @@ module crochet_rsq_tb;
   // ---------------------------------------------------------------------
   // Egress ready
 
-  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_e;
+  // READY_RANDOM holds egress_tready low in ready_low_permille of the cycles,
+  // in stalls of one cycle (three in four) or of 2 to 13 cycles, 2.625 on
+  // average. READY_DROPS lowers it for single cycles only.
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_DROPS} ready_mode_e;
   ready_mode_e ready_mode = READY_HIGH;
   int ready_low_permille = 0;
   int ready_burst = 0;
+  longint ready_cycles = 0;
+  longint ready_low_cycles = 0;
 
   function automatic logic next_ready();
+    logic ready;
+    real share;
+    int start_permille;
     case (ready_mode)
-      READY_HIGH: return 1'b1;
-      READY_LOW: return 1'b0;
+      READY_HIGH: ready = 1'b1;
+      READY_LOW: ready = 1'b0;
+      READY_DROPS: ready = !egress_tready || $urandom_range(999) >= ready_low_permille;
       default: begin
+        // a stall starts in a ready cycle with the chance that gives the share
+        share = real'(ready_low_permille) / 1000.0;
+        start_permille = int'(1000.0 * share / (2.625 * (1.0 - share) + share));
         if (ready_burst > 0) begin
           ready_burst--;
-          return 1'b0;
+          ready = 1'b0;
+        end else if ($urandom_range(999) < start_permille) begin
+          ready_burst = ($urandom_range(3) == 0) ? $urandom_range(13, 2) - 1 : 0;
+          ready = 1'b0;
+        end else begin
+          ready = 1'b1;
         end
-        if ($urandom_range(999) < ready_low_permille) begin
-          // mix single-cycle drops with longer stalls
-          ready_burst = ($urandom_range(3) == 0) ? $urandom_range(12) : 0;
-          return 1'b0;
-        end
-        return 1'b1;
       end
     endcase
+    ready_cycles++;
+    if (!ready) ready_low_cycles++;
+    return ready;
+  endfunction
+
+  function automatic void ready_share_start();
+    ready_cycles = 0;
+    ready_low_cycles = 0;
+  endfunction
+
+  function automatic string ready_share();
+    return $sformatf("egress_tready low in %0.1f%% of %0d cycles",
+                     100.0 * real'(ready_low_cycles) / real'(ready_cycles), ready_cycles);
   endfunction
 
   // ---------------------------------------------------------------------
@@ -636,6 +662,7 @@ module crochet_rsq_tb;
   byte unsigned ring_rx_bytes[$];
   bit ring_rx_open = 1'b0;
   longint ring_edge = 0;
+  longint ring_rise_ps = 0;
   bit ring_reset_sampled_high = 1'b0;
   bit ring_first_reset_done = 1'b0;
 
@@ -657,6 +684,7 @@ module crochet_rsq_tb;
     forever begin
       #(ring_period_ns / 2.0);
       ring_sample();
+      ring_rise_ps = longint'($realtime * 1000.0);
       clk_ring = 1'b1;
       #(ring_period_ns / 2.0);
       clk_ring = 1'b0;
@@ -677,11 +705,19 @@ module crochet_rsq_tb;
       end
     end
     if (rst_ring_n !== 1'b1) begin
+      if (ring_out_valid === 1'b1 && !scan_mode) begin
+        fail($sformatf("ring_out byte %02h at ring edge %0d during a ring reset", ring_out_data,
+                       ring_edge));
+      end
       ring_rx_open = 1'b0;
       return;
     end
     if (ring_out_valid === 1'b1) begin
       if (ring_out_start === 1'b1) begin
+        if (ring_rx_open) begin
+          fail($sformatf("ring frame cut after %0d bytes by a new start at ring edge %0d",
+                         ring_rx_bytes.size(), ring_edge));
+        end
         ring_rx_bytes.delete();
         ring_rx_open = 1'b1;
         ring_reply_start = ring_edge;
@@ -1331,6 +1367,10 @@ module crochet_rsq_tb;
     note($sformatf("line-rate phase carried %0d lane bytes in %0d core cycles, %0d frames lost",
                    window_bytes, window_cycles, missing));
     $display("FIGURE ingress_bytes_per_kcycle %0.1f", ingress_figure);
+    if (window_bytes < 2 * window_cycles) begin
+      fail($sformatf("line-rate phase carried %0d lane bytes in %0d core cycles, below two bytes a cycle",
+                     window_bytes, window_cycles));
+    end
     check_no_leak("after the line-rate phase");
 
     // store a backlog with egress stalled
@@ -1577,8 +1617,10 @@ module crochet_rsq_tb;
     check_writer_turns();
     note($sformatf("%0d in-order frames measured", latency_samples));
     $display("FIGURE max_latency_cycles %0d", max_latency);
-    if (max_latency > 24) begin
-      note($sformatf("largest latency %0d cycles is over the 24-cycle requirement", max_latency));
+    if (latency_samples == 0) begin
+      fail("no in-order frame was measured");
+    end else if (max_latency > 24) begin
+      fail($sformatf("largest latency %0d cycles is over the 24-cycle requirement", max_latency));
     end
     check_delivery_accounting("latency");
     check_no_leak("after the latency frames");
@@ -1688,23 +1730,28 @@ module crochet_rsq_tb;
 
     // half the lanes at line rate, so that egress keeps up on average
     ready_low_permille = 300;
+    ready_share_start();
     for (int lane = 4; lane < LANES; lane++) send_gap(lane, 2500);
     fill_line_rate(2500, 64, 256, KIND_DS, 0, 0, 1'b0);
     wait_lanes_idle();
-    note($sformatf("%0d frames through egress with egress_tready low 30%% of the time", delivered_frames));
+    note($sformatf("%0d frames through egress, %s", delivered_frames, ready_share()));
     ready_low_permille = 500;
+    ready_share_start();
     for (int lane = 0; lane < 4; lane++) send_gap(lane, 1500);
     fill_line_rate(1500, 18, 200, KIND_DS, 0, 0, 1'b0);
     wait_lanes_idle();
-    note($sformatf("%0d frames through egress with egress_tready low half the time", delivered_frames));
+    note($sformatf("%0d frames through egress, %s", delivered_frames, ready_share()));
 
     // single-cycle drops only, and idle quarter cycles inside lane frames
+    ready_mode = READY_DROPS;
     ready_low_permille = 100;
+    ready_share_start();
     lane_gap_permille = 10;
     fill_line_rate(1200, 18, 100, KIND_DS, 0, 0, 1'b0);
     wait_lanes_idle();
     lane_gap_permille = 0;
-    note($sformatf("%0d frames through egress with single-cycle drops", delivered_frames));
+    note($sformatf("%0d frames through egress with single-cycle drops, %s", delivered_frames,
+                   ready_share()));
     ready_mode = READY_HIGH;
     wait_drained(100000);
     check_delivery_accounting("backpressure");
@@ -2106,9 +2153,48 @@ module crochet_rsq_tb;
     fail($sformatf("read %04h still not ready after 40 attempts", address));
   endtask
 
+  // Number of the n-th ring edge after the given core edge, from the periods.
+  function automatic longint ring_edge_after(longint core_edge_number, int n);
+    longint core_ps;
+    longint next;
+    core_ps = core_rise_ps + (core_edge_number - core_edge) * longint'(core_period_ns * 1000.0);
+    next = ring_edge + 1;
+    while (ring_rise_ps + (next - ring_edge) * longint'(ring_period_ns * 1000.0) <= core_ps) begin
+      next++;
+    end
+    return next + n - 1;
+  endfunction
+
+  // Read ID with the last byte of the frame on the second ring edge after
+  // core edge E0 + 5, the first after which the node is sure to see the core
+  // reset end, or as soon as the ring is free when that edge has passed.
+  task automatic access_after_core_reset(longint e0);
+    longint last_byte_edge;
+    logic [63:0] reply;
+    bit answered;
+    @(posedge clk_ring);
+    last_byte_edge = ring_edge_after(e0 + 5, 2);
+    if (last_byte_edge < ring_edge + 8) last_byte_edge = ring_edge + 8;
+    while (ring_edge < last_byte_edge - 8) @(posedge clk_ring);
+    ring_send(ring_frame(8'd0, 1'b0, REG_ID, 32'h0));
+    ring_wait_reply(reply, answered, 100);
+    if (e0_edge != e0) begin
+      fail($sformatf("access placed for E0 at core edge %0d, but E0 came at %0d", e0, e0_edge));
+    end
+    if (!answered) begin
+      fail($sformatf("read of ID with its last byte on ring edge %0d after the core reset was never answered",
+                     last_byte_edge));
+    end else if (reply[49:48] != RING_DONE || reply[31:0] != ID_VALUE) begin
+      fail($sformatf("read of ID with its last byte on ring edge %0d after the core reset answered %016h",
+                     last_byte_edge, reply));
+    end
+  endtask
+
   // Core reset with lane garbage; a clean unsequenced frame starts on every
-  // lane at the first quarter edge that may take a byte.
-  task automatic core_reset_clean_start(int cycles, int pdu_length, output int first_ids [LANES]);
+  // lane at the first quarter edge that may take a byte, and a read of ID
+  // follows in the first ring cycle allowed, unless the caller places its own.
+  task automatic core_reset_clean_start(int cycles, int pdu_length, output int first_ids [LANES],
+                                        input bit placed_access = 1'b1);
     flush_lanes();
     lane_garbage = 1'b1;
     lane_garbage_saw_reset = 1'b0;
@@ -2117,7 +2203,15 @@ module crochet_rsq_tb;
       frames[first_ids[lane]].expect_delivery = 1'b1;
       send_frame(first_ids[lane], lane);
     end
-    core_reset(cycles);
+
+    // the reset starts on the next core edge, and E0 follows it by cycles + 2
+    fork
+      core_reset(cycles);
+      if (placed_access) begin
+        @(posedge clk_core);
+        access_after_core_reset(core_edge + cycles + 2);
+      end
+    join
     void_frames();
     for (int lane = 0; lane < LANES; lane++) begin
       frames[first_ids[lane]].voided = 1'b0;
@@ -2215,7 +2309,7 @@ module crochet_rsq_tb;
     // the ring node answers not-ready during a core reset
     note("ring access during a long core reset");
     fork
-      core_reset(400);
+      core_reset_clean_start(400, 90, first_ids);
       begin
         wait_core(60);
         ring_access(1'b0, REG_ID, 32'h0, status, data);
@@ -2229,9 +2323,7 @@ module crochet_rsq_tb;
         end
       end
     join
-    void_frames();
-    ring_read_ready(REG_ID, data);
-    if (data != ID_VALUE) fail($sformatf("ID reads %08h after a core reset", data));
+    check_clean_start(first_ids, "long core reset", 1'b0);
 
     // ring reset alone in mid-traffic
     note("ring reset in mid-traffic");
@@ -2252,12 +2344,16 @@ module crochet_rsq_tb;
 
     // both resets together at their minimum lengths
     note("core and ring resets together");
+    // the ring reset ends later, so its first access is the first allowed
     fork
-      core_reset_clean_start(16, 70, first_ids);
-      ring_reset_pulse(4, 3.0);
+      core_reset_clean_start(16, 70, first_ids, 1'b0);
+      ring_reset_pulse(4, 3.0, 1'b1, ring_frame(8'd0, 1'b0, REG_CONTROL, 32'h0));
     join
+    ring_wait_reply(reply, answered, 200);
+    if (!answered || reply[49:48] != RING_DONE || reply[31:0] != 32'd16) begin
+      fail($sformatf("first access after both resets: answered %0d, reply %016h", answered, reply));
+    end
     check_clean_start(first_ids, "both resets");
-    ring_check(REG_CONTROL, 32'd16, 32'hffffffff, "CONTROL after both resets");
 
     // a ring reset in each cycle of a bridge transfer
     note("ring reset across a bridge transfer");
@@ -2364,10 +2460,10 @@ module crochet_rsq_tb;
           @(posedge clk_ring);
           repeat (offset) @(posedge clk_ring);
           #(7.0 * (offset % 5));
-          core_reset(16);
+          core_reset_clean_start(16, 40 + offset, first_ids, 1'b0);
         end
       join
-      void_frames();
+      access_after_core_reset(e0_edge);
       ring_read_ready(REG_CONTROL, data);
       if (!answered) begin
         fail($sformatf("core reset at ring cycle %0d: the access was never answered", offset));
@@ -2379,10 +2475,7 @@ module crochet_rsq_tb;
       end else if (!(reply[49:48] inside {RING_DONE, RING_NOT_READY})) begin
         fail($sformatf("core reset at ring cycle %0d: answer with status %b", offset, reply[49:48]));
       end
-      ring_read_ready(REG_ID, data);
-      if (data != ID_VALUE) begin
-        fail($sformatf("core reset at ring cycle %0d: ID reads %08h", offset, data));
-      end
+      check_clean_start(first_ids, $sformatf("core reset at ring cycle %0d", offset), offset == 4);
     end
 
     // a core reset in each cycle of a frame's way from the lane into the core
@@ -2451,6 +2544,9 @@ module crochet_rsq_tb;
                      offset, answered, read_back));
       ring_write(address, 32'h0);
     end
+    wait_drained(20000);
+    check_delivery_accounting("after the context rewrites");
+    check_no_leak("after the context rewrites");
   endtask
 
   // ---------------------------------------------------------------------
