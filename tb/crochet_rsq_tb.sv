@@ -2053,8 +2053,6 @@ module crochet_rsq_tb;
                 counters_before, unmatched_before);
   endtask
 
-  // This run is kept out of the regular list because the lane FIFOs overflow
-  // during the drain at the current RTL.
   task automatic run_flush_line_rate();
     flow_order_check = 1'b1;
     check_flush_line_rate();
@@ -2493,8 +2491,6 @@ module crochet_rsq_tb;
   endtask
 
   // A ring reset that cuts a context rewrite, and a read right after it.
-  // This run is kept out of the regular list because the bridge stops
-  // answering after it at the current RTL.
   task automatic run_ring_reset_rewrite();
     int id;
     logic [15:0] address;
