@@ -1652,8 +1652,8 @@ first global placement.
      - 600
    * - Spare flip-flops (core, half, quarter, ring)
      - 28 (12, 4, 8, 4)
-   * - Spare cells against the design's cells
-     - about 1.4%
+   * - Spare cells against the 39,591 synthesized cells
+     - 1.6%
 
 Spare gates are fixed in place and kept from optimization, as are their tie
 nets. Every gate output, and the tie's HI output, is alone on a net of its
