@@ -14,20 +14,92 @@ set_thread_count $::env(THREADS)
 
 set block [ord::get_db_block]
 
-# Clear the old wiring of the listed nets
+# Note the contacts and clear the old wiring of the listed nets
+set li1_layer [[ord::get_db_tech] findLayer li1]
+set met1_layer [[ord::get_db_tech] findLayer met1]
 set listed {}
+set contacts {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
 set file [open $::env(NETS)]
 foreach name [split [string trim [read $file]] \n] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "held_route: no net $name in $::env(DEF)"
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set via [$shape getTechVia]
+      if {[$shape isVia] && $via ne "NULL" && [$via getBottomLayer] eq $li1_layer} {
+        set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+        set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+        lappend contacts [list $via $x $y]
+      }
+    }
+    odb::dbWire_destroy $wire
   }
   dict set listed $name 1
 }
 close $file
+
+# Stand a block pin on the met1 of each pin's old contact
+# The router would clear a kept contact and draw its own elsewhere on the
+# pin. With the instance pin taken off the net and a met1 block pin in its
+# place, it lands on the old contact, and li1 and mcon stay as they were.
+proc pin_boxes {iterm layer} {
+  set transform [[$iterm getInst] getTransform]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $layer} {
+        set rect [$box getBox]
+        $transform apply $rect
+        lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+set pads {}
+set used {}
+foreach name [dict keys $listed] {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set found {}
+    foreach box [pin_boxes $iterm $li1_layer] {
+      lassign $box xmin ymin xmax ymax
+      foreach contact $contacts {
+        lassign $contact via x y
+        if {$x >= $xmin && $x <= $xmax && $y >= $ymin && $y <= $ymax && $contact ni $found} {
+          lappend found $contact
+        }
+      }
+    }
+    if {$found eq ""} {
+      continue
+    }
+    set bterm [odb::dbBTerm_create $net "held_route_pad_[llength $pads]"]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    foreach contact $found {
+      lassign $contact via x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $met1_layer} {
+          odb::dbBox_create $bpin $met1_layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }
+      }
+      lappend used $contact
+    }
+    $bpin setPlacementStatus PLACED
+    $iterm disconnect
+    lappend pads [list $net $iterm $bterm $found]
+  }
+}
+puts "held_route: [llength $used] of [llength $contacts] old contacts kept on [llength $pads] pins"
 
 # Split a rectangle into ones of even width and height
 # A special wire is kept as a centre line, so a patch that is an odd number
@@ -50,8 +122,6 @@ proc even_boxes {xmin ymin xmax ymax} {
 }
 
 # Hold every other routed net as special wiring
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
 set held 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -87,5 +157,26 @@ set_global_routing_layer_adjustment met4 $met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -verbose
 detailed_route -output_drc $::env(DRC_REPORT) -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+# Join the pins again with their old contacts
+foreach pad $pads {
+  lassign $pad net iterm bterm found
+  odb::dbBTerm_destroy $bterm
+  $iterm connect $net
+  set encoder [odb::dbWireEncoder]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    $encoder begin [odb::dbWire_create $net]
+  } else {
+    $encoder append $wire
+  }
+  foreach contact $found {
+    lassign $contact via x y
+    $encoder newPath $li1_layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia $via
+  }
+  $encoder end
+}
 
 write_def $::env(OUT)

@@ -40,9 +40,9 @@ python3 scripts/spare_trial.py move --start $spliced --out $out/moved.def --cell
   || fail "the variant could not be written"
 
 # Write the sign-off configurations
-# Only the supply grid's layers are listed, because the check fails every
-# listed layer that the change touches, and the router may use met1 to met4
-# and their vias, with new contacts on the reconnected li1 pins.
+# Every listed layer that the change touches fails the check. The router
+# uses met1 to met4 and their vias and lands on the pins' old contacts, so
+# li1, mcon and the layers above met4 must stay as they were.
 write_config() {
   cat > $out/$1.toml <<EOF
 include = ["signoff/crochet_rsq.limits.toml", "signoff/crochet_rsq_common.toml"]
@@ -54,7 +54,7 @@ def = "$2"
 [frozen]
 start = "$start"
 keep = ["base_layers", "placement", "ports", "pins", "outline", "clock_tree"]
-layers = ["via4", "met5"]
+layers = ["li1", "mcon", "via4", "met5"]
 reason = "$3"
 EOF
 }
