@@ -5,7 +5,8 @@ Release 1.2 carries 40 groups of spare gates and 28 spare flops so that a
 later change can be made in metal alone. This trial reconnects one spare
 inverter and one spare flop on a copy of the routed layout, routes the
 touched nets with every other net held, and checks with sign-off's frozen
-check that no cell moved. The trial layout is not released.
+check that no cell moved and that li1 and mcon are as they were. The trial
+layout is not released.
 
 You can repeat it with ``make spare_trial``. It reads
 ``build/crochet_rsq/final.def`` (or ``SPARE_TRIAL_DEF``) and writes
@@ -51,57 +52,102 @@ obstructions and an empty router report after the clock balance stage.
 
 The router's lines::
 
+    held_route: 38 of 38 old contacts kept on 38 pins
     held_route: held 53599 nets as special wiring, routing 3
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0199]   Number of violations = 354.
-    Total wire length = 175 um.
-    Total number of vias = 55.
+    Total wire length = 177 um.
+    Total number of vias = 15.
     def_splice: took the wiring of 3 nets into build/spare_trial/metal/spliced.def
 
 The three nets were routed without a violation in the first iteration. The
 354 violations of the final count are all on held nets, whose wiring is
-thrown away, and none names a routed net. The new wiring uses met1 (84 um),
-met2 (59 um) and met3 (32 um), with 38 contacts from li1, 15 vias to met2
-and 2 to met3.
+thrown away, and none names a routed net. The report is the same file as in
+the first version of the trial (SHA-256 5d4d68d2...). The new wiring uses
+met1 (98 um), met2 (57 um) and met3 (21 um), with 13 vias to met2 and 2 to
+met3, and it ends on the 38 contacts that the three nets had in the start.
 
 The same trial on the layout before the supply fix chose the same cells and
 nets, passed the frozen check and gave the same slacks, but for a worst
 hold slack of -0.129 ns in both columns.
 
+Contacts
+--------
+
+The first version of the trial (5394239) cleared the whole wiring of the
+three nets, and the router drew its own contacts from li1. It dropped the
+stub's contact on the inverter's output and put its own 0.375 um lower on
+the same pin (1134.75 against 1135.125 um). It also moved two contacts of
+``spare_16_low`` along their pins, from 1137.81 and 1137.47 um to
+1138.15 um, so li1 and mcon changed with the metal masks.
+
+Keeping the stub's wiring in the scratch session did not help. The router
+cleared it all the same and drew a contact at 1388.05 1135.09 um, and the
+frozen check with ``li1`` and ``mcon`` listed failed::
+
+    fail layer/li1: 2 changes: spare_16_inv_2_0_y (L1M1_PR new at 1388.05 1135.09), spare_16_low (L1M1_PR new at 1389.43 1138.15)
+    fail layer/mcon: 2 changes: spare_16_inv_2_0_y (L1M1_PR new at 1388.05 1135.09), spare_16_low (L1M1_PR new at 1389.43 1138.15)
+
+The scratch session now notes every contact from li1 to met1 in the wiring
+of the listed nets before it clears that wiring. Each cell pin of a listed
+net that holds one of these contacts is taken off the net for the session,
+and a block pin on the contact's met1 stands in its place. The router lands
+on these block pins and draws no contact of its own. After routing, the
+session joins the pins again and adds the old contacts to the new wiring.
+The contacts on ``spare_16_inv_2_0/A`` and ``spare_16_core_flop_0/D``,
+which were on ``spare_16_low``, stay where they were and now belong to the
+source net and to ``spare_16_inv_2_0_y``. The stub's 0.17 um of met1 is
+replaced by the router's met1, which ends on the stub's contact.
+
+=============================  ===================  ======================
+Item                           First version        Contacts kept
+=============================  ===================  ======================
+Contacts drawn by the router   38 (35 in place)     0
+Contacts kept from the start   0                    38
+Vias to met2 and met3          15 and 2             13 and 2
+Wire length                    175 um               177 um
+li1 and mcon changes           2 and 2              0 and 0
+``layers`` of ``[frozen]``     via4, met5           li1, mcon, via4, met5
+=============================  ===================  ======================
+
 Frozen check
 ------------
 
 ``[frozen]`` keeps ``base_layers``, ``placement``, ``ports``, ``pins``,
-``outline`` and ``clock_tree``, and its ``layers`` entry lists ``via4`` and
-``met5``. The check fails every listed layer on which the change differs, so
-``layers`` names the layers that must stay untouched, not those that the
-change uses. With every layer listed, the trial differs on these::
+``outline`` and ``clock_tree``, and its ``layers`` entry lists ``li1``,
+``mcon``, ``via4`` and ``met5``. The check fails every listed layer on
+which the change differs, so ``layers`` names the layers that must stay
+untouched, not those that the change uses. With every layer listed, the
+trial differs on these::
 
-    fail layer/li1: 2 changes: spare_16_inv_2_0_y (L1M1_PR new at 1388.05 1134.75), spare_16_low (L1M1_PR new at 1389.43 1138.15)
-    fail layer/mcon: 2 changes: (the same two contacts)
-    fail layer/met1: 3 changes: ... u_descriptor_queue.g_entry[18].value[13] (M1M2_PR new at 1388.05 1131.01)
-    fail layer/via: 3 changes: spare_16_inv_2_0_y (M1M2_PR new at 1388.97 1132.37), ...
-    fail layer/met2: 3 changes: ...
-    fail layer/via2: 1 changes: spare_16_low (M2M3_PR new at 1406.45 1140.7)
-    fail layer/met3: 1 changes: ...
+    pass layer/li1: 0 changes
+    pass layer/mcon: 0 changes
+    fail layer/met1: 3 changes: spare_16_inv_2_0_y (M1M2_PR new at 1388.97 1132.37), spare_16_low (M1M2_PR new at 1399.55 1135.77),
+        u_descriptor_queue.g_entry[18].value[13] (M1M2_PR new at 1388.05 1131.01)
+    fail layer/via: 3 changes: (the same three vias)
+    fail layer/met2: 3 changes: (the same three vias)
+    fail layer/via2: 1 changes: spare_16_low (M2M3_PR new at 1417.49 1135.94)
+    fail layer/met3: 1 changes: (the same via)
     pass layer/via3, met4, via4, met5: 0 changes
 
 The trial against the unedited ``final.def``::
 
-    PASS  frozen       8 of 8 items passed, 82 s
+    PASS  frozen       10 of 10 items passed, 96 s
         pass base_layers: 0 changes
         pass placement: 0 changes
         pass ports: 0 changes
         pass pins: 0 changes
         pass outline: 0 changes
         pass clock_tree: 0 changes
+        pass layer/li1: 0 changes
+        pass layer/mcon: 0 changes
         pass layer/via4: 0 changes
         pass layer/met5: 0 changes
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=3
 
 The variant with ``spare_16_xor2_1_0`` moved by one site (0.46 um)::
 
-    FAIL  frozen       6 of 8 items passed, 93 s
+    FAIL  frozen       8 of 10 items passed, 96 s
         fail base_layers: 2 changes: spare_16_xor2_1_0 (sky130_fd_sc_hd__xor2_1 gone from 1385.52 1136.96 R0),
             spare_16_xor2_1_0 (sky130_fd_sc_hd__xor2_1 new at 1385.98 1136.96 R0)
         fail placement: 1 changes: spare_16_xor2_1_0 (was 1385.52 1136.96 R0, is 1385.98 1136.96 R0)
@@ -133,40 +179,43 @@ of -0.130 ns lies on a scan input (``g_lane[7].u_lane.u_word_fifo.read_pointer[1
 SCD on ``clk_half``) in both columns. The flow's own report of the start
 layout differs (core setup WNS 1.162 ns, no failing hold path, worst hold
 0.083 ns), and the cause was not traced, so only the difference between
-the columns counts here.
+the columns counts here. The slacks are the same as in the first version of
+the trial.
 
 Layout checks
 -------------
 
-The trial layout was streamed to GDS as ``make gds`` does, and a separate
-sign-off run took ``--only frozen,routing,drc`` on it, with every layer
-listed (the frozen lines above). Routing and DRC pass::
+The trial layout was streamed to GDS as ``make gds`` does, and two separate
+sign-off runs took ``--only frozen,routing`` with every layer listed (the
+frozen lines above) and ``--only drc``. Routing and DRC pass::
 
-    PASS  routing      5 of 5 items passed, 357 s
+    PASS  routing      5 of 5 items passed, 207 s
         pass inside: 0 signal nets have a wire or pin wholly outside the die
         pass opens: 0 of 53793 signal nets open
         pass rules: 0 violations
         pass shorts: 0 shorts
         pass top_layer: 0 nets above met4
-    PASS  drc          3 of 3 items passed, 1407 s
+    PASS  drc          3 of 3 items passed, 1365 s
         pass gds/wires: 0 shapes of the database are missing from the GDS
         pass gds/cells: 0 cells differ between the GDS and the database
         pass deck: ran 236 KLayout rules; markers in .../drc
         note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8, ... (the kit's)
         note: density was not checked
 
-The frozen check of that run fails by design, since every layer is listed.
-These checks are not part of ``make spare_trial``, because the DRC alone
-takes about 24 minutes.
+The frozen check of the first run fails by design, since every layer is
+listed. These checks are not part of ``make spare_trial``, because the DRC
+alone takes about 23 minutes. A first DRC attempt streamed the GDS with a
+KLayout technology file whose LEF paths were relative to another folder.
+Every cell became an empty dummy, the deck wrote 2.9 GB of markers, and the
+sign-off run ran out of memory reading them. The technology file must be
+written for the folder that it is used from.
 
 Open points
 -----------
 
-* The change adds contacts on li1 and mcon at every pin that it reconnects.
-  The router drops the stub's contact on the inverter's output and puts its
-  own 0.375 um lower on the same pin (1134.75 against 1135.125 um), so the
-  stub's contact is not reused, and the li1 and mcon masks change with the
-  metal masks.
+* A pin that holds no contact in the wiring of the listed nets (one that
+  was on no net, say) gets a new contact from the router, and the frozen
+  check then fails on li1 and mcon. Every pin of this trial had one.
 * LVS and the antenna check of the trial layout were not run.
 * The trial timing is on the flow's extraction, not on sign-off's corners.
 * The equivalence and scan checks were not run on the trial netlist. The
