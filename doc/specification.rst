@@ -1999,14 +1999,12 @@ only ``scan_ring`` catches and which the sign-off runs do not include.
 The testbench was not run here on the four-state simulator, on a netlist or
 from a random start state, and ``make model-faults`` was not run.
 
-For revision 1, the ECO's sign-off on a clean clone of ce18121 ran the
-patched copy's testbench of twelve runs, ``counter_limits`` included, and
-every run passed on the patched RTL, on its synthesis and on the ECO's
-routed netlist (gate simulation from three random starts and from all
-ones). Coverage of the copy was 98.10% of lines and 96.76% of branches, and
-29 of 30 mutants and 18 of 20 in control logic were caught, with the same
-three survivors. The twelve runs took 31.2 s of processor time together
-(36.2 s in the release run), against the 40 s that sign-off allows, and
-over 40 s in earlier sign-offs while other runs shared the machine.
-``counter_limits``
-fails on the RTL of revision 0 (``runs/rev1_bench.rst``).
+For Release 1.2, sign-off on a clean clone of 5f04d02 ran the twelve runs of
+the testbench, ``counter_limits`` included, and every run passed on the RTL,
+on its synthesis and on the routed netlist (gate simulation from three
+random starts and from all ones). Coverage was 98.10% of lines and 96.76% of
+branches, and 29 of 30 mutants and 18 of 20 in control logic were caught,
+with the same three survivors. The twelve runs took 23.4 s of processor time
+together, against the 40 s that sign-off allows, and execute 104.2 billion
+instructions (``runs/bench_speed.rst``). The fault that stops frames
+accepted at 255 as well is caught by ``counter_limits``.
