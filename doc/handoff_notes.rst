@@ -28,6 +28,10 @@ The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. Each
 model was written in a timing session that had only its own corner and its
 own extraction loaded.
 
+From Release 1.2 on, the netlists and the layout include the block's 628
+spare cells (Crochet-RSQ integration, Spare cells). The spare gates' inputs
+are tied low and their outputs are left unloaded on purpose.
+
 Abstract
 --------
 
@@ -51,8 +55,8 @@ computes at the pins are the ones used.
 
 Time the block with propagated clocks. Each model also gives the block's
 clock insertion delay as clock tree paths, and with ideal clocks OpenSTA
-takes that delay out of every arc of the block, so a lane's hold requirement
-of about 2.6 ns at ss then reads as about -1.0 ns.
+takes that delay out of every arc of the block. In Release 1.2's ss model the
+worst lane hold requirement, 2.86 ns, then reads as -0.72 ns.
 
 ``rst_ring_n`` has a setup arc to ``clk_ring`` only, which stands for the
 one-core-period bound on its clear and has no hold, because the synchronizer

@@ -7,14 +7,13 @@ and eight SRAMs. It takes the demodulator's eight lanes on its west edge and
 streams frames to the packet DMA from its east edge, and the demodulator's PLL
 sits in its south-west corner.
 
-The measured figures below come from the fourth whole sign-off of Release
-1.0's routed layout (flow 96924e1, RTL 19588e9), recorded in the run record
-Fourth whole sign-off, and from the project's clock report on the same layout.
-Release 1.1 left all of them unchanged. Release 1.2 rebuilds the layout with
-the same outline, keep-out and pins, so those hold for it, but its timing,
-clock and IR figures come from its own sign-off and are not yet given here.
-Every figure that rests on the SRAMs' Liberty is an estimate (see
-`SRAM timing`_).
+The measured figures below are those of Release 1.2's layout. They come from
+its sign-off (``make signoff``) on a clean clone of 5f04d02, and from the
+project's clock report, the view check of ``make views`` and ``make
+sram_slew`` on the same layout. Sign-off's frozen check found no change in
+ports, pins, pin order or outline against Release 1.1, so the outline,
+keep-out and pin positions are still those of Release 1.0. Every figure that
+rests on the SRAMs' Liberty is an estimate (see `SRAM timing`_).
 
 Outline and keep-out
 --------------------
@@ -103,18 +102,19 @@ edges:
 ======  ==================  ===========================================
 Rail    Worst static drop   Place
 ======  ==================  ===========================================
-VPWR    9.99 mV (0.62%)     ``clock_core_root11`` at (464.6, 209.44)
-VGND    9.45 mV (0.59%)     ``clock_core_root19`` at (450.8, 206.72)
+VPWR    10.7 mV (0.67%)     ``clock_core_root19`` at (511.06, 187.68)
+VGND    11.6 mV (0.73%)     ``clock_core_root20`` at (506.00, 195.84)
 ======  ==================  ===========================================
 
-The analysis takes 91.25 mW on the testbench's workload at ss and counts the
-SRAM power twice, from their Liberty and at 3.5 mW each. Both worst points lie
-east of the keep-out, where the straps are fed from the east edge alone.
+The analysis takes 93.44 mW, sign-off's power on the testbench's workload at
+ss, and counts the SRAM power twice, from their Liberty and at 3.5 mW each.
+Both worst points lie east of the keep-out, where the straps are fed from the
+east edge alone.
 
 The block's drop and the drop of your grid up to the strap ends add. Hold the
 SoC grid's own drop at the strap ends within the chip's budget less the
 block's share. For this layout you can take the block's share as the measured
-0.62% (VPWR) and 0.59% (VGND). If the block may still be rebuilt, take the
+0.67% (VPWR) and 0.73% (VGND). If the block may still be rebuilt, take the
 specification's 3% per rail. The measured figures hold only with every strap
 end fed.
 
@@ -143,14 +143,14 @@ derate, in ns:
 ===============  ============  =====  ========  =====  ======  =====
 Clock            From          Sinks  Earliest  Mean   Latest  Limit
 ===============  ============  =====  ========  =====  ======  =====
-``clk_core``     ``clk_core``  9,386  3.050     3.234  3.481   3.5
-``clk_half``     ``clk_core``  1,005  3.419     3.588  3.778   4.0
-``clk_quarter``  ``clk_core``  3,258  3.397     3.580  3.818   4.0
-``clk_ring``     ``clk_ring``     95  1.351     1.444  1.454   none
+``clk_core``     ``clk_core``  9,398  3.037     3.188  3.474   3.5
+``clk_half``     ``clk_core``  1,009  3.390     3.503  3.737   4.0
+``clk_quarter``  ``clk_core``  3,266  3.375     3.556  3.795   4.0
+``clk_ring``     ``clk_ring``     99  1.564     1.571  1.574   none
 ===============  ============  =====  ========  =====  ======  =====
 
 The limits are the specification's (Clock trees). The core clock meets its
-limit with 19 ps to spare.
+limit with 26 ps to spare.
 
 Byte clock phase
 ~~~~~~~~~~~~~~~~
@@ -181,14 +181,18 @@ only if your registers at the other end see the clock at that mean arrival.
 Ports                                 Clock    Budget   Mean arrival (ns),
                                                         ss / tt / ff
 ====================================  =======  =======  ======================
-Lane inputs                           quarter  19.0 ns  3.473 / 1.870 / 1.239
-``egress_*`` outputs                  core     6.4 ns   3.217 / 1.795 / 1.195
+Lane inputs                           quarter  19.0 ns  3.451 / 1.861 / 1.233
+``egress_*`` outputs                  core     6.4 ns   3.149 / 1.755 / 1.171
 ``egress_tready``, ``rst_core_n``     core     5.8 ns   as above
 Chains 0 to 6 scan ports, functional  core     5.8 ns   as above
-``ring_in_*``, ``ring_out_*``         ring     18.0 ns  1.413 / 0.763 / 0.505
+``ring_in_*``, ``ring_out_*``         ring     18.0 ns  1.549 / 0.850 / 0.565
 Chain 7 scan ports, functional        ring     18.0 ns  as above
-Every port in shift                   scan     20.0 ns  5.313 / 2.957 / 1.935
+Every port in shift                   scan     20.0 ns  5.184 / 2.878 / 1.890
 ====================================  =======  =======  ======================
+
+The budgets are fixed by the constraints. The mean arrivals were measured by
+sign-off at each corner on its own extraction, and they move whenever the
+layout is rebuilt.
 
 ``rst_ring_n`` is asserted asynchronously and is timed only to reach its
 synchronizer within one core period.
@@ -229,23 +233,27 @@ the reset comes is cut without ``egress_tlast``.
 Scan
 ----
 
-The block has full scan in eight chains, each within one clock domain:
+The block has full scan in eight chains, each within one clock domain. The
+lengths are those of the layout's chain list:
 
 =======  ========  ==========
 Chains   Domain    Flops
 =======  ========  ==========
-0 to 3   core      2,344 each
-4        half      1,001
-5, 6     quarter   1,629 each
-7        ring      95
+0 to 3   core      2,347 each
+4        half      1,005
+5, 6     quarter   1,633 each
+7        ring      99
 =======  ========  ==========
+
+The chains include the 28 spare flops (see `Spare cells`_). Their D pins are
+tied low, so they always capture 0.
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and clock ``clk_scan`` at up
 to 20 MHz. ``scan_mode`` selects ``clk_scan`` at the root of every tree, the
 dividers included, and holds the ring reset synchronizer inactive. ``scan_en``
-also opens every clock gate. A full load takes 2,344 shift cycles. Tie both
-low in functional mode. Only shift is timed at sign-off. A capture with
-``scan_en`` low has no signed-off timing.
+also opens every clock gate. A full load takes 2,347 shift cycles, the length
+of the longest chain. Tie both low in functional mode. Only shift is timed at
+sign-off. A capture with ``scan_en`` low has no signed-off timing.
 
 SRAM timing
 -----------
@@ -255,8 +263,8 @@ figure that rests on it is an estimate, and the block's Liberty models at ss
 and ff rest on typical SRAM data. The SRAM tables end at an input slew of
 40 ps and are flat over it, so the timer reads the 40 ps figures at any
 slower edge. The block holds every SRAM input to 0.5 ns, the views' own
-default limit, and the layout's worst SRAM input slew at ss is 0.381 ns
-(a bank's ``clk0``), 0.335 ns on the data and address pins. The
+default limit. On this layout ``make sram_slew`` measured a worst SRAM input
+slew at ss of 0.337 ns (a bank's ``din0``), and 0.271 ns on ``clk0``. The
 specification (Memories, SRAM timing) lists the figures that rest on the
 tables. The constraints derate the SRAMs' delays by 10% (early 0.90,
 late 1.10) and their setup and hold checks late by 10%.
@@ -287,8 +295,8 @@ Routed database         Analysis or an ECO of the block in the layout tool
 
 ``make views`` checks them against the layout before you receive them, and
 the hand-off notes (``NOTES.rst`` beside the views) give every file name.
-On this layout the check passed with every port figure of the ss model
-within 25 ps of the routed netlist.
+On this layout the check passed, with all 780 port figures of the ss model
+within 10.4 ps of the routed netlist (the check allows 50 ps).
 
 The Liberty models hold only with the rule of `Byte clock phase`_. They
 check the lane pins on every core edge, so you must give those pins a
@@ -307,6 +315,19 @@ derate the instance again. For flat timing, keep the SDC's clocks, case
 analysis and exceptions, and let the chip's own paths replace its port
 budgets. The GDS holds the kit's standard cells and SRAMs under their own
 names. Merge it with the same kit as the rest of the chip.
+
+Spare cells
+-----------
+
+The block contains 628 spare cells for a later change in metal alone: 600
+gates and tie cells in 40 groups, and 28 scan flops (12 on the core clock, 4
+on the half, 8 on the quarter and 4 on the ring clock). They stand inside the
+outline, clear of the keep-out, and add no pin. Their power is included in
+the IR figures, and the flops are counted in the clock and scan figures
+above. The specification (Spare cells) describes them, and
+``doc/spare_cells.txt`` lists every spare cell with its clock and place. A
+change that uses them keeps the outline and pins, so your floorplan and
+connections to the block stay valid.
 
 What was not checked
 --------------------
