@@ -254,6 +254,7 @@ module crochet_rsq #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     rsq_sram_32x512 u_bank (
       .write_clk    (clk_half_root),
+      .scan_en      (scan_en),
       .write_enable (bank_write_enable && bank_write_addr[10:9] == bank),
       .write_addr   (bank_write_addr[8:0]),
       .write_data   (bank_write_data),
@@ -331,6 +332,7 @@ module crochet_rsq #(
 
   rsq_sram_32x256 u_link_memory (
     .clk              (clk_core_root),
+    .scan_en          (scan_en),
     .port0_enable     (link_port0_enable),
     .port0_write      (link_port0_write),
     .port0_addr       (link_port0_addr),
@@ -426,6 +428,7 @@ module crochet_rsq #(
 
   rsq_sram_32x256 u_context_memory (
     .clk              (clk_core_root),
+    .scan_en          (scan_en),
     .port0_enable     (context_port0_enable),
     .port0_write      (context_port0_write),
     .port0_addr       (context_port0_addr),
@@ -439,6 +442,7 @@ module crochet_rsq #(
   for (genvar window = 0; window < 2; window++) begin : g_window
     rsq_sram_8x1024 u_window_memory (
       .clk              (clk_core_root),
+      .scan_en          (scan_en),
       .port0_enable     (window_port0_enable[window]),
       .port0_write      (window_port0_write[window]),
       .port0_addr       (window_port0_addr[10*window +: 10]),
