@@ -128,10 +128,10 @@ FLOW_COMMON := flow/setup.tcl $(SDC_FILES) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIB
 
 define run_stage
 	$(PNR_RUN) flow/$(1).tcl > $(DESIGN_DIR)/$(2).log 2>&1 || { tail -30 $(DESIGN_DIR)/$(2).log; exit 1; }
-	grep -h "^clk_\|^cells\|^chain\|^utilization\|fed at\|swapped\|tied\|^clock\|^launch\|^worst\|^moved\|^made\|^balancing\|^shift\|^removed\|^delayed\|^buffered\|^took out\|^clock window" $(DESIGN_DIR)/$(2).log || true
+	grep -h "^clk_\|^cells\|^chain\|^utilization\|fed at\|swapped\|tied\|^clock\|^launch\|^worst\|^moved\|^made\|^balancing\|^shift\|^removed\|^delayed\|^buffered\|^took out\|^clock window\|^fixed\|^sram gate\|^left\|^drove" $(DESIGN_DIR)/$(2).log || true
 endef
 
-FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/regions.tcl flow/pins.tcl flow/taps.tcl flow/power.tcl
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/regions.tcl flow/pins.tcl flow/taps.tcl flow/sram_gates.tcl flow/power.tcl
 $(KEYS)/floorplan.key: FORCE $(NETLIST) $(CELL_LEF) $(MACRO_LEFS)
 	$(call content_key,$(FLOORPLAN_INPUTS),$(DIE_AREA) $(CORE_AREA) $(UTILIZATION) $(KEEPOUT) $(BANK_X))
 $(FLOORPLAN): $(KEYS)/floorplan.key

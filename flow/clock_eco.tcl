@@ -334,6 +334,10 @@ for {set round 0} {$round < 6} {incr round} {
   # extraction reads such a slew about 10% above the flow's, so the leaf
   # buffer of a pin above 0.35 ns becomes a clkbuf_16. Its sinks then arrive
   # a few tens of ps earlier, and the balance below treats them as any other.
+  # A pin behind its own clock gate gets sdlclkp_4, the library's largest
+  # gate, if it has a smaller one; the gate stands at the pin, so its place
+  # alone keeps the slew. Every pin that no change can drive harder is
+  # printed with its slew.
   if {$round == 0} {
     foreach inst [$block getInsts] {
       if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
@@ -346,9 +350,17 @@ for {set round 0} {$round < 6} {incr round} {
         if {[get_property [sta_pin $iterm] slew_max] <= 0.35} {
           continue
         }
+        set slew [get_property [sta_pin $iterm] slew_max]
         set leaf [[driver_iterm [$iterm getNet]] getInst]
+        if {[is_clock_gate $leaf] && [[$leaf getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4"} {
+          $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+          lappend resized $leaf
+          lappend changed [[input_of $leaf] getNet] [$iterm getNet]
+          puts [format "drove %s/%s (%.3f ns) harder from its gate %s" [$inst getName] [[$iterm getMTerm] getName] $slew [$leaf getName]]
+          continue
+        }
         if {![regexp {__clkbuf_(2|4|8)$} [[$leaf getMaster] getName]]} {
-          puts "left [$inst getName]/[[$iterm getMTerm] getName] on [$leaf getName] ([[$leaf getMaster] getName])"
+          puts [format "left %s/%s (%.3f ns) on %s (%s)" [$inst getName] [[$iterm getMTerm] getName] $slew [$leaf getName] [[$leaf getMaster] getName]]
           continue
         }
         $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_common.tcl
 set ::clock_tree_built 1
 read_design
+set block [ord::get_db_block]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
@@ -57,6 +58,44 @@ foreach domain {core half quarter} {
     [format "%s insertion delay at most %.1f ns: %.3f" $domain $insertion_limit($domain) $high]
   verdict [expr {$high - $low <= $skew_limit}] \
     [format "%s skew at most %.1f ns: %.3f" $domain $skew_limit [expr {$high - $low}]]
+}
+
+# Arrival and slew of every SRAM clock pin
+# Each pin is driven by a clock gate of its own at the pin, whose slew the
+# flow keeps within 0.35 ns, under the SRAMs' own limit. The latest core pin
+# counts against the core insertion target and the latest bank write pin
+# against the half tree's.
+set sram_slew_limit 0.35
+say [format "%-44s %-8s %8s %8s  %s" "SRAM clock pin" domain arrival slew driver]
+array set sram_latest {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    set name "[$inst getName]/$pin"
+    if {[$iterm getNet] eq "NULL"} {
+      verdict 0 "$name has no clock"
+      continue
+    }
+    set driver [[driver_iterm [$iterm getNet]] getInst]
+    set domain [clock_domain_of $iterm]
+    set arrival [late_arrival $iterm]
+    set slew [get_property [sta_pin $iterm] slew_max]
+    say [format "%-44s %-8s %8.3f %8.3f  %s (%s)" $name $domain $arrival $slew [$driver getName] [[$driver getMaster] getName]]
+    verdict [expr {$slew <= $sram_slew_limit}] [format "%s slew at most %.2f ns: %.3f" $name $sram_slew_limit $slew]
+    if {![info exists sram_latest($domain)] || $arrival > [lindex $sram_latest($domain) 1]} {
+      set sram_latest($domain) [list $name $arrival]
+    }
+  }
+}
+foreach domain [lsort [array names sram_latest]] {
+  lassign $sram_latest($domain) name arrival
+  if {[info exists insertion_limit($domain)]} {
+    verdict [expr {$arrival <= $insertion_limit($domain)}] \
+      [format "latest %s SRAM pin at most %.1f ns: %.3f at %s" $domain $insertion_limit($domain) $arrival $name]
+  }
 }
 
 # Clock pin of the register or macro at a path's end

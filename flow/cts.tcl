@@ -227,6 +227,31 @@ proc drives_gate {iterm} {
   return 0
 }
 
+# Clock gates that drive an SRAM clock pin
+# Each stands fixed at its pin from the floorplan on, and drives the pin
+# alone. It joins the tree one level up, as a gate behind which a gate
+# stands does: as a leaf group's load it would add a whole stage behind a
+# leaf buffer.
+proc drives_macro {inst} {
+  if {![is_clock_gate $inst]} {
+    return 0
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return 0
+  }
+  foreach load [$gated getITerms] {
+    if {![$load isOutputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc joins_level_one {iterm} {
+  return [expr {[drives_gate $iterm] || [drives_macro [$iterm getInst]]}]
+}
+
 # Put a gate into the fence where it now stands
 # A bare gate joined the fence that its neighbours voted for at the
 # floorplan, but a gate whose registers lie outside that fence must leave it,
@@ -255,7 +280,7 @@ proc refence {inst} {
 # corner. Each copy has the same clock, enable and test enable.
 set gate_copies 0
 foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} {
+  if {![is_clock_gate $inst] || [drives_macro $inst]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -307,7 +332,7 @@ puts "made $gate_copies copies of clock gates"
 # the enable path that the gate moves away from.
 set moved 0
 foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} {
+  if {![is_clock_gate $inst] || [drives_macro $inst]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -375,7 +400,7 @@ foreach domain {core half quarter} {
   set deep {}
   while {$level == 0 || [llength $loads] > $root_limit($domain)} {
     if {$level == 0} {
-      set deep [lmap iterm $loads {expr {[drives_gate $iterm] ? $iterm : [continue]}}]
+      set deep [lmap iterm $loads {expr {[joins_level_one $iterm] ? $iterm : [continue]}}]
       set loads [lmap iterm $loads {expr {$iterm in $deep ? [continue] : $iterm}}]
     }
     set points [lmap iterm $loads {load_point $iterm}]
@@ -403,7 +428,7 @@ foreach domain {core half quarter} {
     set loads $next
     if {$level == 0} {
       lappend loads {*}$deep
-      puts "clock $domain: [llength $deep] gates with gates behind them join level 1"
+      puts "clock $domain: [llength $deep] gates with gates or an SRAM pin behind them join level 1"
     }
     incr level
   }

@@ -38,6 +38,7 @@ source $::env(FLOW_DIR)/keepout.tcl
 source $::env(FLOW_DIR)/regions.tcl
 source $::env(FLOW_DIR)/pins.tcl
 source $::env(FLOW_DIR)/taps.tcl
+source $::env(FLOW_DIR)/sram_gates.tcl
 source $::env(FLOW_DIR)/power.tcl
 
 # Report the utilization as the floorplan defines it

@@ -27,5 +27,13 @@ if ! grep -q "^FAIL quarter skew" $work/unbalanced.log; then
   echo "TEST FAIL: the report failed, but not on the quarter skew, see $work/unbalanced.log"
   exit 1
 fi
-grep "quarter skew\|^quarter" $work/built.log $work/unbalanced.log
-echo "TEST PASS: the report fails the unbalanced tree on its quarter skew"
+if ! grep -q "^FAIL u_context_memory.u_macro/clk1 slew" $work/unbalanced.log; then
+  echo "TEST FAIL: the report passed the slow SRAM clock pin, see $work/unbalanced.log"
+  exit 1
+fi
+if ! grep -q "^PASS u_context_memory.u_macro/clk1 slew" $work/built.log; then
+  echo "TEST FAIL: the built tree's SRAM clock pin does not pass, see $work/built.log"
+  exit 1
+fi
+grep "quarter skew\|^quarter\|u_context_memory.u_macro/clk1 slew" $work/built.log $work/unbalanced.log
+echo "TEST PASS: the report fails the unbalanced tree on its quarter skew and the slow SRAM pin on its slew"

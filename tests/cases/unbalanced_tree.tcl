@@ -25,6 +25,15 @@ for {set index 0} {$index < 3} {incr index} {
 }
 $input disconnect
 $input connect $net
+# Weaken one SRAM gate and take it far from its pin
+# The pin's slew then passes the 0.35 ns that the report allows.
+set gate [$block findInst u_context_memory.u_port1_gate.u_cell]
+$gate setDoNotTouch 0
+$gate setPlacementStatus PLACED
+$gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_1]
+lassign [$gate getLocation] gate_x gate_y
+$gate setLocation [expr {$gate_x - 600 * [$block getDbUnitsPerMicron]}] $gate_y
+
 detailed_placement
 write_db $::env(OUT)
-puts "wrote $::env(OUT) with 3 delay cells ahead of clock_quarter_level1_0"
+puts "wrote $::env(OUT) with 3 delay cells ahead of clock_quarter_level1_0 and a weak SRAM gate 600 um from its pin"
