@@ -19,3 +19,9 @@ fails = "bench:run/test=counter_limits"
 start = "signoff/release_1_1_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a drop-in replacement for the integrator: the same ports, pins, pin order and outline as Release 1.1"
+
+# power on the workload at ss_100C_1v60, with 3.5 mW added to each SRAM;
+# Release 1.2 drew 93.44 mW on the same workload, corner and convention
+[[goal]]
+figure = "power_mw"
+max = 72.0
