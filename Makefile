@@ -67,7 +67,7 @@ PLACED_DEF := $(DESIGN_DIR)/placed.def
 CTS_TRIAL := $(DESIGN_DIR)/5_cts_trial.odb
 PICTURE_PNG := $(DESIGN_DIR)/placed.png
 
-.PHONY: all synth floorplan scan place detail ci-flow checks cts_trial cts clock_report clock_report_cts clock_eco test-clock-report groute route gds routed_picture spare_picture picture equivalence signoff clean-flow FORCE
+.PHONY: all synth floorplan scan place detail ci-flow checks cts_trial cts clock_report clock_report_cts clock_eco test-clock-report groute route gds routed_picture spare_picture gate_picture picture equivalence signoff clean-flow FORCE
 all: detail
 
 # Content keys
@@ -294,6 +294,16 @@ $(SPARE_PNG): $(ROUTED_PNG) scripts/mark_cells.py
 	  --out $(DESIGN_DIR)/spares_marked.png --convert $(SHRINK)
 	$(SHRINK) $(DESIGN_DIR)/spares_marked.png -resize 800x -colors 16 $@
 spare_picture: $(SPARE_PNG)
+
+# Picture of the routed layout with the spare cells and the SRAM clock gates
+GATE_PNG := $(DESIGN_DIR)/gates.png
+$(GATE_PNG): $(ROUTED_PNG) scripts/mark_cells.py
+	$(PYTHON) scripts/mark_cells.py --def $(DESIGN_DIR)/final.def --prefix spare_ --picture $(DESIGN_DIR)/routed_full.png \
+	  --out $(DESIGN_DIR)/spares_marked.png --convert $(SHRINK)
+	$(PYTHON) scripts/mark_cells.py --def $(DESIGN_DIR)/final.def --match 'u_port[01]_gate' --color magenta \
+	  --picture $(DESIGN_DIR)/spares_marked.png --out $(DESIGN_DIR)/gates_marked.png --convert $(SHRINK)
+	$(SHRINK) $(DESIGN_DIR)/gates_marked.png -resize 800x -colors 16 $@
+gate_picture: $(GATE_PNG)
 
 # Picture of the placed layout
 $(PICTURE_PNG): $(DETAIL) flow/picture.tcl

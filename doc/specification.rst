@@ -428,7 +428,8 @@ never mix loads from different bank channels, or from both sides of the bank
 column, because a bank blocks the routing layers and a wire round it is far
 longer than its box. The inverter levels keep the channels apart in the same
 way, so that a channel's subtree enters it on one trunk. A gate that feeds
-another gate joins one level higher.
+another gate, and a gate that drives an SRAM clock pin, joins one level
+higher, on a first-level inverter.
 
 The muxes are ``mux2_8`` cells. Four core roots hang on the core mux with the
 divider flops, and the rest behind one ``clkbuf_16`` beside it (the feed),
@@ -454,9 +455,11 @@ estimate, and a trunk into a bank channel runs round the banks and ends later
 than estimated. The routed layout is therefore balanced again in a scripted
 stage (``8_clock_eco``). It first moves a core root on the feed whose sinks end
 after 3.45 ns even without their delay cells onto the mux, in place of the mux
-root that has the most room. The leaf buffer of an SRAM clock pin whose
-slew is above 0.35 ns becomes a ``clkbuf_16``, because sign-off's extraction
-reads such a slew about 10% higher and the SRAMs' limit is 0.5 ns. A clock
+root that has the most room. The driver of an SRAM clock pin whose slew is
+above 0.35 ns is made stronger, because sign-off's extraction reads such a
+slew about 10% higher and the SRAMs' limit is 0.5 ns. A ``clkbuf`` leaf
+becomes a ``clkbuf_16`` and a smaller gate becomes ``sdlclkp_4``, and the stage
+prints every pin that it cannot drive harder. A clock
 gate whose slowest register clock pin is above 0.24 ns at ss gets a copy for
 the far half of its registers, because sign-off's limit of 150 ps at tt is
 about 0.58 times the flow's slew at ss. It then judges each group on the extracted wires,
@@ -466,6 +469,38 @@ nets again, in two rounds. Further rounds repair slew and load alone on the
 extracted wires, until no pin is over its limit or six rounds in all have run,
 because a repair buffer at the mouth of a bank channel can be routed round the
 bank and break the slew limit again.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Every SRAM clock pin is driven by a clock gate of its own (``sdlclkp_4``, in
+the wrapper as ``u_port0_gate`` and ``u_port1_gate``). Its enable is the
+port's chip select, the same signal in the same cycle that drives ``csb``, and
+its test enable is ``scan_en``, as on every other gate. A port is therefore
+clocked only in the cycles in which it reads or writes, while the SRAM views
+charge their clock energy on both edges whatever ``csb`` does. The registers
+that sample ``dout`` stay on the free clock, because a register behind the
+port's gate would miss the cycle after the read.
+
+The floorplan fixes each gate on the row nearest its pin, just outside the
+macro's halo. Left to the tree stage, the gate would move to the middle of its
+one load, inside the macro, and legalizing would then take it hundreds of um
+from the pin, because the rows beside the banks' west edges are full.
+``sdlclkp_4`` is the library's largest gate, so the gate's place alone must
+keep the pin's slew within 0.35 ns. The gate joins its tree on a first-level
+inverter, so that the pin ends one gate delay after the leaf buffers' inputs
+rather than a whole leaf stage later, and the balance treats the pin as a leaf
+group of its own. The clock report (``make clock_report_cts`` on the tree
+stage, ``make clock_report`` on the final layout) lists every SRAM clock
+pin's arrival and slew, and fails a slew above 0.35 ns.
+
+The gate's latch closes at the rising clock edge, so its enable is timed as a
+setup check at the gate. The gate's setup is 0.25 to 0.47 ns, against about
+0.11 ns at the macro, and its clock arrives one gate delay before the pin's,
+so the enable has 0.5 to 0.8 ns less slack than ``csb``. ``make
+gating_slack`` reports the worst enable slack of the SRAM gates, of the other
+gates and of the chip selects at each corner on sign-off's extraction. In
+shift the gates pass the scan clock through their test enable.
 
 In shift every tree runs on ``clk_scan``, whose pin is on the north edge. A
 trunk takes it to the three muxes beside ``clk_core``, and delay cells on the
@@ -485,6 +520,13 @@ divider flops included, shifts on the scan clock, and the ring reset
 synchronizer is forced inactive. Clock gates are ``sky130_fd_sc_hd__sdlclkp``
 cells whose test enable is ``scan_en``. No chain ends on a synchronizer's first
 stage.
+
+The flow times the scan inputs with the functional constraints, whose budget
+counts from the core tree's mean register, while the shift mode's budget
+counts from the mean of every tree in shift, which stands later. The clock
+balance stage therefore repairs hold a second time with ``scan_en`` free, and
+puts a ``dlygate4sd3_1`` behind the port buffer of any scan data pin whose
+hold slack there is under 0.30 ns. Shift setup has more than 20 ns to spare.
 
 Lane
 ----

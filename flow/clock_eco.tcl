@@ -559,11 +559,52 @@ for {set round 0} {$round < 6} {incr round} {
   # that the earlier repairs saw misses some long nets by a third. The scan
   # enable is freed from its case analysis for these repairs, because a
   # constant net shows no slew to the timer, while sign-off judges it.
+  # Hold is repaired a second time with the scan enable free, because the
+  # functional constraints alone leave the scan data pins untimed, and the
+  # shift mode's hold from scan_in missed by 8 ps at ff once the SRAM gates
+  # had moved the placement.
   if {$round == 1} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 30 -cap_margin 20 -case_ports
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -hold -hold_margin 0.05
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.05
+
+    # Delay the scan inputs that meet hold narrowly
+    # The functional budget of scan_in counts from the core tree's mean
+    # register, and the shift mode's from the mean of every tree in shift,
+    # which stands later. The functional view read 0.15 ns where sign-off's
+    # shift hold at ff read -0.008 ns, so a scan data pin under 0.30 ns here
+    # gets a delay cell behind its port buffer. Shift setup has over 20 ns.
+    set delayed_inputs 0
+    foreach port [get_ports {scan_in[*]}] {
+      set port_net [[$block findBTerm [get_name $port]] getNet]
+      foreach iterm [$port_net getITerms] {
+        set buffer [$iterm getInst]
+        set buffered [output_net $buffer]
+        if {$buffered eq "NULL"} {
+          continue
+        }
+        set narrow {}
+        foreach load [$buffered getITerms] {
+          if {![$load isOutputSignal] && [[$load getMTerm] getName] eq "SCD" && [get_property [sta_pin $load] slack_min] < 0.30} {
+            lappend narrow [sta_pin $load]
+          }
+        }
+        if {![llength $narrow]} {
+          continue
+        }
+        lassign [center_of $buffer] x y
+        set name scan_input_delay[incr delayed_inputs]
+        set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [$buffered getName] -load_pins $narrow \
+          -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+        set delay [$block findInst [get_full_name $delay]]
+        lappend changed $buffered [output_net $delay]
+        puts "delayed [llength $narrow] scan data pins of [get_name $port] behind [$delay getName]"
+      }
+    }
+    set_case_analysis 0 [get_ports scan_en]
   }
   if {$round >= 1} {
     unset_case_analysis [get_ports scan_en]

@@ -6,7 +6,7 @@ KIT_VERILOG := $(PDK_LIB)/sky130_fd_sc_hd/verilog
 include tools/own_checks.mk
 
 OWN_CHECKS += chain_list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources
-.PHONY: chain_list test-chain-list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources power_sources_write worst_paths sram_slew \
+.PHONY: gating_slack chain_list test-chain-list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources power_sources_write worst_paths sram_slew \
   test-scan-shift test-reset-four-state test-crossing-table
 
 # Simulation models
@@ -138,3 +138,18 @@ sram_slew: $(MACRO_LIBS) $(MACRO_LEFS)
 	DEF=$(FINAL_DEF) SDC=$(SDC_FUNC) SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef LEFS="$(MACRO_LEFS)" LIBS="$(MACRO_LIBS)" \
 	  $(TIMER_RUN) scripts/sram_slew.tcl > $(OWN_DIR)/sram_slew.log 2>&1; status=$$?; \
 	  sed -n '/^pin class/,$$p;/^FAIL/p' $(OWN_DIR)/sram_slew.log; exit $$status
+
+# Enable slack at the clock gates for the run records
+# Setup and hold at each corner, on sign-off's extraction, for the SRAM
+# gates, the other gates and the SRAM chip selects.
+GATING_DIR ?= $(OWN_DIR)/gating_slack
+
+gating_slack: $(MACRO_LIBS) $(MACRO_LEFS)
+	@mkdir -p $(GATING_DIR)
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  echo "reporting gate enables at $$corner"; \
+	  DEF=$(FINAL_DEF) SDC=$(SDC_FUNC) CORNER=$$corner SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+	    LEFS="$(MACRO_LEFS)" LIBS="$(MACRO_LIBS)" $(TIMER_RUN) scripts/gating_slack.tcl > $(GATING_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(GATING_DIR)/$$corner.log; exit 1; }; \
+	  grep -h "^$$corner\|^FAIL" $(GATING_DIR)/$$corner.log; \
+	done

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Ring the cells of a DEF whose names match a prefix on a layout picture."""
+"""Ring the cells of a DEF whose names match a prefix or pattern on a layout picture."""
 
 import argparse
 import re
@@ -9,7 +9,9 @@ import subprocess
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--prefix", default="")
+    parser.add_argument("--match", default="", help="regular expression searched in each cell name")
+    parser.add_argument("--color", default="cyan")
     parser.add_argument("--picture", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--convert", default="convert")
@@ -28,11 +30,14 @@ def main():
                 die = (numbers[2], numbers[3])
             else:
                 match = placement.match(line)
-                if match and match.group(1).startswith(arguments.prefix):
+                if match and match.group(1).startswith(arguments.prefix) and re.search(arguments.match, match.group(1)):
                     cells.append((int(match.group(2)), int(match.group(3))))
     size = subprocess.run(["identify", "-format", "%w %h", arguments.picture], capture_output=True, text=True, check=True)
     width, height = (int(value) for value in size.stdout.split())
-    print("mark_cells: %d cells named %s* on a %d x %d picture" % (len(cells), arguments.prefix, width, height))
+    print("mark_cells: %d cells named %s*%s on a %d x %d picture" % (len(cells), arguments.prefix,
+          " matching " + arguments.match if arguments.match else "", width, height))
+    if not cells:
+        raise SystemExit("mark_cells: no cell matches")
 
     # Draw a ring round each cell
     draw = []
@@ -40,7 +45,7 @@ def main():
         column = x * width / die[0]
         row = height - y * height / die[1]
         draw += ["-draw", "circle %.1f,%.1f %.1f,%.1f" % (column, row, column + 6, row)]
-    subprocess.run([arguments.convert, arguments.picture, "-fill", "none", "-stroke", "cyan", "-strokewidth", "3"] + draw
+    subprocess.run([arguments.convert, arguments.picture, "-fill", "none", "-stroke", arguments.color, "-strokewidth", "3"] + draw
                    + [arguments.out], check=True)
     print("mark_cells: wrote %s" % arguments.out)
 
