@@ -366,5 +366,6 @@ clean-flow:
 	rm -rf $(DESIGN_DIR)
 
 -include scripts/checks.mk
+-include scripts/clock_gating.mk
 -include scripts/views.mk
 -include scripts/spare_trial.mk

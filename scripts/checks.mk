@@ -5,7 +5,7 @@ KIT_VERILOG := $(PDK_LIB)/sky130_fd_sc_hd/verilog
 
 include tools/own_checks.mk
 
-OWN_CHECKS += chain_list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources
+OWN_CHECKS += clock_gating chain_list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources
 .PHONY: gating_slack chain_list test-chain-list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources power_sources_write worst_paths sram_slew \
   test-scan-shift test-reset-four-state test-crossing-table
 

@@ -58,6 +58,12 @@ step scan_shift_case make test-scan-shift
 step chain_list make chain_list CHAIN_DEF=build/crochet_rsq/placed.def
 step chain_list_case make test-chain-list CHAIN_DEF=build/crochet_rsq/placed.def
 
+# clock gating of the placed netlist on the workload, and the check's own
+# failing cases
+placed_netlist=build/crochet_rsq/placed.v
+step clock_gating make clock_gating CLOCK_GATING_NETLIST=$placed_netlist
+step clock_gating_case make test-clock-gating CLOCK_GATING_NETLIST=$placed_netlist
+
 # constraints and taps of the placed layout
 placed=build/crochet_rsq/placed.def
 step early signoff run signoff/crochet_rsq.toml --early $placed --out build/signoff/ci_early
