@@ -416,3 +416,67 @@ findings, and the lesser ones have no number.
      - XOR2, NAND3, AOI21, OAI21, AOI22 and MUX2 are in every group.
      - The specification (Spare cells)
 
+
+Findings of the Release 1.3 plan
+--------------------------------
+
+The plan for Release 1.3, power recovery of revision 1 with the testbench
+held fixed, was reviewed by reading, against Release 1.2. G marks its serious
+findings, and the lesser ones have no number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - An SRAM gate in a leaf group ends behind a leaf buffer and then the
+       gate, a whole stage late. The context memory's ``clk1``, about 3 mm
+       from the clock pin, would end near 3.8 ns against 3.5 ns.
+     - Serious
+     - Each SRAM gate joins its tree on a first-level inverter and drives its
+       pin alone, and the window carries the gate's delay.
+     - The tree trial (``make clock_report_cts``) and the clock report of
+       the final layout (``make clock_report``), which give every SRAM clock
+       pin's arrival against 3.5 ns (core) and 4.0 ns (bank write ports),
+       in ``runs/release_1_3.rst``
+   * - G2
+     - The gate-moving step puts an SRAM gate at the middle of its macro,
+       hundreds of um from the pin, and nothing repairs the gate's slew.
+     - Serious
+     - The floorplan fixes each SRAM gate on the row nearest its pin, the
+       tree stage leaves it there, and the clock balance stage sizes a gate
+       below ``sdlclkp_4`` and prints every SRAM pin that it leaves.
+     - The SRAM pin slews of both clock reports against 0.35 ns, the
+       report's own test (``make test-clock-report``, a weak gate 600 um
+       from its pin), and sign-off's electrical check
+   * - G3
+     - The estimated saving clears the goal by 1 to 2.5 mW at best, since
+       the context memory's port 0 is enabled in half the cycles.
+     - Serious
+     - Each port's duty comes from the chip selects of Release 1.2's power
+       run, register-group gating stays in reserve, and power is measured on
+       the gates-only trial and on the final trees.
+     - ``runs/power_release_1_2.rst`` (ports and clock split before),
+       ``runs/release_1_3.rst`` (the trial, the final layout and its split)
+   * - \-
+     - The gate's enable has 0.5 to 0.8 ns less slack than ``csb``.
+     - Minor
+     - The enable is timed at the gate in every corner.
+     - ``make gating_slack``, in ``runs/release_1_3.rst``
+   * - \-
+     - Leakage was listed as a fifth part of the power.
+     - Minor
+     - Leakage lies inside sign-off's four groups, which add up to the
+       total.
+     - ``scripts/power_breakdown.py``
+   * - \-
+     - A gate away from its pin lengthens the enable net, which is also the
+       ``csb`` net, whose slew is already 0.28 to 0.31 ns.
+     - Minor
+     - The gate stands at the pin, so the chip select net keeps its route.
+     - ``make sram_slew`` on the final layout
