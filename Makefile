@@ -50,10 +50,13 @@ PLACE_SEED ?= 1
 # Pitch of the spare cell groups in um, halved over the resequencer and the
 # register block
 SPARE_PITCH ?= 250
+# Dense spare area in um (x0 y0 x1 y1), the middle 80% of the resequencer and
+# register block cells as Release 1.2's placement measured them
+SPARE_DENSE_AREA ?= 1289 269 1840 1443
 CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_2
 
 export TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LIBS MACRO_LEFS PLATFORM_DIR
-export TOP THREADS DIE_AREA CORE_AREA UTILIZATION KEEPOUT BANK_X PLACE_DENSITY PLACE_SEED SPARE_PITCH
+export TOP THREADS DIE_AREA CORE_AREA UTILIZATION KEEPOUT BANK_X PLACE_DENSITY PLACE_SEED SPARE_PITCH SPARE_DENSE_AREA
 FLOW_DIR := flow
 export DESIGN_DIR FLOW_DIR
 export SDC := $(SDC_FUNC)
@@ -128,7 +131,7 @@ FLOW_COMMON := flow/setup.tcl $(SDC_FILES) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIB
 
 define run_stage
 	$(PNR_RUN) flow/$(1).tcl > $(DESIGN_DIR)/$(2).log 2>&1 || { tail -30 $(DESIGN_DIR)/$(2).log; exit 1; }
-	grep -h "^clk_\|^cells\|^chain\|^utilization\|fed at\|swapped\|tied\|^clock\|^launch\|^worst\|^moved\|^made\|^balancing\|^shift\|^removed\|^delayed\|^buffered\|^took out\|^clock window\|^fixed\|^sram gate\|^left\|^drove" $(DESIGN_DIR)/$(2).log || true
+	grep -h "^clk_\|^cells\|^chain\|^utilization\|fed at\|swapped\|tied\|^clock\|^launch\|^worst\|^moved\|^made\|^balancing\|^shift\|^removed\|^delayed\|^buffered\|^took out\|^clock window\|^fixed\|^sram gate\|^left\|^drove\|^dense\|^spare groups" $(DESIGN_DIR)/$(2).log || true
 endef
 
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/regions.tcl flow/pins.tcl flow/taps.tcl flow/sram_gates.tcl flow/power.tcl
@@ -147,7 +150,7 @@ scan: $(SCAN)
 
 PLACE_INPUTS = $(SCAN) $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reports.tcl
 $(KEYS)/place.key: FORCE $(SCAN)
-	$(call content_key,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PLACE_SEED) $(SPARE_PITCH))
+	$(call content_key,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PLACE_SEED) $(SPARE_PITCH) $(SPARE_DENSE_AREA))
 $(PLACE): $(KEYS)/place.key
 	STAGE_INPUT=$(SCAN) $(call run_stage,global_place,3_place)
 place: $(PLACE)

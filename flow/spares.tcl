@@ -53,6 +53,15 @@ set ys [lsort -integer $ys]
 set count [llength $xs]
 set dense [list [lindex $xs [expr {$count / 10}]] [lindex $ys [expr {$count / 10}]] \
   [lindex $xs [expr {$count * 9 / 10}]] [lindex $ys [expr {$count * 9 / 10}]]]
+puts [format "resequencer and register block span x %.0f-%.0f, y %.0f-%.0f um" [expr {[lindex $dense 0] / double($dbu)}] \
+  [expr {[lindex $dense 2] / double($dbu)}] [expr {[lindex $dense 1] / double($dbu)}] [expr {[lindex $dense 3] / double($dbu)}]]
+
+# Keep the dense area of an earlier layout where one is given
+# A later placement spreads the resequencer differently, which would move
+# and add groups. The box of Release 1.2 keeps its 40 group sites.
+if {[info exists ::env(SPARE_DENSE_AREA)] && [llength $::env(SPARE_DENSE_AREA)] == 4} {
+  set dense [lmap value $::env(SPARE_DENSE_AREA) {expr {int($value * $dbu)}}]
+}
 puts [format "dense spare area x %.0f-%.0f, y %.0f-%.0f um" [expr {[lindex $dense 0] / double($dbu)}] \
   [expr {[lindex $dense 2] / double($dbu)}] [expr {[lindex $dense 1] / double($dbu)}] [expr {[lindex $dense 3] / double($dbu)}]]
 
@@ -215,48 +224,64 @@ proc domain_root {domain} {
 # A group qualifies for a domain with at least 8 of its flops within 100 um,
 # and groups of one domain stand at least a pitch apart. Each spare flop goes
 # to the middle of the eight nearest flops, so it adds no reach to the tree.
-set reach [expr {100 * $dbu}]
+# A domain that finds too few groups so tries again within 150 and then
+# 200 um: the ring node's registers stand between the group sites of
+# Release 1.2's dense area once the SRAM gates have moved the placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops_made {}
 foreach {domain wanted} $spare_flop_count {
-  set ranked {}
-  foreach group $group_rows {
-    lassign $group index gx gy
-    set gx [expr {$gx + $group_width / 2}]
-    set near {}
-    foreach point [dict get $sinks $domain] {
-      lassign $point px py
-      set distance [expr {hypot($px - $gx, $py - $gy)}]
-      if {$distance <= $reach} {
-        lappend near [list $distance $px $py]
+  set per_group [dict get $flops_per_group $domain]
+  foreach reach_um {100 150 200} {
+    set reach [expr {$reach_um * $dbu}]
+    set ranked {}
+    foreach group $group_rows {
+      lassign $group index gx gy
+      set gx [expr {$gx + $group_width / 2}]
+      set near {}
+      foreach point [dict get $sinks $domain] {
+        lassign $point px py
+        set distance [expr {hypot($px - $gx, $py - $gy)}]
+        if {$distance <= $reach} {
+          lappend near [list $distance $px $py]
+        }
+      }
+      if {[llength $near] >= 8} {
+        lappend ranked [list [llength $near] $index $gx $gy [lrange [lsort -real -index 0 $near] 0 7]]
       }
     }
-    if {[llength $near] >= 8} {
-      lappend ranked [list [llength $near] $index $gx $gy [lrange [lsort -real -index 0 $near] 0 7]]
+    set picks {}
+    set capacity 0
+    foreach candidate [lsort -integer -decreasing -index 0 $ranked] {
+      lassign $candidate near_count index gx gy nearest
+      set apart 1
+      foreach other $picks {
+        if {hypot([lindex $other 2] - $gx, [lindex $other 3] - $gy) < $pitch} {
+          set apart 0
+        }
+      }
+      if {!$apart} {
+        continue
+      }
+      lappend picks $candidate
+      incr capacity $per_group
+      if {$capacity >= $wanted} {
+        break
+      }
+    }
+    if {$capacity >= $wanted} {
+      break
     }
   }
-  set chosen {}
   set placed 0
-  foreach candidate [lsort -integer -decreasing -index 0 $ranked] {
+  foreach candidate $picks {
     lassign $candidate near_count index gx gy nearest
-    set apart 1
-    foreach other $chosen {
-      lassign $other ox oy
-      if {hypot($ox - $gx, $oy - $gy) < $pitch} {
-        set apart 0
-      }
-    }
-    if {!$apart} {
-      continue
-    }
-    lappend chosen [list $gx $gy]
     set sum_x 0
     set sum_y 0
     foreach point $nearest {
       set sum_x [expr {$sum_x + [lindex $point 1]}]
       set sum_y [expr {$sum_y + [lindex $point 2]}]
     }
-    for {set k 0} {$k < [dict get $flops_per_group $domain] && $placed < $wanted} {incr k} {
+    for {set k 0} {$k < $per_group && $placed < $wanted} {incr k} {
       set name spare_${index}_${domain}_flop_$k
       set inst [odb::dbInst_create $block [$db findMaster $flop_master] $name]
       $inst setLocation [expr {$sum_x / 8 + $k * 10 * $dbu}] [expr {$sum_y / 8}]
@@ -268,11 +293,8 @@ foreach {domain wanted} $spare_flop_count {
       incr placed
       lappend flops_made $name
     }
-    if {$placed >= $wanted} {
-      break
-    }
   }
-  puts "made $placed spare $domain flops"
+  puts "made $placed spare $domain flops, in groups with 8 of its flops within $reach_um um"
   if {$placed < $wanted} {
     error "only $placed of $wanted spare $domain flops found a group among that domain's flops"
   }
