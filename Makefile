@@ -50,13 +50,10 @@ PLACE_SEED ?= 1
 # Pitch of the spare cell groups in um, halved over the resequencer and the
 # register block
 SPARE_PITCH ?= 250
-# Dense spare area in um (x0 y0 x1 y1), the middle 80% of the resequencer and
-# register block cells as Release 1.2's placement measured them
-SPARE_DENSE_AREA ?= 1289 269 1840 1443
 CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_2
 
 export TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LIBS MACRO_LEFS PLATFORM_DIR
-export TOP THREADS DIE_AREA CORE_AREA UTILIZATION KEEPOUT BANK_X PLACE_DENSITY PLACE_SEED SPARE_PITCH SPARE_DENSE_AREA
+export TOP THREADS DIE_AREA CORE_AREA UTILIZATION KEEPOUT BANK_X PLACE_DENSITY PLACE_SEED SPARE_PITCH
 FLOW_DIR := flow
 export DESIGN_DIR FLOW_DIR
 export SDC := $(SDC_FUNC)
@@ -150,7 +147,7 @@ scan: $(SCAN)
 
 PLACE_INPUTS = $(SCAN) $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reports.tcl
 $(KEYS)/place.key: FORCE $(SCAN)
-	$(call content_key,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PLACE_SEED) $(SPARE_PITCH) $(SPARE_DENSE_AREA))
+	$(call content_key,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PLACE_SEED) $(SPARE_PITCH))
 $(PLACE): $(KEYS)/place.key
 	STAGE_INPUT=$(SCAN) $(call run_stage,global_place,3_place)
 place: $(PLACE)

@@ -1675,10 +1675,8 @@ cells below, two of the inverters, NAND2 and NOR2, and one tie cell.
 
 The groups stand at a pitch of 250 um in x and y, starting half a pitch
 inside the core, and at half that pitch over the resequencer and the register
-block (the middle 80% of their cells along each axis, as Release 1.2's first
-global placement measured them: x 1,289 to 1,840 um, y 269 to 1,443 um). The
-box is a setting (``SPARE_DENSE_AREA``), so that a later placement, which
-spreads the resequencer differently, keeps the same 40 group sites. A group takes two or three rows of about 24 um, and no group
+block (the middle 80% of their cells along each axis, from the first global
+placement). A group takes two or three rows of about 24 um, and no group
 stands within 40 um of an SRAM or of the keep-out, so the bank channels and
 the channels of the memory group hold none. The settings give the pitch
 (``SPARE_PITCH``), and ``flow/spares.tcl`` makes the groups right after the
@@ -1713,8 +1711,7 @@ in a chain. Each domain's flops go to the groups that stand among at least
 eight of that domain's registers within 100 um, and each flop is placed at
 the middle of the eight nearest, so that no tree reaches further than
 before. A domain that finds too few such groups looks within 150 um and
-then 200 um. In Release 1.3 the ring domain's flops needed 150 um, because
-its registers stand between the group sites. Groups outside those areas hold gates alone. The flops are left to
+then 200 um. Groups outside those areas hold gates alone. The flops are left to
 the tree builder, which stops on a flop that it may not touch, and their D
 pins are tied to their group's LO net.
 

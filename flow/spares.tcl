@@ -53,15 +53,6 @@ set ys [lsort -integer $ys]
 set count [llength $xs]
 set dense [list [lindex $xs [expr {$count / 10}]] [lindex $ys [expr {$count / 10}]] \
   [lindex $xs [expr {$count * 9 / 10}]] [lindex $ys [expr {$count * 9 / 10}]]]
-puts [format "resequencer and register block span x %.0f-%.0f, y %.0f-%.0f um" [expr {[lindex $dense 0] / double($dbu)}] \
-  [expr {[lindex $dense 2] / double($dbu)}] [expr {[lindex $dense 1] / double($dbu)}] [expr {[lindex $dense 3] / double($dbu)}]]
-
-# Keep the dense area of an earlier layout where one is given
-# A later placement spreads the resequencer differently, which would move
-# and add groups. The box of Release 1.2 keeps its 40 group sites.
-if {[info exists ::env(SPARE_DENSE_AREA)] && [llength $::env(SPARE_DENSE_AREA)] == 4} {
-  set dense [lmap value $::env(SPARE_DENSE_AREA) {expr {int($value * $dbu)}}]
-}
 puts [format "dense spare area x %.0f-%.0f, y %.0f-%.0f um" [expr {[lindex $dense 0] / double($dbu)}] \
   [expr {[lindex $dense 2] / double($dbu)}] [expr {[lindex $dense 1] / double($dbu)}] [expr {[lindex $dense 3] / double($dbu)}]]
 
@@ -224,9 +215,8 @@ proc domain_root {domain} {
 # A group qualifies for a domain with at least 8 of its flops within 100 um,
 # and groups of one domain stand at least a pitch apart. Each spare flop goes
 # to the middle of the eight nearest flops, so it adds no reach to the tree.
-# A domain that finds too few groups so tries again within 150 and then
-# 200 um: the ring node's registers stand between the group sites of
-# Release 1.2's dense area once the SRAM gates have moved the placement.
+# A domain that finds too few groups tries again within 150 and then
+# 200 um, since a change elsewhere can leave its registers between groups.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops_made {}
 foreach {domain wanted} $spare_flop_count {

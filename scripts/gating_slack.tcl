@@ -37,7 +37,7 @@ foreach inst [get_cells -hierarchical *] {
   set gclk [get_nets -of_objects [get_pins -of_objects $inst -filter "name == GCLK"]]
   set drives_sram 0
   foreach load [get_pins -quiet -of_objects $gclk -filter "direction == input"] {
-    if {[string match sky130_sram_* [get_property [get_property $load instance] ref_name]]} {
+    if {[string match sky130_sram_* [get_property [get_cells -of_objects $load] ref_name]]} {
       set drives_sram 1
     }
   }
@@ -62,7 +62,7 @@ proc worst {pins delay} {
     exit 1
   }
   set path_end [lindex $path_ends 0]
-  return [list [get_property $path_end slack] [get_full_name [get_property $path_end pin]]]
+  return [list [get_property $path_end slack] [get_full_name [$path_end pin]]]
 }
 
 puts [format "%-14s %-6s %-6s %8s  %s" corner class check slack endpoint]
