@@ -300,7 +300,7 @@ GATE_PNG := $(DESIGN_DIR)/gates.png
 $(GATE_PNG): $(ROUTED_PNG) scripts/mark_cells.py
 	$(PYTHON) scripts/mark_cells.py --def $(DESIGN_DIR)/final.def --prefix spare_ --picture $(DESIGN_DIR)/routed_full.png \
 	  --out $(DESIGN_DIR)/spares_marked.png --convert $(SHRINK)
-	$(PYTHON) scripts/mark_cells.py --def $(DESIGN_DIR)/final.def --match 'u_port[01]_gate' --color magenta \
+	$(PYTHON) scripts/mark_cells.py --def $(DESIGN_DIR)/final.def --match 'u_port[01]_gate' --color magenta --radius 16 \
 	  --picture $(DESIGN_DIR)/spares_marked.png --out $(DESIGN_DIR)/gates_marked.png --convert $(SHRINK)
 	$(SHRINK) $(DESIGN_DIR)/gates_marked.png -resize 800x -colors 16 $@
 gate_picture: $(GATE_PNG)

@@ -28,8 +28,8 @@ The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. Each
 model was written in a timing session that had only its own corner and its
 own extraction loaded.
 
-From Release 1.2 on, the netlists and the layout include the block's 628
-spare cells (Crochet-RSQ integration, Spare cells). The spare gates' inputs
+From Release 1.2 on, the netlists and the layout include the block's spare
+cells, 703 in Release 1.3 (Crochet-RSQ integration, Spare cells). The spare gates' inputs
 are tied low and their outputs are left unloaded on purpose.
 
 Abstract

@@ -7,8 +7,8 @@ and eight SRAMs. It takes the demodulator's eight lanes on its west edge and
 streams frames to the packet DMA from its east edge, and the demodulator's PLL
 sits in its south-west corner.
 
-The measured figures below are those of Release 1.2's layout. They come from
-its sign-off (``make signoff``) on a clean clone of 5f04d02, and from the
+The measured figures below are those of Release 1.3's layout. They come from
+its sign-off (``make signoff``) on a clean clone of 33061db, and from the
 project's clock report, the view check of ``make views`` and ``make
 sram_slew`` on the same layout. Sign-off's frozen check found no change in
 ports, pins, pin order or outline against Release 1.1, so the outline,
@@ -102,11 +102,11 @@ edges:
 ======  ==================  ===========================================
 Rail    Worst static drop   Place
 ======  ==================  ===========================================
-VPWR    10.7 mV (0.67%)     ``clock_core_root19`` at (511.06, 187.68)
-VGND    11.6 mV (0.73%)     ``clock_core_root20`` at (506.00, 195.84)
+VPWR    7.3 mV (0.46%)      ``clock_core_root15`` at (483.00, 209.44)
+VGND    9.1 mV (0.57%)      ``clock_core_root11`` at (511.06, 206.72)
 ======  ==================  ===========================================
 
-The analysis takes 93.44 mW, sign-off's power on the testbench's workload at
+The analysis takes 67.65 mW, sign-off's power on the testbench's workload at
 ss, and counts the SRAM power twice, from their Liberty and at 3.5 mW each.
 Both worst points lie east of the keep-out, where the straps are fed from the
 east edge alone.
@@ -114,7 +114,7 @@ east edge alone.
 The block's drop and the drop of your grid up to the strap ends add. Hold the
 SoC grid's own drop at the strap ends within the chip's budget less the
 block's share. For this layout you can take the block's share as the measured
-0.67% (VPWR) and 0.73% (VGND). If the block may still be rebuilt, take the
+0.46% (VPWR) and 0.57% (VGND). If the block may still be rebuilt, take the
 specification's 3% per rail. The measured figures hold only with every strap
 end fed.
 
@@ -143,14 +143,16 @@ derate, in ns:
 ===============  ============  =====  ========  =====  ======  =====
 Clock            From          Sinks  Earliest  Mean   Latest  Limit
 ===============  ============  =====  ========  =====  ======  =====
-``clk_core``     ``clk_core``  9,398  3.037     3.188  3.474   3.5
-``clk_half``     ``clk_core``  1,009  3.390     3.503  3.737   4.0
-``clk_quarter``  ``clk_core``  3,266  3.375     3.556  3.795   4.0
-``clk_ring``     ``clk_ring``     99  1.564     1.571  1.574   none
+``clk_core``     ``clk_core``  9,398  3.031     3.198  3.452   3.5
+``clk_half``     ``clk_core``  1,009  3.459     3.588  3.749   4.0
+``clk_quarter``  ``clk_core``  3,266  3.441     3.629  3.823   4.0
+``clk_ring``     ``clk_ring``     99  1.477     1.497  1.504   none
 ===============  ============  =====  ========  =====  ======  =====
 
 The limits are the specification's (Clock trees). The core clock meets its
-limit with 26 ps to spare.
+limit with 48 ps to spare. The core sinks include the SRAM clock pins, each
+behind a clock gate of its own at the pin, which clocks the port only in the
+cycles in which its chip select is asserted.
 
 Byte clock phase
 ~~~~~~~~~~~~~~~~
@@ -181,13 +183,13 @@ only if your registers at the other end see the clock at that mean arrival.
 Ports                                 Clock    Budget   Mean arrival (ns),
                                                         ss / tt / ff
 ====================================  =======  =======  ======================
-Lane inputs                           quarter  19.0 ns  3.451 / 1.861 / 1.233
-``egress_*`` outputs                  core     6.4 ns   3.149 / 1.755 / 1.171
+Lane inputs                           quarter  19.0 ns  3.526 / 1.900 / 1.256
+``egress_*`` outputs                  core     6.4 ns   3.184 / 1.778 / 1.182
 ``egress_tready``, ``rst_core_n``     core     5.8 ns   as above
 Chains 0 to 6 scan ports, functional  core     5.8 ns   as above
-``ring_in_*``, ``ring_out_*``         ring     18.0 ns  1.549 / 0.850 / 0.565
+``ring_in_*``, ``ring_out_*``         ring     18.0 ns  1.488 / 0.801 / 0.527
 Chain 7 scan ports, functional        ring     18.0 ns  as above
-Every port in shift                   scan     20.0 ns  5.184 / 2.878 / 1.890
+Every port in shift                   scan     20.0 ns  5.262 / 2.923 / 1.908
 ====================================  =======  =======  ======================
 
 The budgets are fixed by the constraints. The mean arrivals were measured by
@@ -264,7 +266,7 @@ and ff rest on typical SRAM data. The SRAM tables end at an input slew of
 40 ps and are flat over it, so the timer reads the 40 ps figures at any
 slower edge. The block holds every SRAM input to 0.5 ns, the views' own
 default limit. On this layout ``make sram_slew`` measured a worst SRAM input
-slew at ss of 0.337 ns (a bank's ``din0``), and 0.271 ns on ``clk0``. The
+slew at ss of 0.358 ns (a bank's ``din0``), and 0.118 ns on ``clk0``. The
 specification (Memories, SRAM timing) lists the figures that rest on the
 tables. The constraints derate the SRAMs' delays by 10% (early 0.90,
 late 1.10) and their setup and hold checks late by 10%.
@@ -319,8 +321,8 @@ names. Merge it with the same kit as the rest of the chip.
 Spare cells
 -----------
 
-The block contains 628 spare cells for a later change in metal alone: 600
-gates and tie cells in 40 groups, and 28 scan flops (12 on the core clock, 4
+The block contains 703 spare cells for a later change in metal alone: 675
+gates and tie cells in 45 groups, and 28 scan flops (12 on the core clock, 4
 on the half, 8 on the quarter and 4 on the ring clock). They stand inside the
 outline, clear of the keep-out, and add no pin. Their power is included in
 the IR figures, and the flops are counted in the clock and scan figures
@@ -359,7 +361,13 @@ Revisions
        interface, Context words). The outline and pins are those of Release
        1.0.
    * - 1.2
-     -
+     - 79bf83f
      - Revision 1 in the sources. The layout is rebuilt from synthesis with
        the same outline, pins and floorplan, and spare cells are added so
        that a later change can be made in metal alone.
+   * - 1.3
+     -
+     - The same function, outline and pins. Each SRAM port is clocked through
+       a clock gate enabled by its chip select, and the layout is rebuilt
+       with spare cells, drawing 67.65 mW on the workload at ss against
+       93.44 mW.

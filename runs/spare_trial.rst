@@ -221,3 +221,34 @@ Open points
 * The equivalence and scan checks were not run on the trial netlist. The
   spare flop now captures a functional value, which a later change must
   take into account in its test patterns.
+
+Release 1.3
+-----------
+
+``make spare_trial`` ran again on Release 1.3's layout (working checkout at
+33061db, the layout of the release). It chose ``spare_15_inv_2_0`` and
+``spare_15_core_flop_1``, and passed::
+
+    PASS  frozen       10 of 10 items passed, 109 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=3
+    PASS spare_trial timing: no negative slack at the trial's pins, and the layout's worst slack is no worse
+    PASS spare_trial: spare_15_inv_2_0 and spare_15_core_flop_1 reconnected in metal alone
+
+The variant with a moved cell failed the frozen check on ``base_layers`` and
+``placement``, as it must. The timing of the start and the trial:
+
+======  =============  =======  =======
+Check   Pin            Start    Trial
+======  =============  =======  =======
+setup   source Q       8.133    8.086
+setup   spare flop D   none     9.955
+setup   layout         2.729    2.729
+hold    source Q       0.207    0.164
+hold    spare flop D   none     0.164
+hold    layout         -0.311   -0.311
+======  =============  =======  =======
+
+The layout's worst hold in this view is -0.311 ns in both columns, against
+-0.130 ns on Release 1.2, while sign-off's hold on the same layout passes
+at every corner (worst +0.035 ns, shift at ff). The path was not traced, so
+as before only the difference between the columns counts.

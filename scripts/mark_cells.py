@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--prefix", default="")
     parser.add_argument("--match", default="", help="regular expression searched in each cell name")
     parser.add_argument("--color", default="cyan")
+    parser.add_argument("--radius", type=float, default=6.0, help="ring radius in pixels")
     parser.add_argument("--picture", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--convert", default="convert")
@@ -44,7 +45,7 @@ def main():
     for x, y in cells:
         column = x * width / die[0]
         row = height - y * height / die[1]
-        draw += ["-draw", "circle %.1f,%.1f %.1f,%.1f" % (column, row, column + 6, row)]
+        draw += ["-draw", "circle %.1f,%.1f %.1f,%.1f" % (column, row, column + arguments.radius, row)]
     subprocess.run([arguments.convert, arguments.picture, "-fill", "none", "-stroke", arguments.color, "-strokewidth", "3"] + draw
                    + [arguments.out], check=True)
     print("mark_cells: wrote %s" % arguments.out)
