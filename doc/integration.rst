@@ -298,7 +298,7 @@ Routed database         Analysis or an ECO of the block in the layout tool
 ``make views`` checks them against the layout before you receive them, and
 the hand-off notes (``NOTES.rst`` beside the views) give every file name.
 On this layout the check passed, with all 780 port figures of the ss model
-within 10.4 ps of the routed netlist (the check allows 50 ps).
+within 9.6 ps of the routed netlist (the check allows 50 ps).
 
 The Liberty models hold only with the rule of `Byte clock phase`_. They
 check the lane pins on every core edge, so you must give those pins a
