@@ -395,6 +395,27 @@ def timeout_cases():
     case.check()
     case.add("read", [rsq.REG_STATUS])
     case.state(9)
+
+    # no skip under pressure while hold under pressure is set, and a skip at
+    # once when it is cleared
+    case.add("case", "pressure_hold")
+    case.context(13, 0x1B200, 2)
+    case.frame(0, 0x1B200, 1300)
+    case.settle()
+    case.add("write", rsq.REG_CONTROL, rsq.CONTROL_HOLD | 240)
+    case.frame(1, 0x1B200, 1302, length=512)
+    case.settle(2000)
+    case.check()
+    case.add("read", [rsq.REG_STATUS, rsq.REG_CONTROL])
+    case.add("write", rsq.REG_CONTROL, 240)
+    case.settle(2000)
+    case.check()
+    case.add("write", rsq.REG_CONTROL, 16)
+    case.frame(2, 0x1B200, 1301)
+    case.settle()
+    case.check()
+    case.add("read", [rsq.REG_STATUS, rsq.REG_CONTROL])
+    case.state(13)
     return case.commands
 
 

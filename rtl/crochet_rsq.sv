@@ -351,6 +351,7 @@ module crochet_rsq #(
   logic        register_ready;
   logic [31:0] register_read_data;
   logic [8:0]  low_water;
+  logic        hold_under_pressure;
   logic        release_valid;
   logic        release_ready;
   logic [7:0]  release_head;
@@ -398,6 +399,7 @@ module crochet_rsq #(
     .register_read_data       (register_read_data),
     .free_pages               (free_pages),
     .low_water                (low_water),
+    .hold_under_pressure      (hold_under_pressure),
     .release_valid            (release_valid),
     .release_ready            (release_ready),
     .release_head             (release_head),
@@ -520,6 +522,7 @@ module crochet_rsq #(
     .free_pages                (free_pages),
     .frames_in_flight          (frames_in_flight),
     .low_water                 (low_water),
+    .hold_under_pressure       (hold_under_pressure),
     .register_valid            (register_valid),
     .register_write            (register_write),
     .register_addr             (register_addr),

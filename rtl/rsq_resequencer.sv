@@ -31,6 +31,7 @@ module rsq_resequencer #(
   // page pressure
   input  logic [8:0]  free_pages,
   input  logic [8:0]  low_water,
+  input  logic        hold_under_pressure,
 
   // release queue
   output logic        release_valid,
@@ -338,6 +339,7 @@ module rsq_resequencer #(
     .phase                 (phase),
     .free_pages            (free_pages),
     .low_water             (low_water),
+    .hold_under_pressure   (hold_under_pressure),
     .timeout_write_request (timeout_write_request),
     .timeout_write_context (register_index),
     .timeout_write_value   (timeout_write_value),

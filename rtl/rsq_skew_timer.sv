@@ -9,6 +9,7 @@ module rsq_skew_timer #(
   input  logic [1:0]  phase,
   input  logic [8:0]  free_pages,
   input  logic [8:0]  low_water,
+  input  logic        hold_under_pressure,
 
   // timeout write from the register port
   input  logic        timeout_write_request,
@@ -117,7 +118,7 @@ module rsq_skew_timer #(
     if (core_reset) begin
       pressure <= 1'b0;
     end else begin
-      pressure <= free_pages < low_water;
+      pressure <= free_pages < low_water && !hold_under_pressure;
     end
   end
 

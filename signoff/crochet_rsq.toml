@@ -2,7 +2,7 @@ include = ["signoff/crochet_rsq.limits.toml", "signoff/crochet_rsq_common.toml"]
 design = "design.json"
 patience = 3
 
-# Release 1.2, built from synthesis with revision 1 in the RTL
+# Release 1.5, built from synthesis with revision 2 in the RTL
 [files]
 synth = "build/crochet_rsq/synth.v"
 def = "build/crochet_rsq/final.def"
@@ -12,6 +12,11 @@ gds = "build/crochet_rsq/final.gds"
 [[fault]]
 patch = "signoff/faults/accepted_saturates.patch"
 fails = "bench:run/test=counter_limits"
+
+# the skew timer ignoring hold under pressure
+[[fault]]
+patch = "signoff/faults/hold_ignored.patch"
+fails = "bench:run/test=timeouts"
 
 # outline and pins of Release 1.1, written from its routed DEF by
 # scripts/write_pin_def.py

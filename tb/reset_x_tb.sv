@@ -222,6 +222,14 @@ module reset_x_tb;
     repeat (FRAME_CYCLES) @(posedge clk_core);
     #(DRIVE_DELAY_NS);
 
+    // Read lane 0's good frame counter
+    // The arming of lane counting takes quarter_tick on E0, which a
+    // four-state simulation of a netlist holds unknown until then.
+    $display("%0.1f ns: reading the good frame counter of lane 0", $realtime);
+    ring_send({8'd0, 1'b0, 7'd0, REG_LANE_BASE + 16'(LANE_GOOD), 32'd0});
+    repeat (200) @(posedge clk_core);
+    #(DRIVE_DELAY_NS);
+
     // Make sure that both outputs carried traffic
     if (egress_frames != 1) begin
       fail($sformatf("%0d frames left egress, not 1", egress_frames));
@@ -236,8 +244,8 @@ module reset_x_tb;
         if (mismatches > 0) fail($sformatf("%0d egress bytes differ from the PDU", mismatches));
       end
     end
-    if (ring_frames != 1 || ring_bytes != 8) begin
-      fail($sformatf("the ring answered with %0d frames and %0d bytes, not one frame of 8", ring_frames, ring_bytes));
+    if (ring_frames != 2 || ring_bytes != 16) begin
+      fail($sformatf("the ring answered with %0d frames and %0d bytes, not two frames of 8", ring_frames, ring_bytes));
     end
     $display("%0.1f ns: frame phase done, %0d egress words, %0d ring bytes", $realtime, egress_words, ring_bytes);
     $display("checked %0d core and %0d ring cycles after reset", core_checks, ring_checks);

@@ -22,9 +22,11 @@ package rsq_bench_pkg;
   localparam logic [15:0] REG_UNMATCHED = 16'h0080;
   localparam logic [15:0] REG_EGRESS_FRAMES = 16'h0081;
   localparam logic [15:0] REG_CONTEXT_BASE = 16'h0100;
-  // revision 1 ("RSQ1"); revision 0, Release 1.0, read 32'h52535130
-  localparam logic [31:0] ID_VALUE = 32'h52535131;
+  // revision 2 ("RSQ2"); revision 1, Releases 1.1 to 1.3, read 32'h52535131
+  // and revision 0, Release 1.0, 32'h52535130
+  localparam logic [31:0] ID_VALUE = 32'h52535132;
   localparam int CONTROL_RESET_LOW_WATER = 16;
+  localparam logic [31:0] CONTROL_HOLD = 32'h80000000;
 
   // lane counter offsets
   localparam int LANE_GOOD = 0;
