@@ -92,9 +92,18 @@ module rsq_clock_reset (
   end
 
   // ticks mark the core cycle that ends at a divided rising edge
+  // The core reset clears them, which is the value that the phase copies'
+  // load at E0 gives, so that every reader (the lane-counting arm, the page
+  // manager's slot and the quarter launch enable) samples a known tick on E0
+  // itself. Their sequence from E0 on is the same as without the clear.
   always_ff @(posedge clk_core_root) begin
-    half_tick <= !half_phase_next;
-    quarter_tick <= !half_phase_next && !quarter_phase_next;
+    if (core_reset) begin
+      half_tick <= 1'b0;
+      quarter_tick <= 1'b0;
+    end else begin
+      half_tick <= !half_phase_next;
+      quarter_tick <= !half_phase_next && !quarter_phase_next;
+    end
   end
 
   // divided roots
