@@ -327,8 +327,6 @@ equivalence: $(DETAIL)
 # at the end if any did, unless signoff/pending lists it as an open item.
 # A listed check that passes fails the target until its row goes. OWN_CHECKS
 # lists the project's own check targets.
-# Release 1.4's ECO layout follows with its own sign-off run and the checks
-# of ECO_OWN_CHECKS (scripts/eco_checks.mk).
 ROUTE_THREADS ?= 8
 SIGNOFF := signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
@@ -344,10 +342,6 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	@for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) || echo $$check >> $(SIGNOFF_FAILED); done
-
-	$(MAKE) eco THREADS=$(THREADS) || echo eco >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/$(TOP)_rev2.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff-rev2 >> $(SIGNOFF_FAILED)
-	@for check in $(ECO_OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) || echo $$check >> $(SIGNOFF_FAILED); done
 	@open=""; failed=""; touch $(SIGNOFF_FAILED); \
 	  for check in $$(cat $(SIGNOFF_FAILED)); do \
 	    if grep -q "^$$check[[:space:]]" signoff/pending; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
@@ -386,6 +380,3 @@ clean-flow:
 -include scripts/clock_gating.mk
 -include scripts/views.mk
 -include scripts/spare_trial.mk
--include eco/copy.mk
--include eco/eco.mk
--include scripts/eco_checks.mk

@@ -47,19 +47,11 @@ open_step() {
 # testbench on the RTL, and the mutants that it must catch
 step bench signoff run signoff/crochet_rsq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
-# revision 2: the patched copy in build/eco/rev2 (its cases written by its own
-# model), then its testbench on the patched RTL and the mutants it must catch
-step eco_copy make eco-copy
-step bench_rev2 signoff run signoff/crochet_rsq_rev2.toml --only design,bench,coverage,mutants --out build/signoff/ci_rev2_bench
-
 # flow through global placement, then equivalence of its netlist
 step flow make ci-flow
 open_step equivalence make equivalence
 step scan_shift make scan_shift
 step scan_shift_case make test-scan-shift
-
-# failing cases of the ECO's gate list, which read the placed layout
-step eco_gates_case make test-eco-gates
 
 # every scan flop of the placed layout in the chain list, and the check's
 # own failing cases

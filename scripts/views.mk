@@ -1,18 +1,5 @@
 # Hand-off views of the routed block
 
-# Release of the views
-# Release 1.4's views come from the ECO layout and its sign-off extraction
-# (scripts/eco_checks.mk). VIEW_RELEASE=1.3 gives Release 1.3's views from
-# its own layout.
-VIEW_RELEASE ?= 1.4
-ifeq ($(VIEW_RELEASE),1.4)
-VIEW_LAYOUT_DIR ?= $(ECO_DIR)
-FINAL_ODB ?= $(ECO_ODB)
-VIEW_PARASITICS ?= $(ECO_PARASITICS)
-else ifneq ($(VIEW_RELEASE),1.3)
-$(error VIEW_RELEASE is $(VIEW_RELEASE), but must be 1.3 or 1.4)
-endif
-
 VIEW_LAYOUT_DIR ?= $(DESIGN_DIR)
 HANDOFF ?= $(VIEW_LAYOUT_DIR)/handoff
 HANDOFF_WORK ?= $(VIEW_LAYOUT_DIR)/handoff_work
