@@ -897,9 +897,8 @@ module crochet_rsq_tb;
   // ---------------------------------------------------------------------
   // Directed cases from the reference model
 
-  // Case files of revision 2's copy, written by its own model; the bench runs
-  // from the project's root
-  localparam string CASES = "build/eco/rev2/tests/cases";
+  // Case files written by the model; the bench runs from the project's root
+  localparam string CASES = "tests/cases";
 
   int case_frame [int];
 
