@@ -5,9 +5,9 @@ KIT_VERILOG := $(PDK_LIB)/sky130_fd_sc_hd/verilog
 
 include tools/own_checks.mk
 
-OWN_CHECKS += clock_gating chain_list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources
-.PHONY: gating_slack chain_list test-chain-list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist crossing_table floorplan_final power_sources power_sources_write worst_paths sram_slew \
-  test-scan-shift test-reset-four-state test-crossing-table
+OWN_CHECKS += clock_gating chain_list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist reset_four_state_routed unknown_flops_netlist unknown_flops_routed crossing_table floorplan_final power_sources
+.PHONY: gating_slack chain_list test-chain-list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist reset_four_state_routed crossing_table floorplan_final power_sources power_sources_write worst_paths sram_slew \
+  test-scan-shift test-reset-four-state test-crossing-table unknown_flops unknown_flops_netlist unknown_flops_routed test-unknown-flops
 
 # Simulation models
 # The kit's SRAM models print every access unless VERBOSE is 0.
@@ -75,8 +75,38 @@ reset_four_state: $(OWN_SRAM_MODELS)
 reset_four_state_netlist:
 	@$(MAKE) --no-print-directory reset_four_state RESET_NETLIST=$(NETLIST) RESET_DIR=$(OWN_DIR)/reset_four_state_netlist
 
+reset_four_state_routed:
+	@$(MAKE) --no-print-directory reset_four_state RESET_NETLIST=$(DESIGN_DIR)/final.v RESET_DIR=$(OWN_DIR)/reset_four_state_routed
+
 test-reset-four-state:
-	tests/test_reset_four_state.sh
+	BUILD=$(BUILD) WORK=$(OWN_DIR)/tests/reset_four_state THREADS=$(THREADS) tests/test_reset_four_state.sh
+
+# Flops still unknown after the divided resets, against the list of those
+# left unreset by design
+FLOPS_NETLIST ?= $(NETLIST)
+FLOPS_LIST ?= doc/unreset_flops.txt
+FLOPS_DIR ?= $(OWN_DIR)/unknown_flops
+
+unknown_flops: $(OWN_SRAM_MODELS)
+	@test -f $(FLOPS_NETLIST) && test -f $(FLOPS_LIST) || { echo "FAIL unknown_flops: $(FLOPS_NETLIST) or $(FLOPS_LIST) is missing"; exit 1; }
+	@mkdir -p $(FLOPS_DIR) && rm -f $(FLOPS_DIR)/flop_probe.sv $(FLOPS_DIR)/flops.tsv $(FLOPS_DIR)/flops.dump $(FLOPS_DIR)/unknown_flops.txt
+	@$(PYTHON) scripts/unknown_flops.py probe --netlist $(FLOPS_NETLIST) --models $(KIT_VERILOG)/sky130_fd_sc_hd.v --work $(FLOPS_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(FLOPS_NETLIST) $(FLOPS_DIR)/flop_probe.sv tb/unknown_flops_tb.sv > $(FLOPS_DIR)/files.f
+	@echo "resetting $(FLOPS_NETLIST) from all X"
+	@$(call simulate,$(FLOPS_DIR)/files.f,unknown_flops_tb,$(FLOPS_DIR)/flops.log,+dump=$(FLOPS_DIR)/flops.dump); status=$$?; \
+	  grep -h "ns: \|^FLOPS" $(FLOPS_DIR)/flops.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^FLOPS DUMPED" $(FLOPS_DIR)/flops.log; then \
+	    echo "FAIL unknown_flops: see $(FLOPS_DIR)/flops.log"; exit 1; fi
+	@$(PYTHON) scripts/unknown_flops.py compare --work $(FLOPS_DIR) --dump $(FLOPS_DIR)/flops.dump --list $(FLOPS_LIST)
+
+unknown_flops_netlist:
+	@$(MAKE) --no-print-directory unknown_flops FLOPS_NETLIST=$(NETLIST) FLOPS_DIR=$(OWN_DIR)/unknown_flops_netlist
+
+unknown_flops_routed:
+	@$(MAKE) --no-print-directory unknown_flops FLOPS_NETLIST=$(DESIGN_DIR)/final.v FLOPS_DIR=$(OWN_DIR)/unknown_flops_routed
+
+test-unknown-flops:
+	FLOPS_NETLIST=$(FLOPS_NETLIST) BUILD=$(BUILD) WORK=$(OWN_DIR)/tests/unknown_flops THREADS=$(THREADS) tests/test_unknown_flops.sh
 
 # Crossing table of the routed layout
 CROSSING_DEF ?= $(DESIGN_DIR)/final.def
