@@ -343,7 +343,7 @@ Resets
 ~~~~~~
 
 ``rst_core_n`` is synchronous to ``clk_core``. It is registered once
-(``core_reset``), which resets every core register synchronously. A second
+(``core_reset``), which resets the core registers synchronously. A second
 register (``core_reset_held``) delays it by one edge, and the dividers load
 their phase where the two differ, so ``rst_core_n`` itself reaches only
 registers of the core tree and none at the tree's root. E0 is therefore the
@@ -358,16 +358,47 @@ reset on their own edges. The four extra edges hold the reset over two
 divided edges after E0 as well. In a four-state simulation from power-up the
 dividers are unknown until they load at E0, so only those later edges make
 the divided registers known.
+
+Each reset clears the control registers of its own domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Reset
+     - Clock
+     - Registers cleared
+   * - ``core_reset``
+     - ``clk_core``
+     - State, valid, pointer and count registers of the page manager,
+       resequencer, egress, descriptor queue and register block (the lane
+       counters and ``count_armed`` among them), and the ticks
+       ``half_tick`` and ``quarter_tick``
+   * - ``half_reset``
+     - ``clk_half``
+     - The lane writer, and the read side of each lane's word and
+       information FIFOs
+   * - ``quarter_reset``
+     - ``clk_quarter``
+     - Each lane's receiver state and counters, and the write side of its
+       FIFOs
+   * - ``rst_ring_n``, through its synchronizer
+     - ``clk_ring``
+     - The ring node and the ring domain's synchronizers, asserted at once
+
 After a reset of at least the minimum length:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Signal
+   * - Signal or event
      - Phase
    * - ``core_reset``
      - High up to E0 - 1, low after it
+   * - ``half_tick``, ``quarter_tick``
+     - Low in every cycle up to the one that ends at E0 + 1, first high in
+       the cycle that ends at E0 + 2 (half) or E0 + 4 (quarter)
    * - ``core_reset_delayed``
      - Low after E0 + 5
    * - ``half_reset``
@@ -376,31 +407,64 @@ After a reset of at least the minimum length:
    * - ``quarter_reset``
      - High in the quarter cycles that end at E0 + 4 to E0 + 12, low after
        E0 + 12, and known from E0 + 4 in a four-state simulation
+   * - List of unknown flops taken
+     - Half a core cycle after E0 + 12
    * - First quarter edge on which a lane takes a byte
      - E0 + 16
    * - First core edge on which a lane event is counted
-     - E0 + 12, or E0 + 8 after an early arming (below)
+     - E0 + 12
 
-The divider flops and the two ticks (``half_tick`` and ``quarter_tick``,
-``sdfxtp`` cells in ``u_clock_reset``) are the core registers that a core
-reset does not clear. The ticks decode the divider state, so in silicon they
-hold a defined value on every edge, but in a four-state simulation from
-power-up they stay unknown up to E0, where the dividers load. The register
-block arms lane counting on ``quarter_tick`` (``count_armed``), and it takes
-the tick on E0. In the RTL an unknown condition reads as false, so the RTL
-simulation arms on E0 + 4. In a netlist simulation the first arming stage
-becomes unknown, and so do the lane counters once they count, which a read
-over the ring shows. In silicon a tick of 1 on E0 arms counting one tick
-early, from E0 + 8, while every lane is still in reset and its events are 0,
-so no event is counted twice or lost. This follows from the reset timing
-above and was not simulated on a layout.
+The core reset clears the ticks because they have readers that sample them
+on E0 itself: the lane-counting arm (``count_armed``), the page manager's
+slot and the quarter launch enable. The clear gives the value that the phase
+copies' load at E0 gives, so the tick sequence from E0 on is the same as
+without it. Release 1.4 lacked the clear. In its netlists a four-state run
+arms lane counting from an unknown tick, and the lowest bit of each of the
+five counters of every lane becomes unknown (40 flops), so the read of lane
+0's good-frame counter in the four-state reset check returns ``0X`` at
+24,403 ns.
 
-Clearing the tick, or making the first arming stage wait one edge after the
-reset, cannot be made in metal alone within the electrical limits, because
-no spare gate stands within reach of the tick's weak driver and no core spare
-flop stands near the arming register. Release 1.4 therefore carries neither,
-and the four-state reset check of revision 2 reads a lane counter and fails
-on the netlists, as an open item of the README.
+The divider flops and their phase copies (``half_divider``,
+``quarter_divider``, ``half_phase``, ``quarter_phase``) are the only control
+registers that no reset clears. They keep toggling through the reset and
+load their phase at E0. ``core_reset``, ``core_reset_held`` and
+``reset_tail`` follow ``rst_core_n`` and are known once it has been low for
+six edges. A register that loads on every edge from known registers, such as
+an SRAM wrapper's read pending bit, is known from E0 without a reset of its
+own.
+
+Data registers that a valid bit, a state or a pointer qualifies are left
+unreset in every domain. They fall into these classes:
+
+* SRAM read data registers in the wrappers
+* FIFO, queue and skid buffer entries
+* lane header and PDU fields, loaded in the lane state that reads them
+* lane writer frame state and write registers
+* page manager event, link, allocation and free list registers
+* egress frame state and read tags
+* register access data, and the answer to the ring, which is kept through a
+  core reset so that the ring can still read an access that ended before it
+* resequencer slot pipeline stages and release walk state
+* the ring bridge's held address, command, data and status
+
+The list "Crochet-RSQ flops left unreset by design" names every such
+register with its reason. ``make unknown_flops_netlist`` (synthesized
+netlist) and ``make unknown_flops_routed`` (routed netlist) run
+the netlist from all X with the kit's cell models and read the state of
+every flop and clock gate latch half a core cycle after E0 + 12. By then
+every domain has sampled its own reset high for the last time, the core at
+E0 - 1, the half domain at E0 + 8 and the quarter domain at E0 + 12. The run
+also checks that ``quarter_reset`` is high before that edge and low after
+it. The check fails on an unknown flop that the list does not name and on a
+listed flop that is known. Sequential cells are found from the kit's models,
+so scan flops count as well. Each instance name is read without its
+synthesis type suffix and without the copy number that the tree builder
+gives a clock gate copy. Both netlists therefore give the RTL register
+names, and a gate with copies is unknown if any copy is. Spare flops are
+known after their first clock edge. On Release 1.5's synthesized netlist
+8,577 of 14,400 registers are unknown, all of them listed, and both Release
+1.4 netlists fail with the 40 lane counter bits above. The routed netlist of
+Release 1.5 is checked in sign-off.
 
 A core reset does not clear the SRAMs. The banks and the link memory need no
 clearing, because allocation restarts from the never-used pool at page 8 and
