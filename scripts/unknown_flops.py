@@ -78,13 +78,18 @@ def probe(args):
     module = None
     found = []
     with open(args.netlist) as netlist:
-        for line in netlist:
-            if line.lstrip().startswith("module "):
-                module = line.split()[1].split("(")[0]
+        for number, line in enumerate(netlist, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "module":
+                module = words[1].split("(")[0]
+                continue
+            if words[0] not in cells:
                 continue
             match = INSTANCE_RE.match(line)
-            if not match or match.group(1) not in cells:
-                continue
+            if not match:
+                fail(f"cannot read the {words[0]} instance on line {number} of {args.netlist}")
             if module != TOP:
                 fail(f"{match.group(1)} {match.group(2)} sits in module {module}, and only a flat {TOP} is read")
             found.append((match.group(2), match.group(1)))
