@@ -53,6 +53,14 @@ open_step equivalence make equivalence
 step scan_shift make scan_shift
 step scan_shift_case make test-scan-shift
 
+# four-state reset of the synthesized netlist, every flop still unknown
+# after the divided resets against the committed list, and both checks'
+# failing cases
+step reset_netlist make reset_four_state_netlist
+step reset_case make test-reset-four-state
+step unknown_flops make unknown_flops_netlist
+step unknown_flops_case make test-unknown-flops
+
 # every scan flop of the placed layout in the chain list, and the check's
 # own failing cases
 step chain_list make chain_list CHAIN_DEF=build/crochet_rsq/placed.def
