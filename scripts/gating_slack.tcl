@@ -19,9 +19,19 @@ foreach lib $::env(LIBS) {
 }
 puts "reading $::env(DEF)"
 read_def $::env(DEF)
+
+# Read the wires before the constraints
+# The SDC picks the reference register of each port budget from the clock
+# arrivals that it sees (at_mean_arrival), so the wires must be loaded
+# first, or it picks a register near the mean of an unloaded tree.
+puts "reading $::env(SPEF)"
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-puts "reading $::env(SPEF)"
+
+# Read the wires again
+# A net whose delay the SDC asked for keeps its reduced model, which the
+# port loads set after it would not reach. Sign-off reads them twice too.
 read_spef $::env(SPEF)
 
 # Sort the enable pins
