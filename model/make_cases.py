@@ -296,6 +296,73 @@ def register_cases():
     case.add("read", [rsq.REG_LANE_BASE + 8 * lane + counter
                       for lane in range(8) for counter in range(6)])
     case.add("read", [rsq.REG_UNMATCHED, rsq.REG_EGRESS_FRAMES, rsq.REG_STATUS])
+
+    # a core reset entered with frames on the lanes, held in the resequencer,
+    # waiting at egress and on the ring
+    case.add("case", "reset_in_traffic")
+    flows = ((3, 0x32003), (17, 0x32017), (42, 0x32042))
+    counters = [rsq.REG_LANE_BASE + 8 * lane + counter
+                for lane in range(8) for counter in range(6)]
+    case.add("write", rsq.REG_CONTROL, rsq.CONTROL_HOLD | 120)
+    for index, dsid in flows:
+        case.context(index, dsid, 9)
+    for lane, (index, dsid) in enumerate(flows):
+        case.frame(lane, dsid, 700)
+    case.frame(3, 0x32003, 0, kind="crc", length=90)
+    case.frame(4, 0x32017, 0, kind="hcs")
+    case.frame(5, 0x3FF00, 40)
+    case.frame(6, 0, 0, kind="none", length=100)
+    case.frame(7, 0x32042, 0, kind="type")
+    case.settle()
+    case.check()
+    case.state(3, 17, 42)
+    case.add("read", counters + [rsq.REG_UNMATCHED, rsq.REG_EGRESS_FRAMES])
+
+    # hold two frames behind a gap in each flow
+    for lane, (index, dsid) in enumerate(flows):
+        case.frame(lane, dsid, 702, length=200)
+        case.frame(lane + 3, dsid, 703, length=120)
+    case.settle()
+    case.add("read", [rsq.REG_STATUS])
+
+    # fill the third flow's gap with egress stalled, and reset while the
+    # first two still hold their frames and the lanes carry long frames
+    case.add("ready", "low")
+    case.frame(2, flows[2][1], 701)
+    for lane in range(3, 8):
+        case.frame(lane, flows[lane % 3][1], 704 + lane, length=1200)
+    case.add("reset_in_traffic", 1500)
+    case.add("ready", "high")
+
+    # every register at its reset value
+    case.add("read", [rsq.REG_ID, rsq.REG_CONTROL, rsq.REG_STATUS, rsq.REG_UNMATCHED,
+                      rsq.REG_EGRESS_FRAMES])
+    case.add("read", counters)
+    case.add("read", [rsq.REG_CONTEXT_BASE + 4 * index + word
+                      for index in range(rsq.CONTEXTS) for word in (0, 1)])
+    case.state(3, 17, 42)
+
+    # the same flows from the same numbers, out of order over several lanes;
+    # the third context stays disabled, so its DSID is unmatched
+    for index, dsid in flows[:2]:
+        case.context(index, dsid, 40)
+    case.frame(0, 0x32003, 700)
+    case.frame(1, 0x32017, 700)
+    case.settle()
+    case.frame(2, 0x32003, 703)
+    case.frame(3, 0x32017, 702)
+    case.settle(100)
+    case.frame(4, 0x32003, 702)
+    case.frame(5, 0x32017, 703)
+    case.settle(100)
+    case.frame(6, 0x32003, 701, length=300)
+    case.frame(7, 0x32017, 701, length=300)
+    case.frame(0, 0x32042, 701)
+    case.frame(1, 0, 0, kind="none", length=70)
+    case.settle()
+    case.check()
+    case.state(3, 17, 42)
+    case.add("read", counters + [rsq.REG_UNMATCHED, rsq.REG_EGRESS_FRAMES, rsq.REG_STATUS])
     return case.commands
 
 

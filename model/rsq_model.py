@@ -497,6 +497,15 @@ class Runner:
             self.model.reset()
             self.frames = {}
             self.emit("reset")
+        elif kind == "reset_in_traffic":
+            # the lanes are cut part way through the frames since the last
+            # settle, so none of them has an outcome
+            self.step = []
+            self.step_ends = []
+            self.lane_fill = [0] * LANES
+            self.model.reset()
+            self.frames = {}
+            self.emit("reset_in_traffic %d" % command[1])
         elif kind == "write":
             self.close_step()
             status = self.model.write(command[1], command[2])
@@ -585,6 +594,8 @@ def parse_case_file(path):
                 commands.append(("case", words[1]))
             elif key == "reset":
                 commands.append(("reset",))
+            elif key == "reset_in_traffic":
+                commands.append(("reset_in_traffic", int(words[1])))
             elif key == "write":
                 commands.append(("write", int(words[1], 16), int(words[2], 16)))
             elif key == "read":

@@ -978,6 +978,70 @@ module crochet_rsq_tb;
     ring_clock_held = 1'b0;
   endtask
 
+  // Enter a core reset while the lanes, the resequencer, egress and the ring
+  // are busy, and void every frame sent before it. The read of ID that the
+  // reset meets on its way through the bridge may be answered either done or
+  // not ready, but it must be answered.
+  task automatic reset_in_traffic(int cycles, string case_name);
+    logic [31:0] status_word;
+    logic [31:0] data;
+    logic [63:0] reply;
+    bit answered;
+    int busy_lanes;
+
+    // let the lanes run into their frames
+    wait_core(cycles);
+
+    // check that the reset meets traffic
+    ring_read(REG_STATUS, status_word);
+    busy_lanes = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_queue[lane].size() > 0) busy_lanes++;
+    end
+    if (busy_lanes < 2) begin
+      fail($sformatf("%s: %0d lanes still carry a frame at the reset, expected 2 or more", case_name,
+                     busy_lanes));
+    end
+    if (status_word[21:16] == 0) begin
+      fail($sformatf("%s: no frame in flight at the reset", case_name));
+    end
+    if (egress_tvalid !== 1'b1) begin
+      fail($sformatf("%s: egress offers no frame at the reset", case_name));
+    end
+    note($sformatf("%s: core reset with %0d lanes busy, %0d frames in flight, %0d free pages and a ring read open",
+                   case_name, busy_lanes, status_word[21:16], status_word[8:0]));
+
+    // reset across a ring read
+    fork
+      ring_exchange(ring_frame(8'd0, 1'b0, REG_ID, 32'h0), reply, answered, 400);
+      begin
+        repeat (10) @(posedge clk_ring);
+        flush_lanes();
+        core_reset(16);
+      end
+    join
+    if (!answered) begin
+      fail($sformatf("%s: the read of ID open at the reset was never answered", case_name));
+    end else if (reply[49:48] == RING_DONE && reply[31:0] != ID_VALUE) begin
+      fail($sformatf("%s: the read of ID open at the reset answered %016h", case_name, reply));
+    end else if (!(reply[49:48] inside {RING_DONE, RING_NOT_READY})) begin
+      fail($sformatf("%s: the read of ID open at the reset answered status %b", case_name,
+                     reply[49:48]));
+    end
+    void_frames();
+    expected.delete();
+    case_frame.delete();
+
+    // read ID once the ring node sees the core again
+    ring_read_ready(REG_ID, data);
+    if (data != ID_VALUE) begin
+      fail($sformatf("%s: ID reads %08h after the reset, expected %08h", case_name, data, ID_VALUE));
+    end
+    while (core_edge < e0_edge + 16) @(posedge clk_core);
+    note($sformatf("%s: the open read was answered %b, ID reads %08h after the reset", case_name,
+                   reply[49:48], data));
+  endtask
+
   task automatic run_case_file(string path);
     int file;
     string line;
@@ -1027,6 +1091,10 @@ module crochet_rsq_tb;
           flush_lanes();
           core_reset(16);
           case_frame.delete();
+        end
+        "reset_in_traffic": begin
+          count = $sscanf(line, "%s %d", keyword, value);
+          reset_in_traffic(value, case_name);
         end
         "write": begin
           count = $sscanf(line, "%s %h %h", keyword, address, data);
