@@ -485,7 +485,14 @@ Clock trees
 The requirements limit insertion delay from the ``clk_core`` pin to 3.5 ns for
 core sinks (registers and SRAM clock pins) and 4.0 ns for divided sinks at the
 slow corner, and skew to 0.6 ns within each domain and between launch and
-capture registers on paths among the three related clocks. The divided trees
+capture registers on paths among the three related clocks. The crossing skew
+counts every register pair joined by a timing path from one of these clocks
+to another, whatever the path's slack, as the launch register's clock arrival
+less the capture register's (late arrivals with the 5% derate), and its size
+is held to 0.6 ns. The clock report gives these figures at ss, tt and ff, one
+corner per timer session, and holds them to the limits at ss in functional
+mode alone. In shift mode the arrivals count from ``clk_scan`` and are
+reported only. The divided trees
 start about 1.3 ns after the core mux (divider clock-to-output and a second
 mux), so they end later than the core tree. Each tree is therefore balanced
 into a window of its own, 0.45 ns wide. The core window ends at 3.45 ns at
