@@ -302,9 +302,10 @@ two rules:
   (``half_tick`` or ``quarter_tick``, high in the core cycle that ends at that
   clock's rising edge and made from copies of the divider state, never from
   the clock nets) or on the core edge right after the divided edge.
-- A core register whose output reaches a half or quarter register never
-  changes on a core edge at which that clock rises. The units change such a
-  register on the core edge right after the divided edge: E0 + 2n + 1 toward
+- From E0 on, a core register whose output reaches a half or quarter
+  register never changes on a core edge at which that clock rises. The units
+  change such a register on the core edge right after the divided edge: E0 +
+  2n + 1 toward
   the half domain, enabled by the inverted ``half_tick``, and E0 + 4n + 1
   toward the quarter domain, enabled by a registered copy of
   ``quarter_tick``. A pulse toward a slower domain is set on such an edge and
@@ -319,14 +320,65 @@ on its own edge after the change, a path of zero cycles, while in silicon it
 samples the old value. A core register that never changes on a divided edge
 gives the same result in RTL simulation, in netlist simulation and in silicon.
 The divider flops are therefore plain registers, with no ordering trick for the
-simulator. The rule covers the retimed core reset, which changes only on odd
-core edges, the descriptor queue's ``writer_ready`` toward the lane writer, and
-the page manager's refills toward the writer and its reservation answers
+simulator. The rule covers the retimed core reset (``core_reset_delayed``),
+whose release falls on E0 + 5, the descriptor queue's ``writer_ready`` toward
+the lane writer, and the page manager's refills (``refill_valid``) toward the
+writer and its reservation answers (``reserve_done`` and ``reserve_granted``)
 toward the lanes. The other
 direction needs no rule. A core register that samples a half or quarter
 register on a divided edge sees the old value in both simulations and in
 silicon, because in zero-delay simulation the divided clock also rises only
 after the core edge has been taken.
+
+The rule does not hold on entry into a core reset that comes after an
+earlier E0. Let A be the first core edge that samples ``rst_core_n`` low. The
+core reset clears ``writer_ready``, ``refill_valid``, ``reserve_done`` and
+``reserve_granted`` on A + 1, and ``core_reset_delayed`` rises on A + 6,
+because it loads whenever ``core_reset`` and ``core_reset_held`` are both
+high, whatever ``half_tick`` says. The SoC's reset controller sets A with no
+regard to the dividers, and A + 1 and A + 6 are five edges apart, so one of
+the two always falls on a half edge. On that edge RTL and netlist simulation
+give the divided register the new value and silicon the old one. The
+divided resets assert, and clear the registers that took the value, as
+follows, where a single entry holds for both. The reset entry testbench
+(``tb/reset_entry_tb.sv``) checks these edges on ``rsq_clock_reset`` alone for
+each phase of A, and takes silicon's view from the value held before each
+divided edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Divided edges near the entry
+     - ``half_reset`` high, half registers cleared (simulation / silicon)
+     - ``quarter_reset`` high, quarter registers cleared (simulation / silicon)
+   * - A + 6 a quarter edge
+     - A + 6 / A + 8, A + 8 / A + 10
+     - A + 6 / A + 10, A + 10 / A + 14
+   * - A + 6 a half edge, A + 8 a quarter edge
+     - A + 6 / A + 8, A + 8 / A + 10
+     - A + 8, A + 12
+   * - A + 1 a half edge, A + 7 a quarter edge
+     - A + 7, A + 9
+     - A + 7, A + 11
+   * - A + 1 a quarter edge
+     - A + 7, A + 9
+     - A + 9, A + 13
+
+The lane writer and the lanes can therefore hold different state in
+simulation and in silicon from A + 1 until A + 10 at the latest in the half
+domain and A + 14 in the quarter domain, when the divided reset has cleared
+the register that took the value. None of it reaches a port or a core
+register, because ``rst_core_n`` stays low for at least 16 core cycles, so
+the core reset clears every core register on each edge up to A + 16, and the
+divided resets stay high until after E0 + 5 of the same reset. A bank word
+that the lane writer writes in one and not in the other lies in a page that
+is written again before it is read after the reset (see `Resets`_). Gating
+the clears with the launch enables would keep the rule on entry as well, but
+it would change no port, so the RTL does not do it. The testbench's
+``reset_in_traffic`` case (``registers`` run) enters a core reset with frames
+on five lanes, held frames, a stalled egress and a ring read open, and
+compares everything after it with the reference model.
 
 Timing analysis checks every path among these clocks at one core period. That
 is the real budget of a core launch on the edge after a divided edge, and it
