@@ -1831,29 +1831,88 @@ cells below, two of the inverters, NAND2 and NOR2, and one tie cell.
      - Ties every gate input of the group low (LO), and keeps HI for a
        change
 
-The groups stand at a pitch of 250 um in x and y, starting half a pitch
-inside the core, and at half that pitch over the resequencer and the register
-block (the middle 80% of their cells along each axis, from the first global
-placement). A group takes two or three rows of about 24 um, and no group
-stands within 40 um of an SRAM or of the keep-out, so the bank channels and
-the channels of the memory group hold none. The settings give the pitch
-(``SPARE_PITCH``), and ``flow/spares.tcl`` makes the groups right after the
-first global placement.
+Reach
+~~~~~
+
+A change reaches the logic of a register from a spare over a new route, and
+the spare's output must drive that route and one input pin within its load
+limit at ss (``ss_100C_1v60``). The weakest output of the group is that of
+``a21oi_1``, and the heaviest input that of ``inv_2``. On the nets that
+Release 1.4's change routed, sign-off's extraction gave 0.20 to 0.21 fF/um,
+against 0.18 fF/um in the flow's estimate before routing, so the reach is
+taken at 0.21 fF/um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 66 34
 
    * - Quantity
      - Value
-   * - Groups
-     - 45
-   * - Spare gates and ties
-     - 675
-   * - Spare flip-flops (core, half, quarter, ring)
-     - 28 (12, 4, 8, 4)
-   * - Spare cells against the 39,535 synthesized cells
-     - 1.8%
+   * - Load limit of ``a21oi_1`` (Y)
+     - 44.87 fF
+   * - Input of ``inv_2`` (A)
+     - 4.46 fF
+   * - Routed wire
+     - 0.21 fF/um
+   * - Group reach: (44.87 - 4.46) / 0.21 = 192 um, rounded down
+     - 190 um
+   * - Load limit of ``sdfxtp_1`` (Q)
+     - 102.55 fF
+   * - Next scan data pin (SCD) on the same output
+     - 1.76 fF
+   * - Spare flop reach: (102.55 - 4.46 - 1.76) / 0.21 = 459 um, rounded down
+     - 450 um
+
+A tapped driver weaker than the spare gate, such as ``nor2_1`` (50.4 fF) or
+a synthesized ``a2111oi_1`` (15.6 fF), must not drive the new route itself.
+Take the signal through the group's ``buf_2`` (198.7 fF, over 900 um) or at
+a register's Q instead. A spare flop's D is fed the same way, so its Q sets
+the flop's reach. Its Q alone would carry about 490 um of bare route.
+
+Every standard-cell register and clock gate must lie within the group reach
+of a spare group and within the flop reach of a spare flop on its own clock
+domain (core, half, quarter or ring, which all have registers). A distance
+is the Manhattan gap between the outline of the register's cell and that of
+the nearest spare cell. Every pin lies inside its cell and a route runs in x
+and y alone, so no route between the two is shorter. A register farther
+than the reach therefore cannot be reached within the load limit, and one
+within it can, on a route without detour. Registers in the classes below
+stand where no group fits, and are excused from the group reach but never
+from the flop reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Class
+     - Where
+     - Reason
+   * - ``bank_channel``
+     - Inside the outline of the data bank column, in the channels between
+       the banks (about 73 um)
+     - A group needs 8.2 um of rows and 40 um of clearance from each bank,
+       88 um in all
+   * - ``memory_channel``
+     - Inside the outline of the memory group, in the channels between the
+       link, context and window memories (59 to 85 um)
+     - As for the bank channels
+   * - ``memory_edge``
+     - Between a window memory and the south or east die edge (44 and 40 um)
+     - No group stands within 40 um of the memory, so the SRAM clock gates
+       at its pins there are about 1 mm from the nearest group
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` makes the spares right after the first global placement.
+The groups stand on a diamond lattice, 160 um apart in x and y on alternate
+columns, so that diamonds of 160 um around them tile the core. A lattice
+point in a forbidden area moves up to 40 um to a free place or is dropped,
+and so is a point with no register within 190 um. Groups are then added
+where registers are left out of 160 um, each at the free place on a 10 um
+grid that covers the most of them. No group stands within 40 um of an SRAM or
+of the keep-out, on the write channels, which have no rows, or across the
+edge of a fence. A group takes two or three rows of about 24 um.
 
 Spare gates are fixed in place and kept from optimization, as are their tie
 nets. Every gate output, and the tie's HI output, is alone on a net of its
@@ -1865,13 +1924,71 @@ balance stage.
 
 Spare flip-flops are scan flip-flops (``sdfxtp_1``) on their domain's clock,
 made with the gates, before the chains are stitched, so that every one sits
-in a chain. Each domain's flops go to the groups that stand among at least
-eight of that domain's registers within 100 um, and each flop is placed at
-the middle of the eight nearest, so that no tree reaches further than
-before. A domain that finds too few such groups looks within 150 um and
-then 200 um. Groups outside those areas hold gates alone. The flops are left to
-the tree builder, which stops on a flop that it may not touch, and their D
-pins are tied to their group's LO net.
+in a chain. Each domain's spare flops cover its registers within 250 um. The registers
+farthest from the domain's middle are taken first, and each flop stands at
+the middle of up to eight registers of its domain within 100 um, so that it
+joins a leaf that the tree already reaches and adds no length to a trunk.
+The pocket between the keep-out and the bank column, where the clock and
+reset unit keeps core, half and quarter registers by the clock pins, gets one
+flop of each of those domains first. A domain with fewer flops than Release
+1.2 had (core 12, half 4, quarter 8, ring 4) gets more at its fullest places,
+half a reach from the others. Each flop's D pin is tied to the nearest
+group's LO net. The flops are fixed in place, since that net would otherwise
+pull a flop towards its group in the next placement, by up to 1 mm at the
+window memories. They are not kept from optimization, because the tree
+builder stops on a flop that it may not touch.
+
+Placement aims inside the reach because registers still move after the
+spares are made. Most move less than 30 um, but the page manager's lane
+registers (``reserve_done``, ``reserve_granted``, ``answered``) move up to
+220 um towards their lanes. A register that the first placement leaves
+inside a fence of which it is no member is counted both there and beyond
+the fence's nearest edge, where the next placement mostly puts it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 66 34
+
+   * - Quantity
+     - Value
+   * - Groups (38 on the lattice, 30 added)
+     - 68
+   * - Spare gates and ties
+     - 1,020
+   * - Spare flip-flops (core, half, quarter, ring)
+     - 51 (30, 7, 10, 4)
+   * - Spare cells against the 39,565 synthesized cells
+     - 1,071, 2.7%
+   * - Registers and clock gates of the placed layout in reach
+     - 13,998 of 14,400
+   * - In a class: ``bank_channel``, ``memory_channel``, ``memory_edge``
+     - 402: 349, 52, 1
+   * - Farthest register outside the classes from a group
+     - 163 um
+   * - Farthest register from a spare flop of its domain
+     - 337 um
+
+The figures are those of the Release 1.5 netlist at detailed placement
+(``make detail`` at the commit that placed the spares by reach). The
+placement stage took 27 s, of which the spares took 0.3 s, and global
+placement ended at an overflow of 0.099 with detailed placement at 48.2%
+utilization.
+
+Reach check
+~~~~~~~~~~~
+
+``make spare_reach``, one of the own checks of ``make signoff``, reads the
+routed DEF (``SPARE_REACH_DEF``) and measures both distances for every
+register and clock gate. It finds each one's domain by tracing the clock pin
+back through clock buffers, inverters, delay cells and clock gates to the
+domain's clock mux (``u_clock_reset.u_core_mux`` and its kind). It lists every
+register out of reach with its class in
+``build/own/spare_reach/out_of_reach.txt``, and fails on one in no class, on
+a clock pin that reaches no mux, on a layout that it cannot read or that
+holds no register, and on a class whose macros face each other across more
+than 88 um. ``doc/spare_reach_classes.txt`` lists the classes.
+``make test-spare-reach`` runs its failing cases. On Release 1.4's routed
+layout the check fails with 2,203 registers out of reach.
 
 To use a spare, you disconnect its inputs from the group's LO net, connect
 them and its output net to the logic of the change, route only the touched
