@@ -47,13 +47,10 @@ KEEPOUT ?= 400
 BANK_X ?= 520
 PLACE_DENSITY ?= 0.55
 PLACE_SEED ?= 1
-# Pitch of the spare cell groups in um, halved over the resequencer and the
-# register block
-SPARE_PITCH ?= 250
 CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_2
 
 export TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LIBS MACRO_LEFS PLATFORM_DIR
-export TOP THREADS DIE_AREA CORE_AREA UTILIZATION KEEPOUT BANK_X PLACE_DENSITY PLACE_SEED SPARE_PITCH
+export TOP THREADS DIE_AREA CORE_AREA UTILIZATION KEEPOUT BANK_X PLACE_DENSITY PLACE_SEED
 FLOW_DIR := flow
 export DESIGN_DIR FLOW_DIR
 export SDC := $(SDC_FUNC)
@@ -147,7 +144,7 @@ scan: $(SCAN)
 
 PLACE_INPUTS = $(SCAN) $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reports.tcl
 $(KEYS)/place.key: FORCE $(SCAN)
-	$(call content_key,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PLACE_SEED) $(SPARE_PITCH))
+	$(call content_key,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PLACE_SEED) $(SPARE_REACH) $(SPARE_FLOP_REACH))
 $(PLACE): $(KEYS)/place.key
 	STAGE_INPUT=$(SCAN) $(call run_stage,global_place,3_place)
 place: $(PLACE)
@@ -331,7 +328,7 @@ ROUTE_THREADS ?= 8
 SIGNOFF := signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_FAILED := $(SIGNOFF_OUT).failed
-OWN_CHECKS ?= clock_report spare_list
+OWN_CHECKS ?= clock_report_corners spare_list
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record
 SIGNOFF_ARGS ?=
 
@@ -380,3 +377,5 @@ clean-flow:
 -include scripts/clock_gating.mk
 -include scripts/views.mk
 -include scripts/spare_trial.mk
+-include scripts/clock_report.mk
+-include scripts/spare_reach.mk

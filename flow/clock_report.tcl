@@ -34,6 +34,13 @@ if {[info exists ::env(SPEF)]} {
   set wires "placement estimate"
 }
 
+# Judge the tree without the on-chip variation derate
+# The 5% derate is a margin of the setup and hold checks, which sign-off
+# makes with it. Insertion delay and skew are the tree's own delays at the
+# corner, as sign-off's list of clock arrivals gives them. The derated
+# figures follow at the end of the report and are not judged.
+unset_timing_derate
+
 # Limits at ss in func mode, from the clk_core pin, in ns
 # Every other corner and the shift mode are reported, not judged.
 array set insertion_limit {core 3.5 half 4.0 quarter 4.0}
@@ -64,7 +71,7 @@ proc fault {text} {
   incr ::failures
 }
 
-say "corner $corner_name, mode $mode, wires from $wires, arrivals from [expr {$mode eq "func" ? "clk_core" : "clk_scan"}] with the late derate"
+say "corner $corner_name, mode $mode, wires from $wires, arrivals from [expr {$mode eq "func" ? "clk_core" : "clk_scan"}] without the derate"
 
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -499,18 +506,19 @@ if {$worst ne ""} {
   }
 }
 
-# Arrivals without the derate
-# Sign-off lists every sink's arrival without the derate, so these figures
-# compare with its own. They are never judged.
-unset_timing_derate
-say [format "%-8s %8s %8s %8s  %s" domain min mean max "without the derate"]
+# Arrivals with the late derate
+# The constraints' derate of 1.05 on late cell and net delays, for
+# comparison with the figures of earlier reports, which counted it.
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay -net_delay 0.95
+say [format "%-8s %8s %8s %8s  %s" domain min mean max "with the late derate"]
 foreach domain $clock_domains {
   set arrivals [lsort -real [lmap sink $sinks_of($domain) {late_arrival [lindex $sink 0]}]]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   say [format "%-8s %8.3f %8.3f %8.3f" $domain [lindex $arrivals 0] $mean [lindex $arrivals end]]
 }
 if {$worst ne ""} {
-  say [format "worst crossing pair without the derate: %.3f" [pair_skew [lindex $worst 1]]]
+  say [format "worst crossing pair with the late derate: %.3f" [pair_skew [lindex $worst 1]]]
 }
 
 close $report
