@@ -18,6 +18,11 @@ fails = "bench:run/test=counter_limits"
 patch = "signoff/faults/hold_ignored.patch"
 fails = "bench:run/test=timeouts"
 
+# the window's occupancy bitmaps kept through a core reset
+[[fault]]
+patch = "signoff/faults/held_slots_kept.patch"
+fails = "bench:run/test=registers"
+
 # outline and pins of Release 1.1, written from its routed DEF by
 # scripts/write_pin_def.py
 [frozen]
