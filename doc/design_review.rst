@@ -537,3 +537,105 @@ its serious finding, and the lesser ones have no number.
      - The configuration is named ``crochet_rsq-rev2``, a variant of the
        block.
      - Sign-off's ``lock`` check of the configuration
+
+Findings of the Release 1.5 plan
+--------------------------------
+
+The plan for Release 1.5, revision 2 in all layers with the reset, spare and
+clock fixes that Release 1.4 left open, was reviewed by reading, against
+Release 1.4. R marks its serious findings, and the lesser ones have no
+number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A crossing goal of 0.50 ns leaves the core partner of the latest
+       quarter sink a 66 ps window, against 0.27 ns for the smallest delay
+       cell, and four attempts at 100 ps of core margin are on record.
+     - Serious
+     - No margin goal is set. The run record gives the margin that the
+       rebuilt trees leave.
+     - ``make clock_report_corners`` on the Release 1.5 layout against
+       Release 1.4's (``runs/crossing_skew_pairs.rst``,
+       ``runs/release_1_5.rst``)
+   * - R2
+     - A 250 um group reach exceeds the spare outputs' load limits on the
+       routed extraction (``a21oi_1`` at 250 um carries about 52 fF against
+       44.9 fF).
+     - Serious
+     - The reach comes from the routed density and the weakest spare output
+       (190 um), and the spare flop's from its group's ``buf_2`` (450 um).
+       Groups stand on a lattice inside that reach, with groups added where
+       registers are left out, and the bank and memory channels are listed
+       as classes.
+     - ``make spare_reach`` with its failing cases (``make
+       test-spare-reach``), and the spare trial on the routed layout
+       (``runs/spare_trial_1_5.rst``)
+   * - R3
+     - In ``shift`` the clock counts from ``clk_scan`` on the north edge,
+       1 to 2 ns over the insertion limits, so a check in both modes can
+       never pass.
+     - Serious
+     - The insertion limits are judged in ``func`` at ss. ``shift`` arrivals
+       and skews are reported.
+     - ``make clock_report_corners``, both modes at ss, tt and ff
+   * - R4
+     - On a reset entered mid-traffic, ``writer_ready``, ``reserve_done``
+       and ``core_reset_delayed`` can change on a divided edge, so the
+       retiming rule does not hold there whatever the ticks do.
+     - Serious
+     - The specification states the rule from E0 on with the reset-entry
+       exception and its reason (Clocking). The ticks are cleared.
+     - The testbench case ``reset_in_traffic`` in the ``registers`` run with
+       the fault ``held_slots_kept``, and ``tests/test_reset_entry.sh``
+       (``runs/reset_mid_traffic.rst``)
+   * - R5
+     - With only the arm ignoring the tick, ``u_page_manager.slot`` and
+       ``quarter_launch`` still go unknown from E0.
+     - Serious
+     - The core reset clears ``half_tick`` and ``quarter_tick``. Every flop
+       still unknown half a core cycle after E0 + 12 must be in the list
+       of flops left unreset by design.
+     - ``make reset_four_state_netlist reset_four_state_routed
+       unknown_flops_netlist unknown_flops_routed`` with their failing
+       cases, which include Release 1.4's netlists
+   * - R6
+     - The crossing skew took the worst path into each capture register,
+       so a wider pair with more data slack was never seen.
+     - Serious
+     - The clock report measures every launch and capture register pair on
+       a crossing path, and checks the pairs against a fan-in walk.
+     - ``tests/test_clock_report.sh`` (a late launch register that no
+       endpoint path sees), ``runs/crossing_skew_pairs.rst``
+   * - \-
+     - The divider offset is about 1.3 ns, not 1.1 ns.
+     - Minor
+     - The specification takes the measured offset.
+     - ``make clock_report_corners``
+   * - \-
+     - A spare flop's own output reaches about 490 um, so its group's
+       ``buf_2`` is part of its reach.
+     - Minor
+     - The flop reach of 450 um counts the ``buf_2``.
+     - Specification, Spare cells
+   * - \-
+     - ``count_armed`` stands west of the banks, so the trial's spare flop
+       must stand there too.
+     - Minor
+     - Core spare flops stand on both sides of the bank column, and the
+       trial takes one west of the banks.
+     - ``runs/spare_trial_1_5.rst``
+   * - \-
+     - ``u_clock_reset`` keeps half and quarter registers at the pin, 650 to
+       950 um from the nearest divided spare flop.
+     - Minor
+     - The pocket by the clock pins holds a core, a half and a quarter
+       spare flop.
+     - ``make spare_reach`` (flop reach by domain)
