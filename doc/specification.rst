@@ -540,8 +540,11 @@ slow corner, and skew to 0.6 ns within each domain and between launch and
 capture registers on paths among the three related clocks. The crossing skew
 counts every register pair joined by a timing path from one of these clocks
 to another, whatever the path's slack, as the launch register's clock arrival
-less the capture register's (late arrivals with the 5% derate), and its size
-is held to 0.6 ns. The clock report gives these figures at ss, tt and ff, one
+less the capture register's, and its size is held to 0.6 ns. Insertion delay
+and skew are judged without the 5% on-chip variation derate, as sign-off's
+list of clock arrivals gives them, because the derate is a margin of
+sign-off's setup and hold checks, which apply it. The report prints the
+derated figures after them. The clock report gives these figures at ss, tt and ff, one
 corner per timer session, and holds them to the limits at ss in functional
 mode alone. In shift mode the arrivals count from ``clk_scan`` and are
 reported only. The divided trees
