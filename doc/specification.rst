@@ -2021,7 +2021,7 @@ Revisions
        duplicate drops of context word 3 stop at 255), made as a functional
        ECO on the layers of Release 1.0
    * - 1.2
-     -
+     - 79bf83f
      - Revision 1 in the RTL, reference model and testbench. The layout is
        rebuilt from synthesis with the same outline, pins and floorplan, and
        spare cells are added so that a later change can be made in metal
@@ -2030,17 +2030,23 @@ Revisions
      - cbb8fb0
      - Revision 1, with the SRAM port clocks gated by their chip selects
    * - 1.4
-     -
+     - ef8b376
      - Revision 2 (identification 0x52535132, and hold under pressure in
        CONTROL bit 31), made in metal alone on the layers of Release 1.3
+   * - 1.5
+     -
+     - Revision 2 in the RTL, reference model and testbench. The layout is
+       rebuilt from synthesis with Release 1.1's outline, pins and pin order,
+       the core reset also clears ``half_tick`` and ``quarter_tick``, and the
+       spare cells are placed by reach.
 
-This document gives revision 2. Releases 1.1 to 1.3 carry revision 1, which
-reads 0x52535131 and has no hold under pressure, so that free pages below
-the low-water mark always skip held flows. Revision 2's RTL, reference model
-and testbench are patches (``eco/rtl.patch``, ``eco/model.patch`` and
-``eco/bench.patch``) that ``make eco-copy`` applies to a copy of Release
-1.3's sources in ``build/eco/rev2``, and the copy's case files are written
-again by its own model.
+This document gives revision 2, which Release 1.5 carries in the project's
+own RTL, reference model, testbench and case files. Releases 1.1 to 1.3
+carry revision 1, which reads 0x52535131 and has no hold under pressure, so
+that free pages below the low-water mark always skip held flows. Release 1.4
+made revision 2 in metal on Release 1.3's layout (see `Release 1.4's
+metal-only change`_), and its layout is rebuilt from that release's own
+commit.
 
 Release 1.1's ECO
 ~~~~~~~~~~~~~~~~~
@@ -2056,84 +2062,82 @@ that release's commit alone.
 Release 1.4's metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 keeps Release 1.3's RTL, scripts and routed layout, and wires
-revision 2 through eleven spare cells in met1 to met4 and their vias. Every
-cell, fill, tap and decap stays where it is, and li1, mcon, via4 and met5
-stay as drawn, so a mask shop cuts only met1 to met4 and via to via3 again.
-The change is a readable gate list, ``eco/gates.txt``, applied by
-``scripts/eco_gates.py`` to a copy of Release 1.3's routed DEF.
+Release 1.4 kept Release 1.3's RTL, scripts and routed layout, and wired
+revision 2 through eleven spare cells, one spare flop among them, in met1 to
+met4 and their vias. The change was a gate list applied to a copy of Release
+1.3's routed DEF. Every cell, fill, tap and decap stayed where it was, and
+li1, mcon, via4 and met5 stayed as drawn, which its sign-off checked with the
+base layers frozen against Release 1.3's routed DEF. The patched sources,
+the gate list, the ECO stage and its sign-off configuration are kept in that
+release's commit alone.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later change in metal alone starts from the routed layout of the release
+that it changes and uses only that layout's spare cells (see `Spare
+cells`_). Only met1 to met4 and via to via3 may change, so a mask shop cuts
+those layers again and nothing else.
+
+You write the change as a gate list: each spare that it uses with the net on
+each of its pins, and each register pin that moves with the net it leaves
+and the net it joins. The list names existing nets only through register
+pins, because register names survive synthesis and gate and net names do
+not. A net is the D pin of a named register, the Q output of one, the enable
+of the clock gate behind a register's clock pin, or the one net in a
+register's D cone that computes a stated function of register outputs.
+``scripts/eco_gates.py`` applies the list to a copy of the routed DEF. It
+computes every net's function from the Liberty over 256 random patterns and
+checks each query against it, and it refuses a cell that is not in
+``doc/spare_cells.txt``, a spare used twice and a spare whose output already
+drives a load.
+
+Every changed register must keep the RTL's next-state function in every
+state, including states that the block never reaches, because sign-off's
+equivalence starts from matching register states. Each new term therefore
+sits where the RTL's priority puts it.
+
+The touched nets are routed with every other net held
+(``flow/held_route.tcl``). The antenna rule is checked with the pins joined
+again, and a violation is mended with a met4 bridge beside the gate, never
+with a diode or a cell. ``scripts/def_splice.py`` then copies the new wiring
+into the edited DEF. Each changed net must stay within its driver's Liberty
+load and slew limits at ss on sign-off's extraction. Take hold decisions
+from a timing view of the changed layout on that extraction
+(``scripts/layout_timing.tcl``), which gives sign-off's figures. The layout is signed off
+with the base layers frozen against the start DEF and with no cell added,
+removed, resized or moved.
+
+The make targets are in ``scripts/metal_change.mk``. Each takes the gate
+list in ``METAL_GATES`` and works in ``build/metal/NAME``, where NAME is the
+list's file name, and the build's own ``final.def`` is only read:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 50
+   :widths: 30 70
 
-   * - Group
-     - Spares
-     - Function
-   * - 24
-     - ``core_flop_0``, ``buf_2_0``
-     - Hold under pressure, and its buffer toward the register block and the
-       skew timer
-   * - 28
-     - ``inv_2_0``, ``nor2_1_0``
-     - ``pressure`` gated by the bit at the register's D
-   * - 29
-     - ``mux2_1_0``, ``and2_1_0``
-     - The bit's next state, written like the low-water mark
-   * - 29
-     - ``a21oi_1_0``, ``inv_2_0``
-     - Bit 31 of the read data
-   * - 29
-     - ``xor2_1_0``, ``nor2_1_0``, ``inv_2_1``
-     - Identification bits 1:0 from 01 to 10
-
-The list names existing nets only through register pins, because register
-names survive synthesis and gate and net names do not. A net is the D pin
-of a named register, the Q output of one, the enable of the clock gate
-behind a register's clock pin, or the one net in a register's D cone that
-computes a stated function of register outputs. The script computes every
-net's function from the cell views over 256 random patterns and checks each
-query against it. It refuses a cell that is not in ``doc/spare_cells.txt``,
-a spare used twice and a spare whose output already drives a load, and
-``make test-eco-gates`` shows the first two refused.
-
-Every changed register keeps the RTL's next-state function in every state,
-including states that the block never reaches, because sign-off's
-equivalence starts from matching register states. Each term therefore sits
-where the RTL's priority puts it:
-
-- Bit 31 of the read data ORs in ``hold_under_pressure`` with the control
-  select that the synthesized read path already builds, which masks the
-  status, lane, global and window terms.
-- The identification bits take the identification select, which masks every
-  other term. Bit 0 is always 1 while that select is high, so an XOR clears
-  it there and passes every other value.
-- ``pressure`` is gated at its register's D, where the RTL patch gates it.
-- The new bit takes the low-water mark's clock gate enable as its mux
-  select and clears through the same reset term.
-
-The spare flop stays in its scan chain and on its leaf of the core tree, so
-the chains and the trees are Release 1.3's. Its buffer drives the 400 um
-branch to the register block and the skew timer, since the flop's
-``sdfxtp_1`` output allows about 100 fF at ss.
-
-``make eco`` builds Release 1.3's layout if it is missing, synthesizes the
-patched copy, applies the list (``make eco-edit``), proves the edited
-netlist equal to that synthesis with sign-off's equivalence before any
-routing (``make eco-equiv-edited``), routes the touched nets with every
-other net held, splices their wiring into the copy, and writes the layout,
-its netlist, extraction and GDS in ``build/eco/crochet_rsq``. ``make
-eco-estimate`` gives each touched net's length and load and the slack at the
-changed D pins before routing, and ``make eco-nets`` gives each net's length,
-load and slew before and after on the sign-off extractions. The held routing
-checks the antenna rule with the pins joined again and mends a violation
-with a met4 bridge beside the gate, never a diode or a cell.
-
-The configuration ``signoff/crochet_rsq_rev2.toml`` (``crochet_rsq-rev2``)
-signs the ECO layout off against the same limits. Its frozen check starts
-from Release 1.3's routed DEF, and its goals hold cells added, removed,
-resized and moved at 0, bound the nets rerouted and keep the power goal of
-72.0 mW.
+   * - Target
+     - What it does
+   * - ``make metal-edit``
+     - Applies the gate list to a copy of the routed DEF and lists the
+       changed nets and the spares used
+   * - ``make metal-estimate``
+     - Gives each changed net's length and load and the slack before routing
+   * - ``make metal-layout``
+     - Routes the changed nets with every other net held, splices the
+       wiring and finishes the layout. It fails on any router violation of
+       a changed net
+   * - ``make metal-gds``, ``metal-picture``
+     - Streams the changed layout, and draws it with the used spares ringed
+   * - ``make metal-signoff``
+     - Runs sign-off's frozen, electrical and slack checks with a
+       configuration written from ``metal/signoff.toml.in``
+   * - ``make metal-nets``
+     - Gives each changed net's length, load and slew before and after on
+       sign-off's extraction at ss, and fails over its driver's limits
+   * - ``make test-metal-gates``
+     - Shows the gate list script refusing a register named as a spare and
+       a spare used twice
 
 Verification
 ------------
