@@ -2206,12 +2206,11 @@ it only waits. You choose a run with ``+test=NAME`` and a seed with
    * - ``ordering``
      - Directed cases from ``tests/cases/ordering.txt``
    * - ``registers``
-     - Directed cases from ``tests/cases/registers.txt``, then in revision 2
-       the read-back of CONTROL bit 31 and its resets
+     - Directed cases from ``tests/cases/registers.txt``, then the
+       read-back of CONTROL bit 31 and its resets
    * - ``timeouts``
-     - Directed cases from ``tests/cases/timeouts.txt``, then in revision 2
-       the skips below the low-water mark and the held flows that fill the
-       buffer
+     - Directed cases from ``tests/cases/timeouts.txt``, then the skips
+       below the low-water mark and the held flows that fill the buffer
    * - ``ring_reset_rewrite``
      - A ring reset that cuts a context rewrite while the context drains its
        held frames, then a read of the identification, which must get its own
@@ -2266,10 +2265,10 @@ The runs print these figures:
 Revision 2 cases
 ~~~~~~~~~~~~~~~~
 
-Revision 2's testbench expects the identification 0x52535132, reads its case
-files from the copy in ``build/eco/rev2``, and adds three cases to two of the
-runs above, so that sign-off still has twelve runs. Each case fails on
-Release 1.3's RTL:
+The testbench expects the identification 0x52535132, and three cases at the
+end of two of the runs above check hold under pressure, so that sign-off
+still has twelve runs. Each case failed on Release 1.3's RTL when Release
+1.4's copy of the sources was tested:
 
 .. list-table::
    :header-rows: 1
@@ -2310,17 +2309,18 @@ Release 1.3's RTL:
        word 3 of each context reads one skip and five frames accepted, and
        the free pages return to 248.
 
-``timeouts.txt`` of the copy also holds ``pressure_hold``, which the model
+``tests/cases/timeouts.txt`` also holds ``pressure_hold``, which the model
 writes. A context with a timeout of two ticks holds a frame of 16 pages with
 CONTROL at 0x800000F0, and nothing leaves egress until CONTROL is written
 0x000000F0. ``registers.txt`` reads 0x800000AA after its write of 0xFFFFFEAA.
 
-The new cases add 0.09 billion instructions to ``registers`` and 6.31
-billion to ``timeouts``, about 0.50 ms of simulated time. With them the
-twelve runs execute 108.3 billion instructions, against 101.9 billion for
-Release 1.3, and took 25.4 s of processor time in sign-off at a load of 10 to
-16, against the 40 s that sign-off allows. Release 1.3's testbench took
-22.4 s at a similar load.
+In Release 1.4's copy the three cases added 0.09 billion instructions to
+``registers`` and 6.31 billion to ``timeouts``, about 0.50 ms of simulated
+time. With them the twelve runs executed 108.3 billion instructions, against
+101.9 billion for Release 1.3, and took 25.4 s of processor time in sign-off
+at a load of 10 to 16, against the 40 s that sign-off allows. Release 1.3's
+testbench took 22.4 s at a similar load. These counts were not taken again
+on Release 1.5, whose ``registers`` run also holds ``reset_in_traffic``.
 
 Four mutants of the RTL change nothing that a port can show, so no run can
 catch them:
@@ -2382,13 +2382,13 @@ case file again from its stimulus.
    * - ``ordering.txt``
      - ``walk_insert``, ``fresh_guard``, ``context_rewrite``,
        ``unread_slot``, ``held_priority``, ``duplicates``, ``window_flush``,
-       ``unsequenced``, ``timeout_before_enable``
+       ``unsequenced``, ``timeout_before_enable``, ``every_slot``
    * - ``registers.txt``
      - ``reset_values``, ``bad_addresses``, ``writable``, ``hop_count``,
-       ``lane_counters``
+       ``lane_counters``, ``reset_in_traffic``
    * - ``timeouts.txt``
-     - ``count_change``, ``timeout_skips``, ``page_pressure``, and in
-       revision 2 ``pressure_hold``
+     - ``count_change``, ``guard_ticks``, ``timeout_skips``,
+       ``page_pressure``, ``pressure_hold``
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -2510,13 +2510,13 @@ a window memory's read pending bit high, which a gated port hides (see the
 table above). The twelve runs took 17.7 s of processor time and execute
 101.9 billion instructions.
 
-For revision 2, sign-off of the copy in ``build/eco/rev2`` ran the twelve
-runs on the copy's RTL, and every run passed. Coverage was 98.22% of lines
+For Release 1.4, sign-off of revision 2's patched copy of the sources ran
+the twelve runs on the copy's RTL, and every run passed. Coverage was 98.22% of lines
 and 96.89% of branches, and 29 of 30 mutants and 17 of 20 in control logic
 were caught, by the same draw as Release 1.3's and with the same four
 survivors. No mutant of that draw falls in hold under pressure. The fault
 that makes the skew timer ignore the bit is caught by ``timeouts``. All
-twelve runs also passed on the four-state simulator. Sign-off of the ECO
-layout (``signoff/crochet_rsq_rev2.toml``) ran the twelve runs on the patched
-RTL, and on its synthesis and the netlist of the ECO layout from three
-random starts and from all ones, and every run passed.
+twelve runs also passed on the four-state simulator. Sign-off of Release
+1.4's layout ran the twelve runs on the patched RTL, and on its synthesis and
+the routed netlist from three random starts and from all ones, and every run
+passed.
