@@ -712,10 +712,10 @@ are ignored.
 Revisions
 ---------
 
-This document gives revision 2 of the block, which Release 1.4 carries.
-Revision 1 (Releases 1.1 to 1.3) differs from it only in the identification,
-which reads 0x52535131 ("RSQ1") there, and in CONTROL, which has no hold under
-pressure bit. Release 1.0 (revision 0) differs further: its identification
+This document gives revision 2 of the block, which Releases 1.4 and 1.5
+carry. Revision 1 (Releases 1.1 to 1.3) differs from it only in the
+identification, which reads 0x52535131 ("RSQ1") there, and in CONTROL, which
+has no hold under pressure bit. Release 1.0 (revision 0) differs further: its identification
 reads 0x52535130 ("RSQ0"), and all four counts of word 3 wrap from 255 to 0.
 Software can read the identification register to tell the revisions apart.
 
@@ -735,7 +735,7 @@ Software can read the identification register to tell the revisions apart.
        duplicate drops of word 3 stop at 255), made as a functional ECO on
        the layers of Release 1.0
    * - 1.2
-     -
+     - 79bf83f
      - Revision 1 in the RTL. The layout is rebuilt from synthesis with the
        same outline, pins and floorplan, and spare cells are added so that a
        later change can be made in metal alone. The ports and registers are
@@ -745,7 +745,12 @@ Software can read the identification register to tell the revisions apart.
      - Revision 1, with the SRAM port clocks gated. The ports and registers
        are those of Release 1.1.
    * - 1.4
-     -
+     - ef8b376
      - Revision 2 (identification 0x52535132, and hold under pressure in
        CONTROL bit 31), wired through spare cells of Release 1.3 in metal
        alone
+   * - 1.5
+     -
+     - Revision 2 in the RTL, rebuilt from synthesis with the outline and
+       pins of Release 1.1. The ports and registers are those of Release
+       1.4.
