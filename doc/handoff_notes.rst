@@ -4,9 +4,10 @@ Crochet-RSQ hand-off views
 Crochet-RSQ is delivered as one flat hard block, ``crochet_rsq``. These views
 are written by ``make views`` from the routed layout of the release, with
 the extraction of its sign-off, and the same target checks them against that
-layout before you receive them. Releases 1.2 and 1.3 carry revision 1 of the
-block, and Release 1.4 carries revision 2, whose views come from the ECO
-layout and its sign-off (Crochet-RSQ interface, Revisions).
+layout before you receive them. Release 1.5 carries revision 2 of the block
+(identification 0x52535132, "RSQ2") in its sources, and its views come from
+its own routed layout and sign-off. Releases 1.2 and 1.3 carry revision 1
+(Crochet-RSQ interface, Revisions).
 
 Files
 -----
@@ -30,9 +31,8 @@ model was written in a timing session that had only its own corner and its
 own extraction loaded.
 
 From Release 1.2 on, the netlists and the layout include the block's spare
-cells, 703 in Release 1.3 and 1.4 (Crochet-RSQ integration, Spare cells).
-Release 1.4 wires 11 of them for revision 2. The other spare gates' inputs
-are tied low and their outputs are left unloaded on purpose.
+cells, 1,071 in Release 1.5 (Crochet-RSQ integration, Spare cells). Their
+inputs are tied low and their outputs are left unloaded on purpose.
 
 Abstract
 --------
