@@ -304,10 +304,9 @@ two rules:
   the clock nets) or on the core edge right after the divided edge.
 - From E0 on, a core register whose output reaches a half or quarter
   register never changes on a core edge at which that clock rises. The units
-  change such a register on the core edge right after the divided edge: E0 +
-  2n + 1 toward
-  the half domain, enabled by the inverted ``half_tick``, and E0 + 4n + 1
-  toward the quarter domain, enabled by a registered copy of
+  change such a register on the core edge right after the divided edge:
+  E0 + 2n + 1 toward the half domain, enabled by the inverted ``half_tick``,
+  and E0 + 4n + 1 toward the quarter domain, enabled by a registered copy of
   ``quarter_tick``. A pulse toward a slower domain is set on such an edge and
   cleared on the same edge one slow cycle later, so the slow side samples it
   exactly once.
