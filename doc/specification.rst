@@ -217,8 +217,9 @@ registers) is an estimate. The flow's copy of the views limits the slew of
 every SRAM input to 0.5 ns, the views' own default limit, because the kit's
 0.04 ns on the address and mask pins is met by no cell. The flow repairs
 with a 20% margin, and the data pins of the banks in the write channels are
-driven from rows beside them. The worst slews at ss on the routed layout,
-with sign-off's extraction:
+driven from rows beside them. ``make sram_slew`` gave these worst slews at
+ss on Release 1.5's routed layout, with the extraction of its sign-off
+before the release run:
 
 .. list-table::
    :header-rows: 1
@@ -228,26 +229,26 @@ with sign-off's extraction:
      - Worst slew at ss
      - Beyond the 40 ps of the tables
    * - ``din0``
-     - 0.335 ns
-     - 8.4 times
+     - 0.317 ns
+     - 7.9 times
    * - ``addr0``
-     - 0.326 ns
-     - 8.2 times
+     - 0.320 ns
+     - 8.0 times
    * - ``addr1``
-     - 0.329 ns
-     - 8.2 times
+     - 0.313 ns
+     - 7.8 times
    * - ``wmask0``
-     - 0.105 ns
-     - 2.6 times
+     - 0.096 ns
+     - 2.4 times
    * - ``csb0``, ``csb1``
-     - 0.305 ns, 0.279 ns
-     - 7.6 and 7.0 times
+     - 0.296 ns, 0.300 ns
+     - 7.4 and 7.5 times
    * - ``web0``
-     - 0.234 ns
-     - 5.9 times
+     - 0.296 ns
+     - 7.4 times
    * - ``clk0``, ``clk1``
-     - 0.381 ns, 0.135 ns
-     - 9.5 and 3.4 times
+     - 0.117 ns, 0.115 ns
+     - 2.9 times
 
 Clocks
 ------
