@@ -51,6 +51,8 @@ metal-estimate: $(METAL_EDITED) $(CELL_LEF) $(MACRO_LIBS) $(MACRO_LEFS)
 	@cat $(METAL_OUT)/estimate.rpt
 
 # Route the changed nets with every other net held, splice and finish
+# The finish stage writes its database before it extracts the wires, so the
+# database goes again when a later step of the stage fails.
 METAL_LAYOUT_INPUTS = $(METAL_EDITED) $(FLOW_COMMON) flow/held_route.tcl flow/eco_finish.tcl flow/reports.tcl scripts/def_splice.py
 $(METAL_KEYS)/layout.key: FORCE $(METAL_EDITED) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS)
 	$(call content_key,$(METAL_LAYOUT_INPUTS),)
@@ -68,7 +70,7 @@ $(METAL_LAYOUT): $(METAL_KEYS)/layout.key
 	  echo "FAIL metal-layout: the router left $$(wc -l < $(METAL_OUT)/route/changed_violations.txt) violations on changed nets"; exit 1; }
 	@echo "no router violation on a changed net"
 	ECO_ROUTED_DEF=$(METAL_OUT)/route/spliced.def ECO_DIR=$(METAL_OUT) DESIGN_DIR=$(METAL_OUT) \
-	  $(PNR_RUN) flow/eco_finish.tcl > $(METAL_OUT)/9_eco.log 2>&1 || { tail -30 $(METAL_OUT)/9_eco.log; exit 1; }
+	  $(PNR_RUN) flow/eco_finish.tcl > $(METAL_OUT)/9_eco.log 2>&1 || { tail -30 $(METAL_OUT)/9_eco.log; rm -f $@; exit 1; }
 	@grep -h "^clk_\|^cells\|ANT-0002\|DPL-\|violation" $(METAL_OUT)/9_eco.log || true
 
 metal-layout: $(METAL_LAYOUT)
