@@ -174,8 +174,8 @@ Timing at the changed pins
 
 Worst slack in ns through each point, in the functional mode with
 ``scripts/layout_timing.tcl`` on the start's and the trial's extractions.
-The layout's figures are sign-off's (setup at ss 1.4129 ns, hold at ff
-0.0945 ns).
+The trial's figures for the whole layout are those of its sign-off (setup
+at ss 1.4129 ns, hold at ff 0.0945 ns).
 
 ======  =============  ==============================  =====  =====
 Check   Corner         Point                           Start  Trial
@@ -217,9 +217,8 @@ With Release 1.3's spare rule
 -----------------------------
 
 The first Release 1.5 layout (``final.def`` SHA-256 5d26f98a...) still
-placed spares by Release 1.3's rule (45 groups, 28
-flops). The same two changes, with the nearest spares of that layout,
-failed as in Release 1.4:
+placed spares by Release 1.3's rule (45 groups, 28 flops). The same two
+changes, with the nearest spares of that layout, failed as in Release 1.4:
 
 .. list-table::
    :header-rows: 1
