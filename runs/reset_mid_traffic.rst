@@ -9,8 +9,8 @@ not: ``writer_ready``, ``refill_valid``, ``reserve_done`` and
 ``reserve_granted`` are cleared on A + 1, where A is the first edge that
 samples ``rst_core_n`` low, and ``core_reset_delayed`` rises on A + 6 whatever
 ``half_tick`` says. Until then the testbench had entered core resets in
-traffic only with unsequenced frames after them, and had read back only
-CONTROL and one timeout. This record covers the case that enters such a
+traffic only with unsequenced frames after them, and had read back CONTROL,
+one timeout, the lane counters and STATUS. This record covers the case that enters such a
 reset and checks the whole block after it, the check of the entry timing
 that the specification now gives, and the fault that shows the case can
 fail.
@@ -35,8 +35,9 @@ queued since the last settle, and the model drops those frames, because the
 reset cuts them at a point that it cannot tell.
 
 Before the reset, three contexts (3, 17 and 42) take a first frame each,
-bad frames raise the CRC, HCS and type counters, an unmatched DSID and an
-unsequenced frame go through, and CONTROL holds ``0x80000078``. Two frames
+bad frames raise the CRC, HCS and type counters, a frame of an unmatched DSID
+is counted, an unsequenced frame goes through, and CONTROL holds
+``0x80000078``. Two frames
 of each flow are then held behind a gap. With ``egress_tready`` held low, the
 third flow's gap is filled and five frames of 1,200 bytes start on lanes 3
 to 7. The bench checks that the reset meets traffic before it enters it (at
