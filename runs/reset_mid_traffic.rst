@@ -8,12 +8,12 @@ It holds from E0 on. On entry into a core reset after an earlier E0 it does
 not: ``writer_ready``, ``refill_valid``, ``reserve_done`` and
 ``reserve_granted`` are cleared on A + 1, where A is the first edge that
 samples ``rst_core_n`` low, and ``core_reset_delayed`` rises on A + 6 whatever
-``half_tick`` says. Until then the testbench had entered core resets in
-traffic only with unsequenced frames after them, and had read back CONTROL,
-one timeout, the lane counters and STATUS. This record covers the case that enters such a
-reset and checks the whole block after it, the check of the entry timing
-that the specification now gives, and the fault that shows the case can
-fail.
+``half_tick`` says. Before this change the testbench had entered core resets
+in traffic only with unsequenced frames after them, and had read back CONTROL,
+one timeout, the lane counters and STATUS. This record covers the case that
+enters such a reset and checks the whole block after it, the check of the
+entry timing that the specification now gives, and the fault that shows the
+case can fail.
 
 ======================================================  ========
 Change                                                  Commit
@@ -34,15 +34,15 @@ reference model writes it like the other cases. Its new command
 queued since the last settle, and the model drops those frames, because the
 reset cuts them at a point that it cannot tell.
 
-Before the reset, three contexts (3, 17 and 42) take a first frame each,
-bad frames raise the CRC, HCS and type counters, a frame of an unmatched DSID
-is counted, an unsequenced frame goes through, and CONTROL holds
-``0x80000078``. Two frames
-of each flow are then held behind a gap. With ``egress_tready`` held low, the
-third flow's gap is filled and five frames of 1,200 bytes start on lanes 3
-to 7. The bench checks that the reset meets traffic before it enters it (at
-least two lanes still sending, a frame in flight, ``egress_tvalid`` high),
-and it starts a read of ID on the ring ten ring edges before the reset::
+Before the reset, three contexts (3, 17 and 42) take a first frame each, bad
+frames raise the CRC, HCS and type counters, a frame of an unmatched DSID is
+counted, an unsequenced frame goes through, and CONTROL holds ``0x80000078``.
+Two frames of each flow are then held behind a gap. With ``egress_tready``
+held low, the third flow's gap is filled and five frames of 1,200 bytes start
+on lanes 3 to 7. The bench checks that the reset meets traffic before it
+enters it (at least two lanes still sending, a frame in flight,
+``egress_tvalid`` high), and it starts a read of ID on the ring ten ring edges
+before the reset::
 
     [1051587 ns] registers: reset_in_traffic: core reset with 5 lanes busy, 12 frames in flight, 153 free pages and a ring read open
     [1053467 ns] registers: reset_in_traffic: the open read was answered 10, ID reads 52535132 after the reset
@@ -56,10 +56,6 @@ contexts and words 2 and 3 of the three contexts used. The same flows are
 then sent again from the same sequence numbers, out of order across all
 eight lanes, with context 42 left disabled, and the frames at egress, the
 context words and the counters are compared with the model.
-
-A first version of the case filled every gap before the reset, so no frame
-was held when it came. It passed the fault below in all twelve runs, and the
-case now leaves the held frames of two flows in the window.
 
 The fault
 ---------
@@ -79,9 +75,10 @@ Its log, after the reset::
 
 The stale slots release pages of frames held before the reset, drop the new
 frames of those numbers as duplicates and leave STATUS at 270 free pages and
-60 frames in flight. With the first version of the case, a scratch build of
-the bench with the fault passed all twelve runs (seed 1), so no other run
-catches it.
+60 frames in flight. A first version of the case filled every gap before the
+reset, so no frame was held when it came, and a scratch build of the bench
+with the fault passed all twelve runs (seed 1). No other run catches it, and
+the case now leaves the held frames of two flows in the window.
 
 Entry timing
 ------------
