@@ -23,11 +23,12 @@ with the gate list ``metal/trial_1_5.txt``::
 
 The start was the Release 1.5 layout built with ``flow/spares.tcl`` of
 98190eb (68 groups, 51 spare flops), ``final.def`` SHA-256 7e9f62ec...,
-copied into the trial's own build folder, which ``BUILD`` named.
-``doc/spare_cells.txt`` still listed the spares of the layout before it, so
-the spare list was written from this layout by ``flow/spare_list.tcl``
-(1,020 gates and 51 flops) and given as ``METAL_SPARES``. Sign-off ran with
-``--only frozen,electrical,slack``.
+copied into the trial's own build folder, which ``BUILD`` named. The
+spare list was written from this layout by ``flow/spare_list.tcl`` (1,020
+gates and 51 flops) and given as ``METAL_SPARES``, since
+``doc/spare_cells.txt`` still listed the layout before. The list committed
+later in 92c1ed8 is the same file. Sign-off ran with ``--only
+frozen,electrical,slack``.
 
 Changes
 -------
@@ -251,6 +252,21 @@ The finish stage had also written its database before the extraction
 stopped, so make took the failed layout as built. The target now removes
 it when the stage fails.
 
+Failing cases of the gate list script
+-------------------------------------
+
+``make test-metal-gates`` applies the trial's list as given and refuses it
+with its first spare replaced by a register and with its second spare
+replaced by the first. It passed on this layout's ``placed.def`` and
+``final.def`` with the spare list of 92c1ed8::
+
+    TEST PASS as_given: eco_gates: 4 spares used in 3 groups, 8 pins moved, 11 nets touched
+    TEST PASS not_spare: FAIL eco_gates: .../not_spare.txt:12: u_clock_reset.core_reset$_DFF_P_ is not a spare cell
+    TEST PASS twice: FAIL eco_gates: .../twice.txt:13: spare spare_45_inv_2_1 is already used at .../twice.txt:12
+
+With the spare list of the layout before, the list as given was refused
+(``spare_45_inv_2_1 is not a spare cell``), and the test failed, as it must.
+
 Not checked
 -----------
 
@@ -261,7 +277,3 @@ Not checked
   routing's and the finish stage's antenna checks passed.
 * The scan shift through the used spare flop's chain, the clock report and
   the crossing table were not run on the trial layout.
-* ``make test-metal-gates`` passed on this layout with the spare list written
-  from it. With the committed ``doc/spare_cells.txt`` of the layout before,
-  it fails the list as given (``spare_45_inv_2_1 is not a spare cell``) until
-  that list is renewed.
