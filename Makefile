@@ -379,3 +379,4 @@ clean-flow:
 -include scripts/spare_trial.mk
 -include scripts/clock_report.mk
 -include scripts/spare_reach.mk
+-include scripts/metal_change.mk
