@@ -7,17 +7,14 @@ and eight SRAMs. It takes the demodulator's eight lanes on its west edge and
 streams frames to the packet DMA from its east edge, and the demodulator's PLL
 sits in its south-west corner.
 
-The measured figures below are those of Release 1.3's layout, which Release
-1.4 keeps in every cell and in li1, mcon, via4 and met5. Release 1.4 changes
-23 nets on met1 to met4 for revision 2, and its sign-off and the project's
-checks of the ECO layout gave the same timing, clock, power and IR figures
-(``runs/release_1_4.rst``). The figures come from the sign-off (``make
-signoff``) on a clean clone of 33061db, and from the project's clock report,
-the view check of ``make views`` and ``make sram_slew`` on the same layout.
-Sign-off's frozen check found no change in ports, pins, pin order or outline
-against Release 1.1, so the outline, keep-out and pin positions are still
-those of Release 1.0. Every figure that
-rests on the SRAMs' Liberty is an estimate (see `SRAM timing`_).
+The measured figures below are those of Release 1.5's layout, which is
+built from synthesis with revision 2 in the sources. They come from the
+sign-off of that layout before the release run, and from the project's clock
+report, the view check of ``make views`` and ``make sram_slew`` on the same
+layout with that sign-off's extraction. Sign-off's frozen check found no
+change in ports, pins, pin order or outline against Release 1.1, so the
+outline, keep-out and pin positions are still those of Release 1.0. Every
+figure that rests on the SRAMs' Liberty is an estimate (see `SRAM timing`_).
 
 Outline and keep-out
 --------------------
@@ -106,11 +103,11 @@ edges:
 ======  ==================  ===========================================
 Rail    Worst static drop   Place
 ======  ==================  ===========================================
-VPWR    7.3 mV (0.46%)      ``clock_core_root15`` at (483.00, 209.44)
-VGND    9.1 mV (0.57%)      ``clock_core_root11`` at (511.06, 206.72)
+VPWR    7.0 mV (0.44%)      ``clock_core_root10`` at (464.60, 209.44)
+VGND    6.6 mV (0.41%)      ``clock_core_root16`` at (455.40, 217.60)
 ======  ==================  ===========================================
 
-The analysis takes 67.65 mW, sign-off's power on the testbench's workload at
+The analysis takes 67.92 mW, sign-off's power on the testbench's workload at
 ss, and counts the SRAM power twice, from their Liberty and at 3.5 mW each.
 Both worst points lie east of the keep-out, where the straps are fed from the
 east edge alone.
@@ -118,7 +115,7 @@ east edge alone.
 The block's drop and the drop of your grid up to the strap ends add. Hold the
 SoC grid's own drop at the strap ends within the chip's budget less the
 block's share. For this layout you can take the block's share as the measured
-0.46% (VPWR) and 0.57% (VGND). If the block may still be rebuilt, take the
+0.44% (VPWR) and 0.41% (VGND). If the block may still be rebuilt, take the
 specification's 3% per rail. The measured figures hold only with every strap
 end fed.
 
@@ -141,20 +138,20 @@ wire to the pin short, because the block's insertion delay is counted from the
 pin. The block makes ``clk_half`` and ``clk_quarter`` from it with its own
 dividers. ``clk_ring`` (40 ns) and ``clk_scan`` (50 ns) enter on the north
 edge. The clock report measured the arrival at every register and SRAM clock
-pin at ss on the routed layout's extraction, with the constraints' 5% late
-derate, in ns:
+pin at ss on sign-off's extraction, without the 5% on-chip variation derate,
+as sign-off's list of clock arrivals gives them, in ns:
 
 ===============  ============  =====  ========  =====  ======  =====
 Clock            From          Sinks  Earliest  Mean   Latest  Limit
 ===============  ============  =====  ========  =====  ======  =====
-``clk_core``     ``clk_core``  9,398  3.031     3.198  3.452   3.5
-``clk_half``     ``clk_core``  1,009  3.459     3.588  3.749   4.0
-``clk_quarter``  ``clk_core``  3,266  3.441     3.629  3.823   4.0
-``clk_ring``     ``clk_ring``     99  1.477     1.497  1.504   none
+``clk_core``     ``clk_core``  9,417  2.958     3.177  3.404   3.5
+``clk_half``     ``clk_core``  1,012  3.311     3.415  3.540   4.0
+``clk_quarter``  ``clk_core``  3,268  3.276     3.525  3.770   4.0
+``clk_ring``     ``clk_ring``     99  1.491     1.504  1.510   none
 ===============  ============  =====  ========  =====  ======  =====
 
 The limits are the specification's (Clock trees). The core clock meets its
-limit with 48 ps to spare. The core sinks include the SRAM clock pins, each
+limit with 96 ps to spare. The core sinks include the SRAM clock pins, each
 behind a clock gate of its own at the pin, which clocks the port only in the
 cycles in which its chip select is asserted.
 
@@ -187,13 +184,13 @@ only if your registers at the other end see the clock at that mean arrival.
 Ports                                 Clock    Budget   Mean arrival (ns),
                                                         ss / tt / ff
 ====================================  =======  =======  ======================
-Lane inputs                           quarter  19.0 ns  3.526 / 1.900 / 1.256
-``egress_*`` outputs                  core     6.4 ns   3.184 / 1.778 / 1.182
+Lane inputs                           quarter  19.0 ns  3.521 / 1.902 / 1.258
+``egress_*`` outputs                  core     6.4 ns   3.174 / 1.771 / 1.179
 ``egress_tready``, ``rst_core_n``     core     5.8 ns   as above
 Chains 0 to 6 scan ports, functional  core     5.8 ns   as above
-``ring_in_*``, ``ring_out_*``         ring     18.0 ns  1.488 / 0.801 / 0.527
+``ring_in_*``, ``ring_out_*``         ring     18.0 ns  1.502 / 0.814 / 0.546
 Chain 7 scan ports, functional        ring     18.0 ns  as above
-Every port in shift                   scan     20.0 ns  5.262 / 2.923 / 1.908
+Every port in shift                   scan     20.0 ns  5.358 / 2.979 / 1.946
 ====================================  =======  =======  ======================
 
 The budgets are fixed by the constraints. The mean arrivals were measured by
@@ -245,21 +242,20 @@ lengths are those of the layout's chain list:
 =======  ========  ==========
 Chains   Domain    Flops
 =======  ========  ==========
-0 to 3   core      2,347 each
-4        half      1,005
-5, 6     quarter   1,633 each
+0        core      2,351
+1 to 3   core      2,352 each
+4        half      1,008
+5, 6     quarter   1,634 each
 7        ring      99
 =======  ========  ==========
 
-The chains include the 28 spare flops (see `Spare cells`_). In Release 1.4
-one of them holds revision 2's hold-under-pressure bit and stays in its
-chain, and the D pins of the other 27 are tied low, so they always capture
-0.
+The chains include the 51 spare flops (see `Spare cells`_), whose D pins are
+tied low, so they always capture 0.
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and clock ``clk_scan`` at up
 to 20 MHz. ``scan_mode`` selects ``clk_scan`` at the root of every tree, the
 dividers included, and holds the ring reset synchronizer inactive. ``scan_en``
-also opens every clock gate. A full load takes 2,347 shift cycles, the length
+also opens every clock gate. A full load takes 2,352 shift cycles, the length
 of the longest chain. Tie both low in functional mode. Only shift is timed at
 sign-off. A capture with ``scan_en`` low has no signed-off timing.
 
@@ -272,7 +268,7 @@ and ff rest on typical SRAM data. The SRAM tables end at an input slew of
 40 ps and are flat over it, so the timer reads the 40 ps figures at any
 slower edge. The block holds every SRAM input to 0.5 ns, the views' own
 default limit. On this layout ``make sram_slew`` measured a worst SRAM input
-slew at ss of 0.358 ns (a bank's ``din0``), and 0.118 ns on ``clk0``. The
+slew at ss of 0.320 ns (a bank's ``addr0``), and 0.117 ns on ``clk0``. The
 specification (Memories, SRAM timing) lists the figures that rest on the
 tables. The constraints derate the SRAMs' delays by 10% (early 0.90,
 late 1.10) and their setup and hold checks late by 10%.
@@ -304,7 +300,7 @@ Routed database         Analysis or an ECO of the block in the layout tool
 ``make views`` checks them against the layout before you receive them, and
 the hand-off notes (``NOTES.rst`` beside the views) give every file name.
 On this layout the check passed, with all 780 port figures of the ss model
-within 9.6 ps of the routed netlist (the check allows 50 ps).
+within 36.5 ps of the routed netlist (the check allows 50 ps).
 
 The Liberty models hold only with the rule of `Byte clock phase`_. They
 check the lane pins on every core edge, so you must give those pins a
@@ -327,25 +323,25 @@ names. Merge it with the same kit as the rest of the chip.
 Spare cells
 -----------
 
-The block contains 703 spare cells for a later change in metal alone: 675
-gates and tie cells in 45 groups, and 28 scan flops (12 on the core clock, 4
-on the half, 8 on the quarter and 4 on the ring clock). They stand inside the
-outline, clear of the keep-out, and add no pin. Their power is included in
-the IR figures, and the flops are counted in the clock and scan figures
-above. The specification (Spare cells) describes them, and
-``doc/spare_cells.txt`` lists every spare cell with its clock and place.
-Release 1.4 uses 11 of them, which ``doc/spare_cells_rev2.txt`` marks. A
-change that uses them keeps the outline and pins, so your floorplan and
-connections to the block stay valid.
+The block contains 1,071 spare cells for a later change in metal alone:
+1,020 gates and tie cells in 68 groups, and 51 scan flops (30 on the core
+clock, 7 on the half, 10 on the quarter and 4 on the ring clock), 2.7% of
+the synthesized cells. They stand inside the outline, clear of the keep-out,
+and add no pin, and none of them is used. Their power is included in the IR
+figures, and the flops are counted in the clock and scan figures above. The
+specification (Spare cells) describes them, and ``doc/spare_cells.txt``
+lists every spare cell with its clock and place. A change that uses them
+keeps the outline and pins, so your floorplan and connections to the block
+stay valid.
 
 What was not checked
 --------------------
 
 The DRC run does not look inside the SRAMs and does not check density, and LVS
 treats the SRAMs as black boxes. The chip's own DRC, density fill and LVS must
-cover the block. The IR analysis is static only, and the clock report measures
-insertion delay and skew at ss only. No timing analysis can check the byte
-clock phase rule.
+cover the block. The IR analysis is static only, and the clock report holds
+insertion delay and skew to their limits at ss in the functional mode alone.
+No timing analysis can check the byte clock phase rule.
 
 Revisions
 ---------
@@ -379,9 +375,15 @@ Revisions
        with spare cells, drawing 67.65 mW on the workload at ss against
        93.44 mW.
    * - 1.4
-     -
+     - ef8b376
      - Revision 2 in metal alone on the layers of Release 1.3. The
        identification reads 0x52535132 ("RSQ2"), and bit 31 of register
        0x0001 holds flows under pressure (Crochet-RSQ interface). Only met1
        to met4 and via to via3 change, so the outline, pins, cells and
        views' pin data are those of Release 1.3.
+   * - 1.5
+     -
+     - Revision 2 in the sources, with the layout rebuilt from synthesis
+       with the outline, pins and pin order of Release 1.1. The core reset
+       also clears the divided clocks' tick registers, and the spare cells
+       are placed by reach.
