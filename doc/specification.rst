@@ -2520,3 +2520,16 @@ twelve runs also passed on the four-state simulator. Sign-off of Release
 1.4's layout ran the twelve runs on the patched RTL, and on its synthesis and
 the routed netlist from three random starts and from all ones, and every run
 passed.
+
+For Release 1.5, the sign-off of the Release 1.5 layout before the release
+run (``build/signoff/crochet_rsq``) ran the twelve runs, and every run passed
+on the RTL, and on its synthesis and the routed netlist from three random
+starts and from all ones. Coverage was 98.22% of lines (1,766 of 1,798) and
+96.892% of branches (873 of 901), and 29 of 30 mutants and 17 of 20 in
+control logic were caught, with the same four survivors. Each of its three
+faults was caught by the run that it names: frames accepted stopping at 255
+by ``counter_limits``, the skew timer ignoring hold under pressure by
+``timeouts``, and the window's occupancy bitmaps kept through a core reset by
+``registers``. The twelve runs took 23.912 s of processor time. The run
+failed on its record check alone (13,865 excepted endpoints against 13,862
+recorded), which does not touch the testbench.
