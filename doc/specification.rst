@@ -2136,8 +2136,8 @@ list's file name, and the build's own ``final.def`` is only read:
      - Gives each changed net's length, load and slew before and after on
        sign-off's extraction at ss, and fails over its driver's limits
    * - ``make test-metal-gates``
-     - Shows the gate list script refusing a register named as a spare and
-       a spare used twice
+     - Applies the gate list as given, and shows the script refusing a
+       register named as a spare and a spare used twice
 
 Verification
 ------------
