@@ -2104,9 +2104,9 @@ with a diode or a cell. ``scripts/def_splice.py`` then copies the new wiring
 into the edited DEF. Each changed net must stay within its driver's Liberty
 load and slew limits at ss on sign-off's extraction. Take hold decisions
 from a timing view of the changed layout on that extraction
-(``scripts/layout_timing.tcl``), which gives sign-off's figures. The layout is signed off
-with the base layers frozen against the start DEF and with no cell added,
-removed, resized or moved.
+(``scripts/layout_timing.tcl``), which gives sign-off's figures. The layout
+is signed off with the base layers frozen against the start DEF and with no
+cell added, removed, resized or moved.
 
 The make targets are in ``scripts/metal_change.mk``. Each takes the gate
 list in ``METAL_GATES`` and works in ``build/metal/NAME``, where NAME is the
