@@ -540,14 +540,14 @@ slow corner, and skew to 0.6 ns within each domain and between launch and
 capture registers on paths among the three related clocks. The crossing skew
 counts every register pair joined by a timing path from one of these clocks
 to another, whatever the path's slack, as the launch register's clock arrival
-less the capture register's, and its size is held to 0.6 ns. Insertion delay
-and skew are judged without the 5% on-chip variation derate, as sign-off's
-list of clock arrivals gives them, because the derate is a margin of
-sign-off's setup and hold checks, which apply it. The report prints the
-derated figures after them. The clock report gives these figures at ss, tt and ff, one
-corner per timer session, and holds them to the limits at ss in functional
-mode alone. In shift mode the arrivals count from ``clk_scan`` and are
-reported only. The divided trees
+less the capture register's, and its size is held to 0.6 ns. The clock
+report gives these figures at ss, tt and ff, one corner per timer session,
+and holds them to the limits at ss in functional mode alone. It judges them
+without the 5% on-chip variation derate, as sign-off's list of clock
+arrivals gives them, because the derate is a margin of sign-off's setup and
+hold checks, which apply it, and prints the derated figures after them. In
+shift mode the arrivals count from ``clk_scan`` and are reported only. The
+divided trees
 start about 1.3 ns after the core mux (divider clock-to-output and a second
 mux), so they end later than the core tree. Each tree is therefore balanced
 into a window of its own, 0.45 ns wide. The core window ends at 3.45 ns at
