@@ -176,8 +176,15 @@ item passed::
 In all eight ``registers`` runs the reset met the same traffic as on the RTL
 (5 lanes busy, 12 frames in flight, 153 free pages, the open read answered
 not ready). A ``registers`` run took 22 to 26 s of processor time on the
-synthesized netlist and 183 to 190 s on the routed one. The layout was
-built again while the check ran (``final.def`` of 17:10, MD5 ``52ded19b``).
+synthesized netlist and 183 to 190 s on the routed one.
+
+The layout was built again while that check ran, so it ran a second time on
+the new one (``final.def``, MD5 ``52ded19b``, ``final.v`` ``bd0fa113``, the
+same ``synth.v``), whose files stayed unchanged through the run::
+
+    PASS  gatesim      24 of 24 items passed, 1426 s
+
+The eight ``registers`` runs printed the same two lines as the RTL.
 
 Not checked
 -----------
