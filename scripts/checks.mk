@@ -7,7 +7,7 @@ include tools/own_checks.mk
 
 OWN_CHECKS += clock_gating chain_list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist reset_four_state_routed unknown_flops_netlist unknown_flops_routed crossing_table floorplan_final power_sources
 .PHONY: gating_slack chain_list test-chain-list scan_shift scan_shift_routed reset_four_state reset_four_state_netlist reset_four_state_routed crossing_table floorplan_final power_sources power_sources_write worst_paths sram_slew \
-  test-scan-shift test-reset-four-state test-crossing-table unknown_flops unknown_flops_netlist unknown_flops_routed test-unknown-flops
+  test-scan-shift test-reset-four-state test-reset-entry test-crossing-table unknown_flops unknown_flops_netlist unknown_flops_routed test-unknown-flops
 
 # Simulation models
 # The kit's SRAM models print every access unless VERBOSE is 0.
@@ -80,6 +80,10 @@ reset_four_state_routed:
 
 test-reset-four-state:
 	BUILD=$(BUILD) WORK=$(OWN_DIR)/tests/reset_four_state THREADS=$(THREADS) tests/test_reset_four_state.sh
+
+# Reset entry timing of the clock and reset block, and its failing case
+test-reset-entry:
+	BUILD=$(BUILD) WORK=$(OWN_DIR)/tests/reset_entry VERILATE="$(SIM) verilate" tests/test_reset_entry.sh
 
 # Flops still unknown after the divided resets, against the list of those
 # left unreset by design

@@ -62,6 +62,7 @@ step metal_gates_case make test-metal-gates
 # failing cases
 step reset_netlist make reset_four_state_netlist
 step reset_case make test-reset-four-state
+step reset_entry_case make test-reset-entry
 step unknown_flops make unknown_flops_netlist
 step unknown_flops_case make test-unknown-flops
 

@@ -9,7 +9,7 @@ mkdir -p $work
 
 # Build the entry testbench on the clock and reset block in the given folder.
 run_entry() {
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reset_entry_tb \
+  ${VERILATE:-verilator} --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reset_entry_tb \
     -DFUNCTIONAL -DUNIT_DELAY= $kit/primitives.v $kit/sky130_fd_sc_hd.v \
     $1/rsq_sync.sv $1/rsq_clock_mux.sv $1/rsq_clock_reset.sv tb/reset_entry_tb.sv \
     --Mdir $2 -o sim > $2.build.log 2>&1 || return 2
