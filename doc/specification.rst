@@ -2319,8 +2319,10 @@ In Release 1.4's copy the three cases added 0.09 billion instructions to
 time. With them the twelve runs executed 108.3 billion instructions, against
 101.9 billion for Release 1.3, and took 25.4 s of processor time in sign-off
 at a load of 10 to 16, against the 40 s that sign-off allows. Release 1.3's
-testbench took 22.4 s at a similar load. These counts were not taken again
-on Release 1.5, whose ``registers`` run also holds ``reset_in_traffic``.
+testbench took 22.4 s at a similar load. On Release 1.5, whose ``registers`` run also
+holds ``reset_in_traffic``, the twelve runs execute 112.85 billion
+instructions (cachegrind on sign-off's bench binary, seed 1), of which
+``registers`` takes 16.34 billion.
 
 Four mutants of the RTL change nothing that a port can show, so no run can
 catch them:
