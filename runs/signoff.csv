@@ -2,19 +2,19 @@ name,figure,value
 crochet_rsq,bench_egress_words_per_kcycle,1000
 crochet_rsq,bench_ingress_bytes_per_kcycle,2000
 crochet_rsq,bench_max_latency_cycles,20
-crochet_rsq,cell_area_um2,674643
+crochet_rsq,cell_area_um2,680274
 crochet_rsq,core_area_um2,5.34279e+06
 crochet_rsq,die_area_um2,5.44133e+06
-crochet_rsq,excepted_endpoints,13862
+crochet_rsq,excepted_endpoints,13865
 crochet_rsq,exceptions,11
-crochet_rsq,hold_slack_ns,0.035448
+crochet_rsq,hold_slack_ns,0.094469
 crochet_rsq,max_delays_ns,11.659
 crochet_rsq,period_ns,11.659
-crochet_rsq,power_mw,67.6488
-crochet_rsq,setup_slack_ns,1.39313
-crochet_rsq,synth_cells,39535
-crochet_rsq,timed_endpoints,49224
-crochet_rsq,wire_length_um,3.55438e+06
+crochet_rsq,power_mw,67.9157
+crochet_rsq,setup_slack_ns,1.41289
+crochet_rsq,synth_cells,39565
+crochet_rsq,timed_endpoints,49240
+crochet_rsq,wire_length_um,3.54445e+06
 crochet_rsq-rev2,bench_egress_words_per_kcycle,1000
 crochet_rsq-rev2,bench_ingress_bytes_per_kcycle,2000
 crochet_rsq-rev2,bench_max_latency_cycles,20
