@@ -380,3 +380,5 @@ clean-flow:
 -include scripts/clock_report.mk
 -include scripts/spare_reach.mk
 -include scripts/metal_change.mk
+-include eco/copy.mk
+-include eco/eco.mk
