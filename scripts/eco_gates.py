@@ -10,7 +10,6 @@ from spare_trial import add_pin, pin_index, read_components, read_nets, remove_p
 
 OUTPUTS = ("X", "Y", "Q", "Q_N", "GCLK", "HI", "LO")
 WIDTH = 256
-MASK = (1 << WIDTH) - 1
 
 
 def fail(message):
@@ -104,6 +103,23 @@ class Netlist:
             net = self.pin_net(driver[0], "A")
         fail("no clock gate behind %s/CLK" % register)
 
+    def support(self, net):
+        """Register outputs, clock gate outputs and ports that a net reads."""
+        leaves = []
+        seen = {net}
+        stack = [net]
+        while stack:
+            name = stack.pop()
+            driver = self.drivers.get(name)
+            if driver is None or self.is_register(driver[0]) or "lclkp" in self.components[driver[0]]["master"]:
+                leaves.append(name)
+                continue
+            for pin, source in self.inputs.get(driver[0], {}).items():
+                if pin not in OUTPUTS and source not in seen:
+                    seen.add(source)
+                    stack.append(source)
+        return leaves
+
     def cone(self, net, depth):
         """Nets in the fan-in of a net, up to registers, gates and the given depth."""
         found = [net]
@@ -126,12 +142,15 @@ class Netlist:
 
 
 class Simulator:
-    """Random patterns on every register output and input port."""
+    """Random patterns on every register output and input port, or every
+    pattern of a given set of them."""
 
-    def __init__(self, netlist, seed):
+    def __init__(self, netlist, seed, width=WIDTH, fixed=None):
         self.netlist = netlist
         self.random = random.Random(seed)
-        self.values = {}
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.values = dict(fixed or {})
 
     def value(self, net):
         if net in self.values:
@@ -145,7 +164,7 @@ class Simulator:
             driver = self.netlist.drivers.get(name)
             if driver is None or self.netlist.is_register(driver[0]) or \
                     "lclkp" in self.netlist.components[driver[0]]["master"]:
-                self.values[name] = self.random.getrandbits(WIDTH)
+                self.values[name] = self.random.getrandbits(self.width)
                 stack.pop()
                 continue
             instance, pin = driver
@@ -160,22 +179,66 @@ class Simulator:
                 continue
             value = {p: self.values[n] for p, n in sources.items()}
             if function.strip() in ("1", "0"):
-                result = MASK if function.strip() == "1" else 0
+                result = self.mask if function.strip() == "1" else 0
             else:
-                result = eval(to_python(function)) & MASK
+                result = eval(to_python(function)) & self.mask
             self.values[name] = result
             stack.pop()
         return self.values[net]
 
     def expression(self, text, names):
         """Evaluate an expression over register outputs and defined names."""
+        values = {}
+
         def lookup(match):
             word = match.group(0)
+            key = "term%d" % len(values)
             if word in names:
-                return "(%d)" % self.expression(names[word], names)
-            return "self.value(self.netlist.net(%r))" % word
+                values[key] = self.expression(names[word], names)
+            else:
+                values[key] = self.value(self.netlist.net(word))
+            return key
         python = re.sub(r"[A-Za-z_][\w.\[\]]*", lookup, text.replace("!", "~"))
-        return eval(python) & MASK
+        return eval(python, {}, values) & self.mask
+
+
+# Exhaustive check of a small cone
+# Random patterns cannot tell a rare function from a constant: a compare that
+# is true in one state of 16,384 is 0 on all 256 patterns with a chance of
+# 98.4%. Every net that a query names is therefore checked on every pattern
+# of the inputs that it and the expression read.
+SUPPORT_LIMIT = 20
+
+
+def expression_nets(netlist, text, names):
+    found = []
+    for word in re.findall(r"[A-Za-z_][\w.\[\]]*", text):
+        if word in names:
+            found.extend(n for n in expression_nets(netlist, names[word], names) if n not in found)
+        elif netlist.net(word) not in found:
+            found.append(netlist.net(word))
+    return found
+
+
+def exhaustive(netlist, net, function, names):
+    """Whether a net computes an expression on every input pattern, and the
+    number of inputs; None when the inputs are too many to enumerate."""
+    inputs = []
+    for root in [net] + expression_nets(netlist, function, names):
+        for leaf in netlist.support(root):
+            if leaf not in inputs:
+                inputs.append(leaf)
+    if len(inputs) > SUPPORT_LIMIT:
+        return None, len(inputs)
+    width = 1 << len(inputs)
+    ones = (1 << width) - 1
+    fixed = {}
+    for index, leaf in enumerate(inputs):
+        run = 1 << index
+        period = (((1 << run) - 1) << run)
+        fixed[leaf] = period * (ones // ((1 << (2 * run)) - 1))
+    simulator = Simulator(netlist, 1, width, fixed)
+    return simulator.value(net) == simulator.expression(function, names), len(inputs)
 
 
 # Gate list
@@ -226,14 +289,26 @@ def apply(arguments):
                 root = netlist.pin_net(netlist.register(query[3]), query[1])
                 target = simulator.expression(function, defines)
                 matches = [n for n in netlist.cone(root, 8) if simulator.value(n) == target]
-                if not matches:
-                    fail("%s: no net in the cone of %s/%s computes %s" % (where, query[3], query[1], function))
-                net = matches[0]
+                net = None
+                for candidate in matches:
+                    equal, inputs = exhaustive(netlist, candidate, function, defines)
+                    if equal is None:
+                        print("eco_gates: %s: %s reads %d inputs, too many to check on every pattern" % (where, candidate, inputs))
+                    elif equal:
+                        net = candidate
+                        break
+                if net is None:
+                    fail("%s: no net in the cone of %s/%s computes %s on every pattern of its inputs (%d matched on random patterns)" %
+                         (where, query[3], query[1], function, len(matches)))
+                print("eco_gates: %s computes %s on all %d patterns of its %d inputs" % (net, function, 1 << inputs, inputs))
             else:
                 fail("%s: unknown query %s" % (where, text))
             if "expect" in query:
                 function = " ".join(query[query.index("expect") + 1:])
-                if simulator.value(net) != simulator.expression(function, defines):
+                equal, inputs = exhaustive(netlist, net, function, defines)
+                if equal is None:
+                    fail("%s: %s (%s) reads %d inputs, too many to check on every pattern" % (where, alias, net, inputs))
+                if not equal:
                     fail("%s: %s (%s) does not compute %s" % (where, alias, net, function))
             names[alias] = net
             print("eco_gates: %-16s is %s" % (alias, net))

@@ -168,9 +168,12 @@ metal-nets: $(METAL_LAYOUT) $(METAL_BEFORE_SPEF) $(METAL_OUT)/final_ss_100C_1v60
 # Failing cases of the gate list script
 # The list as given must apply, and the same list with its first spare
 # replaced by a register, or with its second spare replaced by the first,
-# must be refused. The placed layout holds the same cells and spares as the
-# routed one, so the cases also run where only placement was built.
-METAL_TEST_GATES ?= metal/trial_1_5.txt
+# must be refused, as must a list whose tick compare is one count off: 256
+# random patterns cannot tell 8,577 from 8,576, so only the check on every
+# pattern of the cone's inputs refuses it. The placed layout holds the same
+# cells and spares as the routed one, so the cases also run where only
+# placement was built.
+METAL_TEST_GATES ?= metal/rev3.txt
 METAL_TEST_START ?= $(PLACED_DEF)
 METAL_TEST_REGISTER ?= u_clock_reset.core_reset$$_DFF_P_
 METAL_TEST_DIR := $(BUILD)/metal/tests
@@ -207,3 +210,10 @@ test-metal-gates:
 	@grep -q "is already used" $(METAL_TEST_DIR)/twice.log || { tail -3 $(METAL_TEST_DIR)/twice.log; \
 	  echo "TEST FAIL twice: refused, but not as a spare used twice"; exit 1; }
 	@echo "TEST PASS twice: $$(grep -m1 'is already used' $(METAL_TEST_DIR)/twice.log)"
+	@echo "comparing the tick at 8,577 in place of 8,576"
+	sed 's/^\(define low_half *= .*\) & !c0$$/\1 \& c0/' $(METAL_TEST_GATES) > $(METAL_TEST_DIR)/count_off.txt
+	@! cmp -s $(METAL_TEST_GATES) $(METAL_TEST_DIR)/count_off.txt || { echo "TEST FAIL: could not write the case"; exit 1; }
+	@if $(call metal_gates_case,count_off); then echo "TEST FAIL count_off: the gate list was applied"; exit 1; fi
+	@grep -q "on every pattern of its inputs ([1-9][0-9]* matched on random patterns)" $(METAL_TEST_DIR)/count_off.log || { \
+	  tail -3 $(METAL_TEST_DIR)/count_off.log; echo "TEST FAIL count_off: refused, but not after a match on random patterns"; exit 1; }
+	@echo "TEST PASS count_off: $$(grep -m1 'matched on random patterns' $(METAL_TEST_DIR)/count_off.log | sed 's/^FAIL eco_gates: //')"
