@@ -328,8 +328,9 @@ def apply(arguments):
         if instance in used:
             fail("%s: spare %s is already used at %s" % (where, instance, used[instance]))
         used[instance] = where
+        named = {assignment.split("=")[0] for assignment in pins}
         for pin, net in netlist.inputs[instance].items():
-            if pin in OUTPUTS and pin != "Q" and len(netlist.nets[net]["pins"]) > 1:
+            if pin in named and pin in OUTPUTS and pin != "Q" and len(netlist.nets[net]["pins"]) > 1:
                 fail("%s: spare %s already drives %s" % (where, instance, net))
 
     # Name every spare output net first

@@ -211,7 +211,7 @@ test-metal-gates:
 	  echo "TEST FAIL twice: refused, but not as a spare used twice"; exit 1; }
 	@echo "TEST PASS twice: $$(grep -m1 'is already used' $(METAL_TEST_DIR)/twice.log)"
 	@echo "comparing the tick at 8,577 in place of 8,576"
-	sed 's/^\(define low_half *= .*\) & !c0$$/\1 \& c0/' $(METAL_TEST_GATES) > $(METAL_TEST_DIR)/count_off.txt
+	sed 's/^\(define tick *= .*\) & !c0$$/\1 \& c0/' $(METAL_TEST_GATES) > $(METAL_TEST_DIR)/count_off.txt
 	@! cmp -s $(METAL_TEST_GATES) $(METAL_TEST_DIR)/count_off.txt || { echo "TEST FAIL: could not write the case"; exit 1; }
 	@if $(call metal_gates_case,count_off); then echo "TEST FAIL count_off: the gate list was applied"; exit 1; fi
 	@grep -q "on every pattern of its inputs ([1-9][0-9]* matched on random patterns)" $(METAL_TEST_DIR)/count_off.log || { \
