@@ -23,7 +23,8 @@ Ports
      - in
      - 1
      -
-     - Core clock, 85.77 MHz (11.659 ns), from the demodulator's PLL
+     - Core clock, 85.77 MHz (11.659 ns), from the demodulator's PLL, or
+       111.232 MHz (8.990 ns) in the EuroDOCSIS part (see `Skew timer tick`_)
    * - ``rst_core_n``
      - in
      - 1
@@ -324,8 +325,7 @@ cycle after a gap in ``ring_in_valid`` that follows byte 1. Every
 frame on the ring and wait for it to return before it sends the next. A frame
 cut short by a new ``ring_in_start`` is dropped, and bytes that belong to no
 started frame are ignored. A write to a read-only register is ignored and
-answered 01. A read answered 11 returns 0 in bytes 4 to 7. In revision 1
-(Releases 1.1 to 1.3) the read of the identification returns 52 53 51 31.
+answered 01. A read answered 11 returns 0 in bytes 4 to 7.
 
 .. list-table::
    :header-rows: 1
@@ -336,13 +336,16 @@ answered 01. A read answered 11 returns 0 in bytes 4 to 7. In revision 1
      - ``ring_out``
    * - Read of the identification
      - 00 00 00 00 00 00 00 00
-     - 00 01 00 00 52 53 51 32
+     - 00 01 00 00 52 53 51 33
    * - Write of 0x1AB to CONTROL
      - 00 80 00 01 00 00 01 AB
      - 00 81 00 01 00 00 01 AB
    * - Write of 0x800000F0 to CONTROL
      - 00 80 00 01 80 00 00 F0
      - 00 81 00 01 80 00 00 F0
+   * - Write of 0x40000010 to CONTROL (EuroDOCSIS tick)
+     - 00 80 00 01 40 00 00 10
+     - 00 81 00 01 40 00 00 10
    * - Read of an unused address
      - 00 00 00 03 00 00 00 00
      - 00 03 00 03 00 00 00 00
@@ -370,8 +373,8 @@ context word 3 follow the rules in `Context words`_.
      - Content
    * - 0x0000
      - RO
-     - 0x52535132
-     - Identification, "RSQ2"
+     - 0x52535133
+     - Identification, "RSQ3"
    * - 0x0001
      - RW
      - 0x00000010
@@ -415,7 +418,12 @@ CONTROL
      - Hold under pressure. While it is 0, a held flow is skipped at once
        when the free pages are below the low-water mark. While it is 1, held
        flows wait for their own timeouts whatever the free pages.
-   * - 30:9
+   * - 30
+     - RW
+     - 0
+     - EuroDOCSIS tick. The skew timer's tick is 8,577 core cycles while it is
+       0 and 11,123 core cycles while it is 1 (see `Skew timer tick`_).
+   * - 29:9
      - RO
      - 0
      - Reserved. Writes are ignored.
@@ -423,9 +431,6 @@ CONTROL
      - RW
      - 16
      - Low-water mark of free pages
-
-Revision 1 has no bit 31. There CONTROL reads bits 8:0 alone, and held flows
-are always skipped below the mark.
 
 Context words
 -------------
@@ -545,11 +550,12 @@ again, because a one-bit count cannot tell two changes from none.
 A frame without a sequence number is released at once. A frame with a sequence
 number whose DSID matches no enabled context is dropped and counted.
 
-The skew timer ticks every 100 us (8,577 core cycles) and visits every context
-once per sweep. A flow that has waited longer than its timeout for a missing
-frame is skipped: its expected number moves to the next held frame, and the
-run from there is released. While free pages are below the low-water mark and
-hold under pressure (CONTROL bit 31) is 0, a held flow is skipped at once.
+The skew timer ticks every 100 us (see `Skew timer tick`_) and visits every
+context once per sweep. A flow that has waited longer than its timeout for a
+missing frame is skipped: its expected number moves to the next held frame,
+and the run from there is released. While free pages are below the low-water
+mark and hold under pressure (CONTROL bit 31) is 0, a held flow is skipped at
+once.
 
 With hold under pressure at 1, free pages below the mark skip nothing, and
 each held flow waits for its own timeout. The buffer is then protected by
@@ -557,6 +563,43 @@ admission alone: a frame whose pages or release-queue entry cannot be reserved
 when its header ends is dropped whole and counted as an admission drop. The
 timer keeps visiting every context, so every held flow is skipped within its
 timeout plus one tick and one sweep.
+
+Skew timer tick
+---------------
+
+The block counts every interval in core cycles except the skew timer's tick,
+which must stay 100 us with either core clock of the SoC. CONTROL bit 30
+sets its length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 22 28
+
+   * - Bit 30
+     - Part
+     - Core clock
+     - Tick
+   * - 0
+     - DOCSIS 3.0 (ITU-T J.83 Annex B)
+     - 85.77 MHz
+     - 8,577 core cycles (100.00 us)
+   * - 1
+     - EuroDOCSIS 3.0 (ITU-T J.83 Annex A, 256-QAM at 6.952 Msym/s)
+     - 111.232 MHz
+     - 11,123 core cycles (99.998 us)
+
+In the EuroDOCSIS part the half and quarter clocks run at 55.616 and
+27.808 MHz. With bit 30 at 0 the block behaves exactly as revision 2. The
+block's timing is signed off at 85.77 MHz alone (Crochet-RSQ integration,
+Clocks).
+
+Each tick's length is fixed when the tick starts. The first tick after a core
+reset is 8,577 core cycles. Each later one is 11,123 core cycles if bit 30 was
+1 in the last core cycle of the tick before it, and 8,577 otherwise. A write
+of bit 30 therefore leaves the tick in progress as it started and changes the
+ticks after it, and no tick is ever longer than 11,123 core cycles. Set the
+bit once, after the core reset and before you enable a context, when the core
+clock is 111.232 MHz.
 
 Requests that meet
 ------------------
@@ -712,11 +755,14 @@ are ignored.
 Revisions
 ---------
 
-This document gives revision 2 of the block, which Releases 1.4 and 1.5
-carry. Revision 1 (Releases 1.1 to 1.3) differs from it only in the
-identification, which reads 0x52535131 ("RSQ1") there, and in CONTROL, which
-has no hold under pressure bit. Release 1.0 (revision 0) differs further: its identification
-reads 0x52535130 ("RSQ0"), and all four counts of word 3 wrap from 255 to 0.
+This document gives revision 3 of the block, which Release 1.6 carries.
+Revision 2 (Releases 1.4 and 1.5) differs from it only in the identification,
+which reads 0x52535132 ("RSQ2") there, and in CONTROL bit 30, which is
+reserved there, so its tick is always 8,577 core cycles. Revision 1 (Releases
+1.1 to 1.3) reads 0x52535131 ("RSQ1") and also lacks bit 31, so its CONTROL
+reads bits 8:0 alone and held flows are always skipped below the mark.
+Release 1.0 (revision 0) differs further: its identification reads 0x52535130
+("RSQ0"), and all four counts of word 3 wrap from 255 to 0.
 Software can read the identification register to tell the revisions apart.
 
 .. list-table::
@@ -754,3 +800,8 @@ Software can read the identification register to tell the revisions apart.
      - Revision 2 in the RTL, rebuilt from synthesis with the outline and
        pins of Release 1.1. The ports and registers are those of Release
        1.4.
+   * - 1.6
+     -
+     - Revision 3 (identification 0x52535133, and the EuroDOCSIS tick in
+       CONTROL bit 30), wired through spare cells of Release 1.5 in metal
+       alone
