@@ -288,6 +288,14 @@ edge that releases it (see Clock phase in the interface document), so the half
 and quarter domains keep their clocks while in reset and the demodulator's byte
 clock, which divides the same PLL, stays aligned with ``clk_quarter``.
 
+The SoC's EuroDOCSIS 3.0 part (ITU-T J.83 Annex A, 256-QAM at 6.952 Msym/s)
+uses the same die, and its PLL runs ``clk_core`` at 16 times that rate,
+111.232 MHz (8.990 ns), with the divided clocks at 55.616 and 27.808 MHz. The
+block counts every interval in core cycles except the skew timer's tick,
+whose length revision 3 makes selectable (see `Tick length`_). The block is
+signed off at 85.77 MHz alone. Its timing at 111.232 MHz is a study of
+Release 1.6, not a sign-off (see `Release 1.6's metal-only change`_).
+
 Crossings
 ~~~~~~~~~
 
@@ -1428,12 +1436,13 @@ descriptors back in the same way for up to about 280 cycles, at most 24. The
 Skew timer
 ----------
 
-The skew timer (``rsq_skew_timer``, inside the resequencer) counts 8,577 core
-cycles for each 100 us tick. It visits one context per slot, so a sweep takes
-``CONTEXTS`` slots. The first sweep that starts at context 0 after a tick is an
-aging sweep. A visit is chosen in phase 3, reads word 1 in phase 0, samples
-the context's flags in phase 1, updates the flags in phase 2 and writes word 1
-in phase 3. A context is waiting when it holds frames and its walk is empty.
+The skew timer (``rsq_skew_timer``, inside the resequencer) counts core cycles
+for each 100 us tick (see `Tick length`_). It visits one context per slot, so
+a sweep takes ``CONTEXTS`` slots. The first sweep that starts at context 0
+after a tick is an aging sweep. A visit is chosen in phase 3, reads word 1 in
+phase 0, samples the context's flags in phase 1, updates the flags in phase 2
+and writes word 1 in phase 3. A context is waiting when it holds frames and
+its walk is empty.
 
 At each visit:
 
@@ -1466,6 +1475,36 @@ SRAM's content after power-up is never used. A register write of the timeout
 redirects the timer's next visit to that context, without aging, and that
 visit writes the new value with the ages it has just read, so no update is
 lost.
+
+Tick length
+~~~~~~~~~~~
+
+A tick takes 8,577 core cycles, 100 us at 85.77 MHz. At 111.232 MHz the same
+count would give 77.1 us and end every timeout and guard 23% early, so
+revision 3 adds a tick of 11,123 core cycles (99.998 us at 111.232 MHz),
+chosen by CONTROL bit 30 (``euro_tick``).
+
+``tick`` is ``tick_count == 8576`` on a 14-bit count that the core reset
+clears, and 17 registers read it: the 14 count bits, ``tick_pending``,
+``sweep_aging`` and ``visit_aging``. The longer tick keeps that compare and
+needs no second compare and no second flop. When ``tick`` is high with the
+bit set and no core reset (``tick_long``), the count loads 13,838 (16,384 -
+2,546) in place of 0. It then wraps through 16,383 to 0 and reaches 8,576
+again 11,123 cycles later. The load is or'ed onto the count's next state,
+which is 0 whenever ``tick`` is high, so only the D pins of the bits set in
+13,838 (bits 13, 12, 10, 9, 3, 2 and 1) change. The other count bits and the
+three other readers keep their logic, so the change fits in spare cells.
+
+A write of CONTROL loads ``euro_tick`` on the same core edge as the low-water
+mark and bit 31, the edge that ends the access's result cycle. The restart
+reads the register's output in the cycle in which ``tick`` is high, so the
+bit in that cycle sets the length of the next tick, and a write that lands
+on the edge ending that cycle is too late for the restart on that edge. No
+write gives a tick longer than 11,123 cycles. A write that clears the bit
+while the count stands above 8,576 lets the count run on to 16,383, wrap and
+reach 8,576, at most 16,384 - 13,838 + 8,577 = 11,123 cycles after the last
+tick. A write that sets the bit in mid-tick lets the present tick end at
+8,577 cycles, and the later ones take 11,123.
 
 Egress
 ------
@@ -1534,11 +1573,12 @@ and the core side of the bridge. The ring node (``rsq_ring_node``, ring clock)
 forwards ring frames, takes the frames addressed to it and holds the ring side
 of the bridge. The ring frame, the register map and the context words are given
 in the interface document (Crochet-RSQ interface, Register ring, Register map,
-CONTROL and Context words). The identification register reads 0x52535132
-("RSQ2") in revision 2 and 0x52535131 ("RSQ1") in revision 1. CONTROL holds
-the low-water mark in bits 8:0 and, in revision 2, hold under pressure in bit
-31 (``hold_under_pressure``), and bits 30:9 read 0. A core reset sets the mark
-to 16 and clears the bit, and a ring reset alone leaves both.
+CONTROL and Context words). The identification register reads 0x52535133
+("RSQ3"). CONTROL holds the low-water mark in bits 8:0, the EuroDOCSIS tick in
+bit 30 (``euro_tick``) and hold under pressure in bit 31
+(``hold_under_pressure``), and bits 29:9 read 0. A core reset sets the mark
+to 16 and clears both bits, and a ring reset alone leaves all three. The
+earlier revisions' identifications and bits are given under `Revisions`_.
 
 Counters
 ~~~~~~~~
@@ -2039,12 +2079,20 @@ Revisions
        rebuilt from synthesis with Release 1.1's outline, pins and pin order,
        the core reset also clears ``half_tick`` and ``quarter_tick``, and the
        spare cells are placed by reach.
+   * - 1.6
+     -
+     - Revision 3 (identification 0x52535133, and the EuroDOCSIS tick in
+       CONTROL bit 30), made in metal alone on the layers of Release 1.5
 
-This document gives revision 2, which Release 1.5 carries in the project's
-own RTL, reference model, testbench and case files. Releases 1.1 to 1.3
-carry revision 1, which reads 0x52535131 and has no hold under pressure, so
-that free pages below the low-water mark always skip held flows. Release 1.4
-made revision 2 in metal on Release 1.3's layout (see `Release 1.4's
+This document gives revision 3, which Release 1.6 makes in metal on Release
+1.5's routed layout (see `Release 1.6's metal-only change`_). The project's
+own RTL, reference model, testbench and case files stay at revision 2, as
+Release 1.5 carries it, and every figure of this document that names Release
+1.5 is of that revision and layout. Revision 2 reads 0x52535132 and has no
+EuroDOCSIS tick, so its tick always takes 8,577 core cycles. Releases 1.1 to
+1.3 carry revision 1, which reads 0x52535131 and has no hold under pressure,
+so that free pages below the low-water mark always skip held flows. Release
+1.4 made revision 2 in metal on Release 1.3's layout (see `Release 1.4's
 metal-only change`_), and its layout is rebuilt from that release's own
 commit.
 
@@ -2071,6 +2119,44 @@ base layers frozen against Release 1.3's routed DEF. The patched sources,
 the gate list, the ECO stage and its sign-off configuration are kept in that
 release's commit alone.
 
+Release 1.6's metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 keeps Release 1.5's RTL, scripts and testbench, and makes
+revision 3 in metal alone on Release 1.5's routed layout, through its spare
+cells. Revision 3's changes to the RTL, reference model, testbench and case
+files are patches in ``eco/``. ``make eco-copy`` applies them to a copy in
+``build/eco/rev3``, checks that Release 1.5's case files fail against the
+patched model, and writes the copy's case files again from that model.
+``make eco-synth`` synthesizes the patched copy.
+
+The gate list ``metal/rev3.txt`` wires the change. The EuroDOCSIS bit is the
+core spare flop nearest the register block's own logic (the lane counters
+left out). Its D is fed like bit 31's, and its Q is read into bit 30 of the
+read data. Where the skew timer lies beyond the flop's reach, the flop's
+output reaches it through group buffers. At the timer ``tick_long`` is formed
+from the tick compare, the bit and the core reset, and joins the D pins of
+the seven count bits (see `Tick length`_). The list names the tick compare
+by its function, as a net in a register's D cone. It also changes bit 0 of
+the identification, the one bit in which 0x52535133 differs from
+0x52535132.
+
+``make metal-edit`` applies the list to a copy of Release 1.5's routed DEF.
+Sign-off's equivalence reads the netlist from the DEF, so ``make
+eco-equiv-edited`` runs it on the edited DEF, against the patched synthesis,
+before any changed net is routed. ``make metal-estimate`` then gives each
+changed net's length, load and slack, and ``make metal-layout`` routes the
+changed nets with every other net held and splices them into the edited DEF.
+``make eco`` runs these steps in turn. The change is signed off with
+``signoff/crochet_rsq_rev3.toml`` (``crochet_rsq-rev3``), whose frozen table
+takes Release 1.5's routed DEF as its start and holds the ports, pins, pin
+order, outline, placement, clock tree and base layers.
+
+Bit 30 serves the 111.232 MHz part. The EuroDOCSIS timing study measures
+how far Release 1.5's routed layout with revision 3 stands from that clock.
+Timing at 111.232 MHz is to be closed by a later respin of every layer, with
+revision 3 in the sources.
+
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
@@ -2087,8 +2173,10 @@ not. A net is the D pin of a named register, the Q output of one, the enable
 of the clock gate behind a register's clock pin, or the one net in a
 register's D cone that computes a stated function of register outputs.
 ``scripts/eco_gates.py`` applies the list to a copy of the routed DEF. It
-computes every net's function from the Liberty over 256 random patterns and
-checks each query against it, and it refuses a cell that is not in
+computes every net's function from the Liberty and checks each query against
+it over every pattern of the cone's support, not over random patterns alone,
+because a compare that is true in one state of 16,384 reads as a constant 0
+on 256 random patterns. It refuses a cell that is not in
 ``doc/spare_cells.txt``, a spare used twice and a spare whose output already
 drives a load.
 
