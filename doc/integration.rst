@@ -7,11 +7,15 @@ and eight SRAMs. It takes the demodulator's eight lanes on its west edge and
 streams frames to the packet DMA from its east edge, and the demodulator's PLL
 sits in its south-west corner.
 
-The measured figures below are those of Release 1.5's layout, which is
-built from synthesis with revision 2 in the sources. They come from the
-sign-off of that layout before the release run, and from the project's clock
-report, the view check of ``make views`` and ``make sram_slew`` on the same
-layout with that sign-off's extraction. Sign-off's frozen check found no
+Take Release 1.6, which serves the SoC's DOCSIS and EuroDOCSIS parts alike.
+It makes revision 3 (Crochet-RSQ interface, Revisions) in met1 to met4 and
+their vias on Release 1.5's routed layout, so its outline, pins, cells, power
+grid and scan chains are those of Release 1.5. The measured figures below
+are those of Release 1.5's layout, built from synthesis with revision 2 in
+the sources, before that change. They come from the sign-off of that layout
+before the release run, and from the project's clock report, the view check
+of ``make views`` and ``make sram_slew`` on the same layout with that
+sign-off's extraction. Sign-off's frozen check found no
 change in ports, pins, pin order or outline against Release 1.1, so the
 outline, keep-out and pin positions are still those of Release 1.0. Every
 figure that rests on the SRAMs' Liberty is an estimate (see `SRAM timing`_).
@@ -155,6 +159,20 @@ limit with 96 ps to spare. The core sinks include the SRAM clock pins, each
 behind a clock gate of its own at the pin, which clocks the port only in the
 cycles in which its chip select is asserted.
 
+EuroDOCSIS part
+~~~~~~~~~~~~~~~
+
+The block is signed off at 85.77 MHz alone, and every timing figure and
+view of this guide is for that clock. The EuroDOCSIS part runs ``clk_core``
+at 111.232 MHz (8.990 ns). There your software must set CONTROL bit 30 once,
+after the core reset and before it enables a context, so that the skew
+timer's tick stays 100 us (Crochet-RSQ interface, Skew timer tick).
+
+The timing at 111.232 MHz is a study, not a sign-off. The EuroDOCSIS timing
+study measures how far Release 1.6's layout stands from that clock, and
+closing it needs a later respin of every layer with revision 3 in the
+sources.
+
 Byte clock phase
 ~~~~~~~~~~~~~~~~
 
@@ -249,8 +267,9 @@ Chains   Domain    Flops
 7        ring      99
 =======  ========  ==========
 
-The chains include the 51 spare flops (see `Spare cells`_), whose D pins are
-tied low, so they always capture 0.
+The chains include the 51 spare flops (see `Spare cells`_). Their D pins are
+tied low, so they always capture 0, except in Release 1.6 the one that holds
+CONTROL bit 30.
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and clock ``clk_scan`` at up
 to 20 MHz. ``scan_mode`` selects ``clk_scan`` at the root of every tree, the
@@ -327,10 +346,11 @@ The block contains 1,071 spare cells for a later change in metal alone:
 1,020 gates and tie cells in 68 groups, and 51 scan flops (30 on the core
 clock, 7 on the half, 10 on the quarter and 4 on the ring clock), 2.7% of
 the synthesized cells. They stand inside the outline, clear of the keep-out,
-and add no pin, and none of them is used. Their power is included in the IR
-figures, and the flops are counted in the clock and scan figures above. The
-specification (Spare cells) describes them, and ``doc/spare_cells.txt``
-lists every spare cell with its clock and place. A change that uses them
+and add no pin. Release 1.5 uses none of them, and Release 1.6 wires
+revision 3 through a few and leaves the rest free. Their power is included
+in the IR figures, and the flops are counted in the clock and scan figures
+above. The specification (Spare cells) describes them, and
+``doc/spare_cells.txt`` lists every spare cell with its clock and place. A change that uses them
 keeps the outline and pins, so your floorplan and connections to the block
 stay valid.
 
@@ -387,3 +407,11 @@ Revisions
        with the outline, pins and pin order of Release 1.1. The core reset
        also clears the divided clocks' tick registers, and the spare cells
        are placed by reach.
+   * - 1.6
+     -
+     - Revision 3 in metal alone on the layers of Release 1.5. The
+       identification reads 0x52535133 ("RSQ3"), and bit 30 of register
+       0x0001 selects the skew timer's tick for the EuroDOCSIS part
+       (Crochet-RSQ interface, Skew timer tick). Only met1 to met4 and via
+       to via3 change, so the outline, pins, cells and views' pin data are
+       those of Release 1.5.
