@@ -4,10 +4,12 @@ Crochet-RSQ hand-off views
 Crochet-RSQ is delivered as one flat hard block, ``crochet_rsq``. These views
 are written by ``make views`` from the routed layout of the release, with
 the extraction of its sign-off, and the same target checks them against that
-layout before you receive them. Release 1.5 carries revision 2 of the block
-(identification 0x52535132, "RSQ2") in its sources, and its views come from
-its own routed layout and sign-off. Releases 1.2 and 1.3 carry revision 1
-(Crochet-RSQ interface, Revisions).
+layout before you receive them. Release 1.6, the release to integrate,
+carries revision 3 of the block (identification 0x52535133, "RSQ3"), made in
+met1 to met4 and their vias on Release 1.5's routed layout, and its views
+come from that changed layout and its own sign-off. Release 1.5 carries
+revision 2 (0x52535132, "RSQ2") in its sources, and Releases 1.2 and 1.3
+carry revision 1 (Crochet-RSQ interface, Revisions).
 
 Files
 -----
@@ -32,7 +34,8 @@ own extraction loaded.
 
 From Release 1.2 on, the netlists and the layout include the block's spare
 cells, 1,071 in Release 1.5 (Crochet-RSQ integration, Spare cells). Their
-inputs are tied low and their outputs are left unloaded on purpose.
+inputs are tied low and their outputs are left unloaded on purpose, except
+for the few that Release 1.6 wires into revision 3.
 
 Abstract
 --------
@@ -44,6 +47,17 @@ east edges. Obstructions cover li1 to met4 over the whole block, except the
 400 x 400 um keep-out corner at the south-west and a margin of one routing
 pitch round each pin. On met5 only the straps are obstructed, so you can route
 met5 between them.
+
+Core clock
+----------
+
+The block is signed off with ``clk_core`` at 85.77 MHz (11.659 ns) alone,
+and every model, constraint file and extraction here is for that clock. The
+SoC's EuroDOCSIS part runs ``clk_core`` at 111.232 MHz (8.990 ns). In that
+part your software must set CONTROL bit 30 once, after the core reset and
+before it enables a context, so that the skew timer's tick stays 100 us
+(Crochet-RSQ interface, Skew timer tick). The timing at 111.232 MHz is a study (EuroDOCSIS
+timing study), not a sign-off, and these views do not cover it.
 
 Timing models
 -------------
