@@ -421,8 +421,8 @@ CONTROL
    * - 30
      - RW
      - 0
-     - EuroDOCSIS tick. The skew timer's tick is 8,577 core cycles while it is
-       0 and 11,123 core cycles while it is 1 (see `Skew timer tick`_).
+     - EuroDOCSIS tick. Sets the length of the skew timer's tick (see
+       `Skew timer tick`_).
    * - 29:9
      - RO
      - 0
@@ -757,13 +757,13 @@ Revisions
 
 This document gives revision 3 of the block, which Release 1.6 carries.
 Revision 2 (Releases 1.4 and 1.5) differs from it only in the identification,
-which reads 0x52535132 ("RSQ2") there, and in CONTROL bit 30, which is
-reserved there, so its tick is always 8,577 core cycles. Revision 1 (Releases
-1.1 to 1.3) reads 0x52535131 ("RSQ1") and also lacks bit 31, so its CONTROL
-reads bits 8:0 alone and held flows are always skipped below the mark.
-Release 1.0 (revision 0) differs further: its identification reads 0x52535130
-("RSQ0"), and all four counts of word 3 wrap from 255 to 0.
-Software can read the identification register to tell the revisions apart.
+0x52535132 ("RSQ2"), and in CONTROL bit 30, which it reserves, so that its
+tick is always 8,577 core cycles. Revision 1 (Releases 1.1 to 1.3) reads
+0x52535131 ("RSQ1") and also lacks bit 31, so its CONTROL reads bits 8:0
+alone and held flows are always skipped below the mark. Release 1.0
+(revision 0) differs further: its identification reads 0x52535130 ("RSQ0"),
+and all four counts of word 3 wrap from 255 to 0. Software can read the
+identification register to tell the revisions apart.
 
 .. list-table::
    :header-rows: 1
