@@ -1486,14 +1486,14 @@ chosen by CONTROL bit 30 (``euro_tick``).
 
 ``tick`` is ``tick_count == 8576`` on a 14-bit count that the core reset
 clears, and 17 registers read it: the 14 count bits, ``tick_pending``,
-``sweep_aging`` and ``visit_aging``. The longer tick keeps that compare and
-needs no second compare and no second flop. When ``tick`` is high with the
-bit set and no core reset (``tick_long``), the count loads 13,838 (16,384 -
-2,546) in place of 0. It then wraps through 16,383 to 0 and reaches 8,576
-again 11,123 cycles later. The load is or'ed onto the count's next state,
-which is 0 whenever ``tick`` is high, so only the D pins of the bits set in
-13,838 (bits 13, 12, 10, 9, 3, 2 and 1) change. The other count bits and the
-three other readers keep their logic, so the change fits in spare cells.
+``sweep_aging`` and ``visit_aging``. The longer tick reuses that compare and
+adds no flop. When ``tick`` is high with the bit set and no core reset
+(``tick_long``), the count loads 13,838 (16,384 - 2,546) in place of 0. It
+then wraps through 16,383 to 0 and reaches 8,576 again 11,123 cycles later.
+The load is or'ed onto the count's next state, which is 0 whenever ``tick``
+is high, so only the D pins of the bits set in 13,838 (bits 13, 12, 10, 9,
+3, 2 and 1) change. The other count bits and the three other readers keep
+their logic, so the change fits in spare cells.
 
 A write of CONTROL loads ``euro_tick`` on the same core edge as the low-water
 mark and bit 31, the edge that ends the access's result cycle. The restart
