@@ -19,6 +19,7 @@ set li1_layer [[ord::get_db_tech] findLayer li1]
 set met1_layer [[ord::get_db_tech] findLayer met1]
 set listed {}
 set contacts {}
+set leaving {}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set file [open $::env(NETS)]
@@ -29,6 +30,8 @@ foreach name [split [string trim [read $file]] \n] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    set segments {}
+    set found {}
     $shapes begin $wire
     while {[$shapes next $shape]} {
       set via [$shape getTechVia]
@@ -36,9 +39,28 @@ foreach name [split [string trim [read $file]] \n] {
         set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
         set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
         lappend contacts [list $via $x $y]
+        lappend found [list $x $y]
+      } elseif {![$shape isVia] && [$shape getTechLayer] eq $met1_layer} {
+        lappend segments [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
     odb::dbWire_destroy $wire
+
+    # Note which way the old met1 left each contact
+    foreach point $found {
+      lassign $point x y
+      foreach segment $segments {
+        lassign $segment xmin ymin xmax ymax
+        if {$x >= $xmin && $x <= $xmax && $y >= $ymin && $y <= $ymax} {
+          if {$xmax - $xmin >= $ymax - $ymin} {
+            dict set leaving "$x $y" [expr {$xmax - $x > $x - $xmin ? "1 0" : "-1 0"}]
+          } else {
+            dict set leaving "$x $y" [expr {$ymax - $y > $y - $ymin ? "0 1" : "0 -1"}]
+          }
+          break
+        }
+      }
+    }
   }
   dict set listed $name 1
 }
@@ -63,6 +85,29 @@ proc pin_boxes {iterm layer} {
   return $boxes
 }
 
+# Stub of a net that the change leaves with its driver alone
+# Such a net gets no wire from the router, and its contact's met1 pad is
+# below the layer's minimum area. It keeps a stub of 0.3 um along the way
+# that its old met1 left the contact, drawn into the pad while the router
+# runs and as wire afterwards.
+set stub [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+set half_width [expr {[$met1_layer getWidth] / 2}]
+
+proc stub_direction {x y} {
+  return [expr {[dict exists $::leaving "$x $y"] ? [dict get $::leaving "$x $y"] : "1 0"}]
+}
+
+proc stub_box {x y} {
+  lassign [stub_direction $x $y] dx dy
+  set far_x [expr {$x + $dx * ($::stub + $::half_width)}]
+  set far_y [expr {$y + $dy * ($::stub + $::half_width)}]
+  set xmin [expr {min($x, $far_x) - ($dx == 0 ? $::half_width : 0)}]
+  set xmax [expr {max($x, $far_x) + ($dx == 0 ? $::half_width : 0)}]
+  set ymin [expr {min($y, $far_y) - ($dy == 0 ? $::half_width : 0)}]
+  set ymax [expr {max($y, $far_y) + ($dy == 0 ? $::half_width : 0)}]
+  return [list $xmin $ymin $xmax $ymax]
+}
+
 set pads {}
 set used {}
 foreach name [dict keys $listed] {
@@ -81,6 +126,7 @@ foreach name [dict keys $listed] {
     if {$found eq ""} {
       continue
     }
+    set alone [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
     set bterm [odb::dbBTerm_create $net "held_route_pad_[llength $pads]"]
     $bterm setIoType INOUT
     set bpin [odb::dbBPin_create $bterm]
@@ -91,6 +137,10 @@ foreach name [dict keys $listed] {
           odb::dbBox_create $bpin $met1_layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
             [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
         }
+      }
+      if {$alone} {
+        lassign [stub_box $x $y] xmin ymin xmax ymax
+        odb::dbBox_create $bpin $met1_layer $xmin $ymin $xmax $ymax
       }
       lappend used $contact
     }
@@ -159,12 +209,14 @@ global_route -verbose
 detailed_route -output_drc $::env(DRC_REPORT) -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
 # Join the pins again with their old contacts
+set stubs 0
 foreach pad $pads {
   lassign $pad net iterm bterm found
   odb::dbBTerm_destroy $bterm
   $iterm connect $net
   set encoder [odb::dbWireEncoder]
   set wire [$net getWire]
+  set alone [expr {$wire eq "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
   if {$wire eq "NULL"} {
     $encoder begin [odb::dbWire_create $net]
   } else {
@@ -175,9 +227,16 @@ foreach pad $pads {
     $encoder newPath $li1_layer ROUTED
     $encoder addPoint $x $y
     $encoder addTechVia $via
+    if {$alone} {
+      lassign [stub_direction $x $y] dx dy
+      $encoder addPoint [expr {$x + $dx * $stub}] [expr {$y + $dy * $stub}]
+      incr stubs
+      puts "held_route: [$net getName] is left with its driver alone, so its contact keeps a met1 stub toward $dx $dy"
+    }
   }
   $encoder end
 }
+puts "held_route: $stubs met1 stubs on nets left with their driver alone"
 
 # Bridge antenna violations of the listed nets
 # The pads hid the gates from the router, so the rule is checked with the
