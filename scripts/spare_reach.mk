@@ -8,6 +8,8 @@ export SPARE_REACH SPARE_FLOP_REACH
 
 SPARE_REACH_DEF ?= $(DESIGN_DIR)/final.def
 SPARE_REACH_CLASSES ?= doc/spare_reach_classes.txt
+# Spares that a metal-only change has used, which no longer count as in reach
+SPARE_REACH_USED ?=
 SPARE_REACH_DIR ?= $(OWN_DIR)/spare_reach
 SPARE_REACH_VIEWS = --lef $(KIT_CELL_LEF) $(SRAMS:%=--lef $(PDK_LIB)/sky130_sram_macros/lef/%.lef)
 SPARE_REACH_ARGS = $(SPARE_REACH_VIEWS) --group-reach $(SPARE_REACH) --flop-reach $(SPARE_FLOP_REACH)
@@ -19,7 +21,7 @@ OWN_CHECKS += spare_reach
 spare_reach:
 	@mkdir -p $(SPARE_REACH_DIR)
 	$(PYTHON) scripts/spare_reach.py --def $(SPARE_REACH_DEF) --classes $(SPARE_REACH_CLASSES) $(SPARE_REACH_ARGS) \
-	  --report $(SPARE_REACH_DIR)/out_of_reach.txt
+	  $(if $(SPARE_REACH_USED),--used $(SPARE_REACH_USED)) --report $(SPARE_REACH_DIR)/out_of_reach.txt
 
 # The check's failing cases
 test-spare-reach:

@@ -246,6 +246,26 @@ def read_classes(path, cells, die):
     return classes
 
 
+def read_used(path, cells):
+    # Lines read: a spare's name alone, or a spare list row that ends in used
+    # or free, of which only the used ones are taken
+    used = set()
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) > 1 and words[-1] == "free":
+                continue
+            if len(words) > 1 and words[-1] != "used":
+                fail("%s:%d: a row must end in used or free: %s" % (path, number, line.rstrip()))
+            name = words[0]
+            if not SPARE.match(name) or name not in cells:
+                fail("%s:%d: %s is not a spare cell of the layout" % (path, number, name))
+            used.add(name)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="design", required=True)
@@ -254,9 +274,11 @@ def main():
     parser.add_argument("--group-reach", type=float, required=True)
     parser.add_argument("--flop-reach", type=float, required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used")
     arguments = parser.parse_args()
 
-    for path in [arguments.design, arguments.classes] + arguments.lef:
+    inputs = [arguments.design, arguments.classes] + arguments.lef + ([arguments.used] if arguments.used else [])
+    for path in inputs:
         if not os.path.isfile(path):
             fail("%s is missing" % path)
 
@@ -268,24 +290,40 @@ def main():
     die, cells, pins_of, loads = read_def(arguments.design, masters)
     print("spare_reach: %d components, %d nets" % (len(cells), len(loads)))
     classes = read_classes(arguments.classes, cells, die)
+    used = read_used(arguments.used, cells) if arguments.used else set()
 
     # Sort the registers, the spare gates and the spare flops
+    # A used spare flop is judged as a register, and a used spare gate is
+    # left out of its group.
     registers = []
     groups = {}
+    free_gates = {}
     spare_flops = []
     for name, (master, box) in cells.items():
         pin = clock_pin(master)
         spare = SPARE.match(name)
-        if spare and pin:
+        if spare and pin and name in used:
+            registers.append((name, master.name, pin, box))
+        elif spare and pin:
             spare_flops.append((name, pin, box))
-        elif spare:
-            groups.setdefault(int(spare.group(1)), []).append(box)
-        elif pin and not master.block:
+        elif spare and name not in used:
+            index = int(spare.group(1))
+            groups.setdefault(index, []).append(box)
+            if "__conb_" not in master.name:
+                free_gates[index] = free_gates.get(index, 0) + 1
+        elif pin and not master.block and not spare:
             registers.append((name, master.name, pin, box))
     if not registers:
         fail("%s holds no register or clock gate" % arguments.design)
+
+    # Drop the groups that have only their tie-off left
+    if used:
+        emptied = sorted(index for index in groups if index not in free_gates)
+        groups = {index: boxes for index, boxes in groups.items() if index in free_gates}
+        print("spare_reach: %d spares used (%s), groups without a free gate: %s" % (
+            len(used), arguments.used, " ".join(str(index) for index in emptied) or "none"))
     if not groups:
-        fail("%s holds no spare group" % arguments.design)
+        fail("%s holds no %sspare group" % (arguments.design, "free " if used else ""))
 
     # Find every clock domain
     problems = []
@@ -346,6 +384,8 @@ def main():
         report.write("# Registers and clock gates out of a spare's reach, written by scripts/spare_reach.py\n")
         report.write("# layout %s, group reach %.0f um, spare flop reach %.0f um\n" % (
             arguments.design, arguments.group_reach, arguments.flop_reach))
+        if used:
+            report.write("# only free spares count, %d used ones are listed in %s\n" % (len(used), arguments.used))
         report.write("# instance, domain, x and y of the centre in um, um to the nearest group and its index,"
                      " um to the nearest spare flop of the domain and its name, class\n")
         for name, master_name, domain, box, (group_gap, group), (flop_gap, flop) in sorted(rows):
