@@ -324,6 +324,9 @@ equivalence: $(DETAIL)
 # at the end if any did, unless signoff/pending lists it as an open item.
 # A listed check that passes fails the target until its row goes. OWN_CHECKS
 # lists the project's own check targets.
+# Release 1.6's metal-only change follows on Release 1.5's routed layout,
+# with its own sign-off run and the checks of ECO_OWN_CHECKS
+# (scripts/eco_checks.mk).
 ROUTE_THREADS ?= 8
 SIGNOFF := signoff
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
@@ -339,6 +342,11 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	@for check in $(OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) || echo $$check >> $(SIGNOFF_FAILED); done
+
+	$(MAKE) eco THREADS=$(THREADS) || echo eco >> $(SIGNOFF_FAILED)
+	$(MAKE) metal-layout metal-gds METAL_GATES=$(ECO_GATES) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) || echo metal-layout >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/$(TOP)_rev3.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff-$(ECO_NAME) >> $(SIGNOFF_FAILED)
+	@for check in $(ECO_OWN_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) || echo $$check >> $(SIGNOFF_FAILED); done
 	@open=""; failed=""; touch $(SIGNOFF_FAILED); \
 	  for check in $$(cat $(SIGNOFF_FAILED)); do \
 	    if grep -q "^$$check[[:space:]]" signoff/pending; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
@@ -382,3 +390,4 @@ clean-flow:
 -include scripts/metal_change.mk
 -include eco/copy.mk
 -include eco/eco.mk
+-include scripts/eco_checks.mk
