@@ -19,6 +19,7 @@ step() {
     echo "=== $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
     tail -n 25 build/ci/$name.log
     failed+=("$name")
+    return 1
   fi
 }
 
@@ -46,6 +47,14 @@ open_step() {
 
 # testbench on the RTL, and the mutants that it must catch
 step bench signoff run signoff/crochet_rsq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+
+# revision 3: the patched copy in build/eco/rev3 (its cases written by its own
+# model), then its testbench on the patched RTL and the mutants it must catch
+if step eco_copy make eco-copy; then
+  step bench_rev3 signoff run signoff/crochet_rsq_rev3.toml --only design,bench,coverage,mutants --out build/signoff/ci_rev3_bench
+else
+  echo "=== bench_rev3 skipped, since the patched copy was not made"
+fi
 
 # flow through global placement, then equivalence of its netlist
 step flow make ci-flow
