@@ -184,11 +184,15 @@ eco_power_sources:
 # Spare list of the ECO layout
 # The committed list marks each spare used or free, by the rule in
 # flow/spare_list.tcl, so that the next change starts from the free ones.
-# The used ones must also be exactly those that the metal change lists. Set
-# ECO_SPARES_USED empty to leave that comparison out.
+# The spares that the same rule finds used in Release 1.5's layout must stay
+# used, and the ones used since must be exactly those that the metal change
+# lists. Release 1.5's layout already has 14 used by that rule, spare flops
+# and tie-offs that reach more than the chain. Set ECO_SPARES_USED empty to
+# leave the comparison with the metal change out.
 ECO_SPARE_LIST ?= doc/spare_cells_$(ECO_NAME).txt
 ECO_SPARES_USED ?= $(ECO_DIR)/spares_used.txt
 ECO_SPARE_DIR ?= $(ECO_OWN_DIR)/spare_list
+ECO_START_ODB ?= $(DESIGN_DIR)/8_clock_eco.odb
 
 eco_spare_list_write:
 	$(call eco_need,eco_spare_list_write,$(ECO_ODB) $(FLOW_VIEWS))
@@ -198,22 +202,33 @@ eco_spare_list_write:
 	@grep -h "^listed" $(ECO_SPARE_DIR)/write.log
 
 eco_spare_list:
-	$(call eco_need,eco_spare_list,$(ECO_ODB) $(ECO_SPARE_LIST) $(ECO_SPARES_USED) $(FLOW_VIEWS))
-	@mkdir -p $(ECO_SPARE_DIR) && rm -f $(ECO_SPARE_DIR)/spare_cells.txt
-	@echo "listing the spares of $(ECO_ODB)"
+	$(call eco_need,eco_spare_list,$(ECO_ODB) $(ECO_START_ODB) $(ECO_SPARE_LIST) $(ECO_SPARES_USED) $(FLOW_VIEWS))
+	@mkdir -p $(ECO_SPARE_DIR) && rm -f $(ECO_SPARE_DIR)/spare_cells.txt $(ECO_SPARE_DIR)/start_spare_cells.txt
+	@echo "listing the spares of $(ECO_ODB) and of $(ECO_START_ODB)"
 	@STAGE_INPUT=$(ECO_ODB) SPARE_LIST=$(ECO_SPARE_DIR)/spare_cells.txt SPARE_USE=1 $(PNR_RUN) flow/spare_list.tcl \
 	  > $(ECO_SPARE_DIR)/spare_list.log 2>&1 \
 	  || { tail -20 $(ECO_SPARE_DIR)/spare_list.log; echo "FAIL eco_spare_list: the list could not be written"; exit 1; }
-	@grep -h "^listed" $(ECO_SPARE_DIR)/spare_list.log
+	@STAGE_INPUT=$(ECO_START_ODB) SPARE_LIST=$(ECO_SPARE_DIR)/start_spare_cells.txt SPARE_USE=1 $(PNR_RUN) flow/spare_list.tcl \
+	  > $(ECO_SPARE_DIR)/start_spare_list.log 2>&1 \
+	  || { tail -20 $(ECO_SPARE_DIR)/start_spare_list.log; echo "FAIL eco_spare_list: the start layout's list could not be written"; exit 1; }
+	@grep -h "^listed" $(ECO_SPARE_DIR)/spare_list.log $(ECO_SPARE_DIR)/start_spare_list.log
 	@status=0; used=$$(grep -c " used$$" $(ECO_SPARE_DIR)/spare_cells.txt); free=$$(grep -c " free$$" $(ECO_SPARE_DIR)/spare_cells.txt); \
+	awk '$$NF == "used" { print $$1 }' $(ECO_SPARE_DIR)/spare_cells.txt | LC_ALL=C sort > $(ECO_SPARE_DIR)/used.txt; \
+	awk '$$NF == "used" { print $$1 }' $(ECO_SPARE_DIR)/start_spare_cells.txt | LC_ALL=C sort > $(ECO_SPARE_DIR)/start_used.txt; \
+	LC_ALL=C comm -13 $(ECO_SPARE_DIR)/used.txt $(ECO_SPARE_DIR)/start_used.txt > $(ECO_SPARE_DIR)/freed.txt; \
+	if [ -s $(ECO_SPARE_DIR)/freed.txt ]; then \
+	  sed 's/^/  used in Release 1.5 but free in the layout: /' $(ECO_SPARE_DIR)/freed.txt | head -20; \
+	  echo "FAIL eco_spare_list: $$(wc -l < $(ECO_SPARE_DIR)/freed.txt) spares used in $(ECO_START_ODB) are free in the layout"; status=1; \
+	fi; \
+	LC_ALL=C comm -23 $(ECO_SPARE_DIR)/used.txt $(ECO_SPARE_DIR)/start_used.txt > $(ECO_SPARE_DIR)/newly_used.txt; \
 	if [ -n "$(ECO_SPARES_USED)" ]; then \
-	  awk '$$NF == "used" { print $$1 }' $(ECO_SPARE_DIR)/spare_cells.txt | LC_ALL=C sort > $(ECO_SPARE_DIR)/used.txt; \
-	  grep -v "^#" $(ECO_SPARES_USED) | awk 'NF { print $$1 }' | LC_ALL=C sort | diff $(ECO_SPARE_DIR)/used.txt - > $(ECO_SPARE_DIR)/used.diff; \
+	  grep -v "^#" $(ECO_SPARES_USED) | awk 'NF { print $$1 }' | LC_ALL=C sort \
+	    | diff $(ECO_SPARE_DIR)/newly_used.txt - > $(ECO_SPARE_DIR)/used.diff; \
 	  if [ -s $(ECO_SPARE_DIR)/used.diff ]; then \
 	    sed -n 's/^< /  used in the layout but not listed by the metal change: /p; s/^> /  listed by the metal change but free in the layout: /p' \
 	      $(ECO_SPARE_DIR)/used.diff | head -20; \
-	    echo "FAIL eco_spare_list: the used spares of the layout differ from $(ECO_SPARES_USED)"; status=1; \
-	  else echo "the $$used used spares are those of $(ECO_SPARES_USED)"; fi; \
+	    echo "FAIL eco_spare_list: the spares used since Release 1.5 differ from $(ECO_SPARES_USED)"; status=1; \
+	  else echo "the $$(wc -l < $(ECO_SPARE_DIR)/newly_used.txt) spares used since Release 1.5 are those of $(ECO_SPARES_USED)"; fi; \
 	else echo "the used spares are not compared with the metal change's list, since ECO_SPARES_USED is empty"; fi; \
 	if diff -q $(ECO_SPARE_LIST) $(ECO_SPARE_DIR)/spare_cells.txt > /dev/null; then \
 	  echo "$(ECO_SPARE_LIST) matches the layout"; \
@@ -387,10 +402,12 @@ test-eco-spare-list:
 	@grep -m1 "_inv_2_1 is listed free but used" $(ECO_TEST_DIR)/spare_list_used.log || { \
 	  echo "TEST FAIL spare_list_used: the inverter that drives the buffer was not found used"; exit 1; }
 
-	@echo "leaving the inverter out of a list of the used spares of that layout"
+	@echo "listing the buffer but not the inverter with the metal change's spares"
 	STAGE_INPUT=$(ECO_TEST_DIR)/used_spare.odb SPARE_LIST=$(ECO_TEST_DIR)/used_spare_list.txt SPARE_USE=1 $(PNR_RUN) flow/spare_list.tcl \
 	  > $(ECO_TEST_DIR)/used_spare_list.log 2>&1 || { tail -5 $(ECO_TEST_DIR)/used_spare_list.log; exit 1; }
-	awk '$$NF == "used" && $$1 !~ /_inv_2_1$$/ { print $$1 }' $(ECO_TEST_DIR)/used_spare_list.txt > $(ECO_TEST_DIR)/stage_used.txt
+	{ cat $(ECO_SPARES_USED); sed -n 's/^connected .* to \(spare_[0-9]*_buf_2_0\)\/A .*/\1/p' $(ECO_TEST_DIR)/used_spare_case.log; } \
+	  > $(ECO_TEST_DIR)/stage_used.txt
+	@test $$(wc -l < $(ECO_TEST_DIR)/stage_used.txt) -gt $$(wc -l < $(ECO_SPARES_USED)) || { echo "TEST FAIL: could not add the buffer"; exit 1; }
 	$(call expect_failure,spare_list_stage,eco_spare_list ECO_ODB=$(ECO_TEST_DIR)/used_spare.odb ECO_SPARE_LIST=$(ECO_TEST_DIR)/used_spare_list.txt \
 	  ECO_SPARES_USED=$(ECO_TEST_DIR)/stage_used.txt ECO_OWN_DIR=$(ECO_TEST_DIR)/spare_stage,used in the layout but not listed by the metal change: spare_)
 
