@@ -43,7 +43,10 @@ ECO_CORE_PERIOD = $(call eco_design,print(next(clock['period_ns'] for clock in d
 # The trees are held, so every domain's sinks and arrivals and every SRAM
 # clock pin's arrival and slew must also match Release 1.5's reports, mode
 # by mode and corner by corner. The tolerance covers coupling to rerouted
-# data nets.
+# data nets along the trees. A rerouted net that runs beside the clk_core
+# input wire moves every func arrival at once and fails the check: in the
+# spare trial on Release 1.5 the core reset's new route added 1.9 fF there
+# and 8 ps at ss.
 ECO_CLOCK_DIR ?= $(ECO_OWN_DIR)/clocks
 ECO_CLOCK_CORNERS ?= $(CLOCK_CORNERS)
 RELEASE_CLOCK_DIR ?= $(DESIGN_DIR)/clocks
@@ -255,6 +258,8 @@ eco_spare_reach:
 	@$(MAKE) --no-print-directory spare_reach SPARE_REACH_DEF=$(ECO_FINAL_DEF) SPARE_REACH_USED=$(ECO_REACH_USED) \
 	  SPARE_REACH_DIR=$(ECO_REACH_DIR) > $(ECO_REACH_DIR)/spare_reach.log 2>&1; status=$$?; \
 	  grep -h "^spare_reach: [0-9]\|farthest\|^  out of reach\|^PASS\|^FAIL" $(ECO_REACH_DIR)/spare_reach.log; \
+	  if [ $$status -eq 0 ] && ! grep -q "^PASS spare_reach" $(ECO_REACH_DIR)/spare_reach.log; then \
+	    echo "FAIL eco_spare_reach: the check gave no verdict, see $(ECO_REACH_DIR)/spare_reach.log"; status=1; fi; \
 	  if [ $$status -ne 0 ] && grep -q "^  out of reach" $(ECO_REACH_DIR)/spare_reach.log; then \
 	    echo "rows for signoff/pending, if the registers are to stay out of reach:"; \
 	    sed -n 's/^  out of reach: \([^ ]*\) (\([a-z]*\)) at [^,]*, \([^ ]*\) um from group \([^,]*\), \([^ ]*\) um from \(.*\)/eco_spare_reach  \1 (\2) is \3 um from free spare group \4 and \5 um from \6 after $(ECO_NAME), against reaches of $(SPARE_REACH) and $(SPARE_FLOP_REACH) um/p' \
