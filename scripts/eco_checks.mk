@@ -3,7 +3,6 @@
 ECO_GATES ?= metal/rev3.txt
 ECO_NAME ?= $(basename $(notdir $(ECO_GATES)))
 ECO_DIR ?= $(BUILD)/metal/$(ECO_NAME)
-ECO_COPY ?= $(BUILD)/eco/rev3
 ECO_DESIGN ?= eco/design.json
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)-$(ECO_NAME)
 ECO_PARASITICS ?= $(ECO_SIGNOFF_OUT)/parasitics
