@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="compare the lists already in --work")
     args = parser.parse_args()
 
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     runs = [tuple(side.split("=", 1)) for side in (args.before, args.after)]
 
