@@ -238,6 +238,8 @@ under the layout tool, as ``flow/views.tcl`` does (``$PNR_RUN``)::
       SDC=constraints/crochet_rsq_func.sdc ARC_PORT=egress_tready ARC_MODEL=build/arc/tready.lib \
       ARC_CHANGE=$CHANGE $PNR_RUN scripts/view_arc_model.tcl
 
+``build/arc`` must exist first.
+
 The netlist side runs in OpenSTA::
 
     ARC_LIBS="$LIB $(ls $REL/views/*.lib)" ARC_NETLIST=$REL/final.v \
@@ -245,7 +247,7 @@ The netlist side runs in OpenSTA::
       ARC_SDC=$REL/handoff_work/check/ports_bare.sdc ARC_PORT=egress_tready ARC_CLOCK=clk_core \
       ARC_CHANGE=$CHANGE sta -no_init -no_splash -exit scripts/view_arc_ends.tcl
 
-Each writes a model in about 4 s and ends with lines such as::
+The model side takes about 4 s. The two end with lines such as::
 
     arc: model egress_tready hold_rising fall_constraint 2.0144
     arc: netlist egress_tready fall hold 1.9789 = latency 3.0258 - arrival 0.8794 + check -0.1675 at u_egress.u_output.out_valid$_SDFFE_PP0P_/D
