@@ -639,3 +639,88 @@ number.
      - The pocket by the clock pins holds a core, a half and a quarter
        spare flop.
      - ``make spare_reach`` (flop reach by domain)
+
+Findings of the Release 1.6 plan
+--------------------------------
+
+The plan for Release 1.6, revision 3 (the EuroDOCSIS tick) in metal on
+Release 1.5's routed layout with a timing study at 111.232 MHz, was reviewed
+by reading, against Release 1.5. S marks its serious findings, and the
+lesser ones have no number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A second compare with a select on ``tick`` would move all 17 D pins
+       that read the tick, and the gate list's net query, which compared
+       functions on 256 random patterns, would take a compare that is true
+       in one state of 16,384 for a constant 0.
+     - Serious
+     - The compare and its 17 readers stay. At a tick with the bit set the
+       count loads 13,838, so only the D pins of bits 13, 12, 10, 9, 3, 2
+       and 1 move, each to its next state or'ed with the restart. Every net
+       query is checked on every pattern of its cone's inputs (up to 20).
+     - ``make test-metal-gates`` (the tick compared at 8,577 matches 4 nets
+       on random patterns and is refused), ``make eco-equiv-edited``
+       (sign-off's equivalence on the edited netlist before routing; the
+       unedited layout fails it on the 9 changed registers)
+   * - S2
+     - Port budgets scaled with the period gave the block 4.06 and 4.52 ns
+       for the egress ports, time that the SoC never offers.
+     - Serious
+     - The outside budgets stay in nanoseconds, which leaves the block 2.59
+       ns for egress outputs and 3.19 ns for ``egress_tready``.
+     - ``make grade_study``, ``runs/eurodocsis_timing_study.rst``
+   * - S3
+     - The timeouts run's window overlaps for timeouts up to four ticks, so
+       it cannot tell an 11,123-cycle tick from an 8,577-cycle one.
+     - Serious
+     - The bench dates a one-tick timeout's skip from the tick edges, which
+       it knows from the core reset, and checks the tick lengths across
+       writes of bit 30 in both directions.
+     - The ``timeouts`` run of the patched bench on revision 2's RTL, where
+       it fails, and the fault ``euro_tick_ignored``
+       (``runs/rev3_bench.rst``)
+   * - \-
+     - With an equality compare, a write from 1 to 0 at a count of 8,577 to
+       11,122 gave a tick of up to 24,961 cycles.
+     - Minor
+     - Moot with S1's form: the longest tick after any write is 11,123
+       cycles.
+     - The ``timeouts`` run (bit 30 cleared with the count above 8,576)
+   * - \-
+     - A write from 0 to 1 with the count past 8,577 cannot happen.
+     - Minor
+     - The case writes 1 to 0 with the count above 8,576, and 0 to 1
+       mid-tick.
+     - The ``timeouts`` run
+   * - \-
+     - The study's constraints must also change the setup uncertainties and
+       the three bounds of one core period.
+     - Minor
+     - ``scripts/grade_sdc.py`` changes the periods, the uncertainties and
+       the bounds, and nothing else.
+     - ``constraints/grade_111232``, ``runs/eurodocsis_timing_study.rst``
+   * - \-
+     - The study timed Release 1.5's layout, which lacks the change's
+       wires, and a pass at tt sorts nothing.
+     - Minor
+     - The study times the ECO layout on its own sign-off extraction, and
+       claims no sort.
+     - ``runs/eurodocsis_timing_study.rst``
+   * - \-
+     - The spare reach check counted used spares as free, and no fault
+       covered the select.
+     - Minor
+     - The check takes the used spares from the ECO's spare list, and a
+       register left out of reach stands in ``signoff/pending``. The fault
+       ``euro_tick_ignored`` ignores bit 30.
+     - ``make eco_spare_reach`` with its failing case, ``make signoff``
+       (faults of ``crochet_rsq-rev3``)

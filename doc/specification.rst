@@ -2130,16 +2130,55 @@ files are patches in ``eco/``. ``make eco-copy`` applies them to a copy in
 patched model, and writes the copy's case files again from that model.
 ``make eco-synth`` synthesizes the patched copy.
 
-The gate list ``metal/rev3.txt`` wires the change. The EuroDOCSIS bit is the
-core spare flop nearest the register block's own logic (the lane counters
-left out). Its D is fed like bit 31's, and its Q is read into bit 30 of the
-read data. Where the skew timer lies beyond the flop's reach, the flop's
-output reaches it through group buffers. At the timer ``tick_long`` is formed
-from the tick compare, the bit and the core reset, and joins the D pins of
-the seven count bits (see `Tick length`_). The list names the tick compare
-by its function, as a net in a register's D cone. It also changes bit 0 of
-the identification, the one bit in which 0x52535133 differs from
-0x52535132.
+The gate list ``metal/rev3.txt`` wires the change through 28 spares of groups
+27, 30, 32, 34 and 65 (two core spare flops and 26 gates). The table gives
+each part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Part
+     - Spares
+     - How it is built
+   * - Write data bit 30
+     - flop 65_0, group 65
+     - Synthesis dropped the access copy's bit 30, which revision 2 never
+       read. The flop takes ``frame_data[30]`` from the ring node on the same
+       load as the other access data bits.
+   * - ``euro_tick``
+     - flop 27_0, group 30
+     - Flop 27_0 is the core spare flop nearest the register block's own
+       logic (the lane counters left out), 167 um from its centre. It is
+       written like bit 31, through a mux on the low-water mark's clock gate
+       enable, and group 30's ``buf_2`` carries it toward the timer.
+   * - Read data bit 30
+     - group 30
+     - The control decode, the window idle term and the bit are joined and
+       or'ed onto the bit's next state.
+   * - Identification bit 0
+     - group 30
+     - The bit's next state comes from an ``o21ai_0``, and the global and
+       control term beside it from an ``a221oi_1``. Neither can drive the
+       114 um to group 30 within its load limit, so the bit is built again
+       there from the registers and the stronger decode terms, with the
+       identification decode joined in. The ``o21ai_0`` is left without a
+       load, and its contact keeps a short met1 stub.
+   * - Long tick enable
+     - group 32
+     - The bit and the timer's copy of the core reset, driven the last 320 um
+       to the timer.
+   * - Count restart
+     - group 34
+     - The count's clear (a core reset or a tick) and the enable together are
+       the restart. Each of the seven count bits is its next state or'ed with
+       it, in one or two cells. Gates whose inputs are joined serve as
+       inverters, and a tie cell's high output holds one ``o21ai`` input.
+
+The list names the tick compare by its function, as a net in a register's
+D cone, and every such net is checked on every pattern of its cone's inputs.
+Every changed net stays within its driver's load and slew limits at ss on
+sign-off's extraction (``make metal-nets``).
 
 ``make metal-edit`` applies the list to a copy of Release 1.5's routed DEF.
 Sign-off's equivalence reads the netlist from the DEF, so ``make

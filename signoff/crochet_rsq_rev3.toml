@@ -33,6 +33,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# make metal-estimate and the trial layout rerouted the 57 nets that the gate
+# list touches, spare tie-offs among them
+[[goal]]
+figure = "nets_rerouted"
+max = 57
+
 # power on the workload at ss_100C_1v60, with 3.5 mW added to each SRAM, as
 # for Release 1.5
 [[goal]]
