@@ -38,3 +38,12 @@ max = 0
 [[goal]]
 figure = "power_mw"
 max = 72.0
+
+# A deliberate test bug in revision 3's copy: the skew timer ignores the
+# EuroDOCSIS select, so every tick lasts 8,577 cycles. The patch names
+# build/eco/rev3, which make eco-copy writes. The faults check plants it in
+# its copy of the project, where the build link becomes a folder of its own,
+# so patch reaches the file there.
+[[fault]]
+patch = "eco/faults/euro_tick_ignored.patch"
+fails = "bench:run/test=timeouts"
