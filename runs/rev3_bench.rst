@@ -198,7 +198,10 @@ every item, at a load of 5.3 before and 5.8 after:
    PASS  faults       1 of 1 items passed, 49 s
 
 The bench check ran the twelve runs on the copy's RTL alone. The netlist
-runs (gatesim) need the layout and were not asked for.
+runs (gatesim) need the layout and were not asked for. All twelve runs of
+the copy also passed on the four-state simulator that ``tools/bench.mk``
+runs, given the copy's files (seed 1, two threads a run), and the dated
+skips printed the same cycles there.
 
 Processor time of each run as sign-off reads it from Verilator, and the
 instructions of each run (``I refs`` of ``valgrind --tool=cachegrind
