@@ -231,8 +231,8 @@ At a load of 5 or less, 15bc01c took 27.3 to 42.7 s and 5f04d02 22.3 to
 36.0 s and 5f04d02 19.4 and 24.9 s. ``timeouts`` took 5.9 to 11.2 s of these
 at 15bc01c and 3.7 to 5.3 s at 5f04d02.
 
-The whole check of ``--only lock,design,bench,coverage,mutants --out
-/var/cache/crochet/h_bench/signoff_bench``, on the tree of a5d05ea at a
+The whole check of ``--only lock,design,bench,coverage,mutants``, into a
+build folder of its own, on the tree of a5d05ea at a
 load of 4.2 to 8.0, passed with 25.8 s:
 
 .. code-block:: text

@@ -31,9 +31,9 @@ the rule writes the copy's own:
    eco-copy:   timeouts.txt differs from the model
    eco-copy: Release 1.5's cases are stale, as expected; writing the copy's cases
    python3 build/eco/rev3/model/make_cases.py
-   wrote /work/h_bench/build/eco/rev3/model/../tests/cases/ordering.txt (593 lines)
-   wrote /work/h_bench/build/eco/rev3/model/../tests/cases/registers.txt (1024 lines)
-   wrote /work/h_bench/build/eco/rev3/model/../tests/cases/timeouts.txt (165 lines)
+   wrote build/eco/rev3/model/../tests/cases/ordering.txt (593 lines)
+   wrote build/eco/rev3/model/../tests/cases/registers.txt (1024 lines)
+   wrote build/eco/rev3/model/../tests/cases/timeouts.txt (165 lines)
    eco-copy: checking the written cases (must pass)
    python3 build/eco/rev3/model/make_cases.py --check
    eco-copy: build/eco/rev3 ready
