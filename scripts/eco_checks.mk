@@ -157,9 +157,16 @@ eco_unknown_flops_netlist:
 	@$(MAKE) --no-print-directory unknown_flops FLOPS_NETLIST=$(ECO_SYNTH_NETLIST) FLOPS_LIST=$(ECO_FLOPS_LIST) \
 	  FLOPS_DIR=$(ECO_OWN_DIR)/unknown_flops_netlist OWN_DIR=$(ECO_OWN_DIR)
 
+# The ECO netlist names the metal change's own unreset flops by their spare
+# names, which doc/unreset_flops_rev3.txt lists.
+ECO_FLOPS_ADDED ?= doc/unreset_flops_rev3.txt
+
 eco_unknown_flops_routed:
-	$(call eco_need,eco_unknown_flops_routed,$(ECO_FINAL_NETLIST) $(ECO_FLOPS_LIST))
-	@$(MAKE) --no-print-directory unknown_flops FLOPS_NETLIST=$(ECO_FINAL_NETLIST) FLOPS_LIST=$(ECO_FLOPS_LIST) \
+	$(call eco_need,eco_unknown_flops_routed,$(ECO_FINAL_NETLIST) $(ECO_FLOPS_LIST) $(ECO_FLOPS_ADDED))
+	@mkdir -p $(ECO_OWN_DIR)/unknown_flops_routed
+	cat $(ECO_FLOPS_LIST) $(ECO_FLOPS_ADDED) > $(ECO_OWN_DIR)/unknown_flops_routed/unreset_flops.txt
+	@$(MAKE) --no-print-directory unknown_flops FLOPS_NETLIST=$(ECO_FINAL_NETLIST) \
+	  FLOPS_LIST=$(ECO_OWN_DIR)/unknown_flops_routed/unreset_flops.txt \
 	  FLOPS_DIR=$(ECO_OWN_DIR)/unknown_flops_routed OWN_DIR=$(ECO_OWN_DIR)
 
 # Clock gating of the ECO netlist on the patched testbench's workload
@@ -363,6 +370,11 @@ test-eco-unknown-flops:
 	@! cmp -s $(ECO_FLOPS_LIST) $(ECO_TEST_DIR)/short_flop_list.txt || { echo "TEST FAIL: could not shorten the list"; exit 1; }
 	$(call expect_failure,unknown_flops,eco_unknown_flops_routed ECO_FLOPS_LIST=$(ECO_TEST_DIR)/short_flop_list.txt \
 	  ECO_OWN_DIR=$(ECO_TEST_DIR)/unknown_flops,unknown and not listed: u_ring_node.frame_data)
+
+	@echo "leaving out the flops that the metal change added"
+	: > $(ECO_TEST_DIR)/no_added_flops.txt
+	$(call expect_failure,unknown_flops_added,eco_unknown_flops_routed ECO_FLOPS_ADDED=$(ECO_TEST_DIR)/no_added_flops.txt \
+	  ECO_OWN_DIR=$(ECO_TEST_DIR)/unknown_flops_added,unknown and not listed: spare_65_core_flop_0)
 
 test-eco-clock-gating:
 	@mkdir -p $(ECO_TEST_DIR)
