@@ -380,5 +380,6 @@ clean-flow:
 -include scripts/clock_report.mk
 -include scripts/spare_reach.mk
 -include scripts/metal_change.mk
+-include scripts/grade_study.mk
 -include eco/copy.mk
 -include eco/eco.mk
