@@ -30,7 +30,7 @@ grade_study:
 	  echo "timing $$mode at $$corner"; \
 	  DEF=$(GRADE_DEF) SPEF=$$spef SDC=$(GRADE_SDC_DIR)/crochet_rsq_$$mode.sdc MODE=$$mode CORNER=$$corner OUT=$(GRADE_OUT) \
 	    VIEWS=$(VIEWS) THREADS=$(THREADS) $(TIMER_RUN) -threads $(THREADS) scripts/grade_timing.tcl > $$log 2>&1 || status=1; \
-	  grep -h "^FAIL\|^no class\| design \| gate enables" $$log; \
+	  grep -h "^FAIL\|^no class\| design \| gate enables\|pulse and period" $$log; \
 	  grep -h " class " $$log | grep -v " 0 failing"; \
 	  grep -q "^wrote " $$log || { echo "FAIL grade_study: $$mode at $$corner did not finish, see $$log"; status=1; }; \
 	done; done; \

@@ -359,6 +359,22 @@ foreach {gates names} [list sram [dict keys $sram_gates] other $other_gates] {
 }
 close $gate_file
 
+# Report the pulse width and period checks
+# Both depend on the period, and the SRAM clock pins set the worst of each.
+sta::redirect_string_begin
+report_check_types -min_pulse_width -min_period -digits 3
+set check_report [sta::redirect_string_end]
+set check_file [open $out/$session.pulse.txt w]
+puts $check_file $check_report
+close $check_file
+set check_lines [regexp -all -inline -line {^\S+.*\((MET|VIOLATED)\)$} $check_report]
+if {[llength $check_lines] != 4} {
+  fail "cannot read the pulse width and period report"
+}
+foreach {line verdict} $check_lines {
+  puts "$mode $corner pulse and period: [regsub -all {\s+} $line { }]"
+}
+
 # Describe the ten worst setup endpoints
 # Logic cells and buffers or inverters are counted apart on the data path,
 # and the stage delays are split into cells and wires from the report.
