@@ -117,7 +117,9 @@ Each session writes ``MODE_CORNER.classes.tsv`` (every class with its
 endpoints, failing endpoints and worst slack), ``.failing.tsv`` (every
 failing endpoint with its class and start), ``.gates.tsv`` (gate enable
 slack) and ``.worst.tsv`` with ``.worst.txt`` (the ten worst setup endpoints
-and their reports). The six sessions took 6 min 31 s on Release 1.5's layout.
+and their reports), and ``.pulse.txt`` (pulse width and period). The six
+sessions took 6 min 31 s on Release 1.5's layout. A second run of the
+target wrote the same tables, byte for byte.
 
 The script agrees with sign-off where the constraints agree. With the
 functional SDC it reads a worst setup of 1.413 ns at ss, which the report of
@@ -314,6 +316,24 @@ other gate is ``u_resequencer.u_table.g_entry[17].u_gate.u_cell_copy2106``.
 At tt and ff the worst other gate is the egress output gate, reached from
 ``egress_tready``.
 
+Pulse width and period
+~~~~~~~~~~~~~~~~~~~~~~
+
+The timer's minimum pulse width and minimum period checks pass in both
+modes. Their worst slack in ns is set by SRAM clock pins, so the
+functional figures are estimates:
+
+=====  ============  ===========================  ===========================
+Mode   Corner        Pulse width                  Period
+=====  ============  ===========================  ===========================
+func   ss_100C_1v60  7.800 (SRAM ``clk0`` low)    7.034 (SRAM ``clk1``)
+func   tt_025C_1v80  7.866 (SRAM ``clk0`` low)    7.034 (SRAM ``clk1``)
+func   ff_n40C_1v95  7.943 (SRAM ``clk0`` low)    7.034 (SRAM ``clk1``)
+shift  ss_100C_1v60  23.591 (register clock)      48.044 (SRAM ``clk0``)
+shift  tt_025C_1v80  23.925 (SRAM ``clk1`` high)  48.044 (SRAM ``clk0``)
+shift  ff_n40C_1v95  23.974 (SRAM ``clk1`` high)  48.044 (SRAM ``clk0``)
+=====  ============  ===========================  ===========================
+
 Ten worst paths
 ~~~~~~~~~~~~~~~
 
@@ -462,8 +482,8 @@ measured result. The deficit is the worst slack at ss_100C_1v60 on Release
      - 3 and 3
      - 1.230 ns
      - Hypothesis: a register between the lane FIFO state and the lane
-       writer's link write data. The quarter to half crossing has only half
-       a quarter period, and its 29 logic cells fill it.
+       writer's link write data. The quarter to half crossing has only one
+       half clock period (17.98 ns), and its 29 logic cells fill it.
    * - half to core
      - 12
      - 0.428 ns
@@ -505,12 +525,17 @@ build before the study ended. The same target timed them read-only::
       GRADE_PARASITICS=/var/cache/crochet/build15b/signoff/rev3_layout/parasitics \
       GRADE_OUT=build/grade_111232_rev3
 
-The DEF's SHA-256 is 22564a89..., the value that the ``report.json`` of that
-sign-off run (named ``crochet_rsq-rev3``) lists for
-``build/metal/rev3/final.def``. Its extraction was in the run's own out
-folder, ``signoff/rev3_layout``, and not in ``signoff/crochet_rsq-rev3``.
-The six sessions took 6 min 43 s. The shift mode and the functional hold
-again equal that run's own sign-off figures.
+The layout was built twice during the study, the second time from the
+revised gate list of revision 3. The first build (``final.def`` SHA-256
+22564a89...) had a complete sign-off run named ``crochet_rsq-rev3``, whose
+``report.json`` lists that DEF, and whose extraction lay in the run's own
+out folder, ``signoff/rev3_layout``, not in ``signoff/crochet_rsq-rev3``.
+On that build the shift mode and the functional hold equal the run's own
+sign-off figures. The second build (SHA-256 b9d6df0f...) was extracted
+again by the sign-off run that followed it, in the same folder, and that
+run had not written its report when this record was written. The table
+gives the second build. The first one differs from it by 1 ps or less in
+every figure of the table, and by 2 ps in the gate enable hold.
 
 ============================  ==============  ==============
 Figure at ss_100C_1v60, func  Release 1.5     Revision 3
@@ -519,7 +544,7 @@ Worst setup                   -1.230          -1.230
 Worst hold                    0.445           0.446
 Failing endpoints             1,114           1,116
 core register                 771, -1.176     773, -1.176
-clock gate enables            320, -0.551     320, -0.555
+clock gate enables            320, -0.551     320, -0.554
 half to core                  12, -0.428      12, -0.430
 egress outputs                2, -0.559       2, -0.559
 scan outputs                  3, -0.630       3, -0.629
@@ -535,17 +560,22 @@ from ``u_registers.access_addr[2]``) and
 ``u_resequencer.skip_request[21]`` (-0.001 ns, from ``walk_pick[18]``). The
 ten worst paths are the same, within 1 ps. At tt and ff every class passes,
 and the worst slack of any class moved by 11 ps or less. In the shift mode
-the worst setup at ss moved from 23.656 to 23.632 ns, on the ring inputs.
-The tables of the earlier sections therefore hold for the revision 3
-layout as well.
+the worst setup at ss moved from 23.656 to 23.631 ns, on the ring inputs.
+The six sessions took 6 min 42 s.
+Within these differences the tables of the earlier sections describe the
+revision 3 layout as well. In a clone whose ``build`` holds the release's
+layout and sign-off, the same figures come from::
+
+    make grade_study GRADE_DEF=build/metal/rev3/final.def \
+      GRADE_PARASITICS=build/signoff/crochet_rsq-rev3/parasitics GRADE_OUT=build/grade_111232_rev3
 
 Open points
 -----------
 
 * The SRAM figures are estimates. Their Liberty is the typical one at every
   corner, with sign-off's 10% derates.
-* Minimum pulse width, minimum period and the clock check's limits on port
-  registers (2% of the period or 300 ps of the mean) were not checked at
+* Sign-off's clock check, which holds the registers on port paths within
+  2% of the period or 300 ps of the mean clock arrival, was not run at
   8.990 ns. The slew and capacitance limits do not depend on the period and
   were not repeated.
 * The ``rst_ring_n`` class counts an antenna diode pin (``ANTENNA_93``) as
