@@ -526,16 +526,15 @@ build before the study ended. The same target timed them read-only::
       GRADE_OUT=build/grade_111232_rev3
 
 The layout was built twice during the study, the second time from the
-revised gate list of revision 3. The first build (``final.def`` SHA-256
-22564a89...) had a complete sign-off run named ``crochet_rsq-rev3``, whose
-``report.json`` lists that DEF, and whose extraction lay in the run's own
-out folder, ``signoff/rev3_layout``, not in ``signoff/crochet_rsq-rev3``.
-On that build the shift mode and the functional hold equal the run's own
-sign-off figures. The second build (SHA-256 b9d6df0f...) was extracted
-again by the sign-off run that followed it, in the same folder, and that
-run had not written its report when this record was written. The table
-gives the second build. The first one differs from it by 1 ps or less in
-every figure of the table, and by 2 ps in the gate enable hold.
+revised gate list of revision 3. Each build was signed off by a run named
+``crochet_rsq-rev3``, whose extraction lay in the run's own out folder,
+``signoff/rev3_layout``, not in ``signoff/crochet_rsq-rev3``. The table
+gives the second build (``final.def`` SHA-256 b9d6df0f..., the value that
+the run's ``report.json`` lists). On each build the grade's shift mode and
+functional hold equal that run's own sign-off figures, such as 23.631 ns
+(23.631456) for the shift setup at ss. The first build (22564a89...)
+differs from the second by 1 ps or less in every figure of the table, and
+by 2 ps in the gate enable hold.
 
 ============================  ==============  ==============
 Figure at ss_100C_1v60, func  Release 1.5     Revision 3
