@@ -561,6 +561,7 @@ ten worst paths are the same, within 1 ps. At tt and ff every class passes,
 and the worst slack of any class moved by 11 ps or less. In the shift mode
 the worst setup at ss moved from 23.656 to 23.631 ns, on the ring inputs.
 The six sessions took 6 min 42 s.
+
 Within these differences the tables of the earlier sections describe the
 revision 3 layout as well. In a clone whose ``build`` holds the release's
 layout and sign-off, the same figures come from::
