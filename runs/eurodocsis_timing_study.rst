@@ -3,16 +3,31 @@ EuroDOCSIS grade timing study
 
 The EuroDOCSIS 3.0 part (ITU-T J.83 Annex A, 6.952 Msym/s) runs the core
 clock of Crochet-RSQ at 16 times the symbol rate, 111.232 MHz, with half and
-quarter clocks at 55.616 and 27.808 MHz. This study times Release 1.5's
-routed layout, and the revision 3 layout made from it in metal, against that
-grade. Nothing in the design changed. The constraints of the grade are new
-files beside the functional ones, and the layouts and their sign-off
-extractions were read as sign-off wrote them.
+quarter clocks at 55.616 and 27.808 MHz. This study times the ECO layout of
+Release 1.6 against that grade. The ECO layout is revision 3, made in metal
+on Release 1.5's routed layout (``build/metal/rev3/final.def``, SHA-256
+b9d6df0f...). It is read with the extraction of its own sign-off run,
+``crochet_rsq-rev3``, in ``build/signoff/crochet_rsq-rev3/parasitics``, and
+that run's ``report.json`` lists the same DEF. Nothing in the design changed
+for the study. The constraints of the grade are new files beside the
+functional ones, and the layout and its extraction were read as sign-off
+wrote them.
 
-At ss_100C_1v60 the functional mode misses the grade by 1.230 ns, with 1,114
-failing endpoints on Release 1.5's layout. At tt_025C_1v80 and ff_n40C_1v95
-every class meets it, and hold meets it at every corner. The shift mode does
-not depend on the core clock and keeps sign-off's figures.
+The block is signed off at 85.77 MHz only. At 111.232 MHz and ss_100C_1v60
+the functional mode of the ECO layout misses the grade by 1.230 ns, with
+1,116 failing endpoints. At tt_025C_1v80 and ff_n40C_1v95 every class meets
+it, and hold meets it at every corner. A pass at tt or ff is no basis for
+sorting parts, and the study claims no sort. The shift mode does not depend
+on the core clock and keeps sign-off's figures. Release 1.5's layout gives
+the same picture within a few picoseconds (see the last section).
+
+The results come from this run, on a clone whose ``build`` holds the
+release's layout and sign-off, except where a section names another
+source::
+
+    make grade_study GRADE_DEF=build/metal/rev3/final.def \
+      GRADE_PARASITICS=build/signoff/crochet_rsq-rev3/parasitics \
+      GRADE_OUT=build/grade_111232_rev3 THREADS=4
 
 Constraints
 -----------
@@ -93,44 +108,60 @@ and the SPEF again. The 5% cell and net derates, early and late, and the
 10% SRAM derates come from the shared constraints, as in every existing
 report.
 
+The defaults time Release 1.5's layout. For the ECO layout you give its DEF,
+its extraction and an output folder of its own, as in the command above.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 22 34 44
 
    * - Variable
      - Default
-     - Meaning
+     - ECO layout
    * - ``GRADE_DEF``
      - ``build/crochet_rsq/final.def``
-     - the routed layout
+     - ``build/metal/rev3/final.def``
    * - ``GRADE_PARASITICS``
      - ``build/signoff/crochet_rsq/parasitics``
-     - sign-off's extraction, one SPEF a corner
+     - ``build/signoff/crochet_rsq-rev3/parasitics``
    * - ``GRADE_OUT``
      - ``build/grade_111232``
-     - the output folder
+     - ``build/grade_111232_rev3``
    * - ``GRADE_SDC_DIR``
      - ``constraints/grade_111232``
-     - the grade's SDCs
+     - ``constraints/grade_111232``
 
 Each session writes ``MODE_CORNER.classes.tsv`` (every class with its
 endpoints, failing endpoints and worst slack), ``.failing.tsv`` (every
 failing endpoint with its class and start), ``.gates.tsv`` (gate enable
-slack) and ``.worst.tsv`` with ``.worst.txt`` (the ten worst setup endpoints
-and their reports), and ``.pulse.txt`` (pulse width and period). The six
-sessions took 6 min 31 s on Release 1.5's layout. A second run of the
-target wrote the same tables, byte for byte.
+slack), ``.worst.tsv`` with ``.worst.txt`` (the ten worst setup endpoints
+and their reports), ``.pulse.txt`` (pulse width and period) and a
+``.log``. The six sessions on the ECO layout took 7 min 27 s on a machine
+shared with other jobs.
+
+An earlier sign-off run of the same layout, also named
+``crochet_rsq-rev3``, wrote its extraction to
+``build/signoff/rev3_layout/parasitics``, and the study first timed the ECO
+layout on that. Those SPEFs differ from the ones in
+``build/signoff/crochet_rsq-rev3/parasitics`` only in their ``*DATE`` line,
+and the two runs of the target wrote the same tables, reports and pulse
+checks, byte for byte.
 
 The script agrees with sign-off where the constraints agree. With the
-functional SDC it reads a worst setup of 1.413 ns at ss, which the report of
-Release 1.5's sign-off gives as 1.412894 ns::
+functional SDC it reads a worst setup of 1.413 ns and a worst hold of
+0.446 ns on the ECO layout at ss, which the report of ``crochet_rsq-rev3``
+gives as 1.412944 and 0.445867 ns. This session took 1 min 18 s, with
+``OUT`` set to a scratch folder outside the build::
 
-    DEF=build/crochet_rsq/final.def SPEF=build/signoff/crochet_rsq/parasitics/ss_100C_1v60.spef \
-      CORNER=ss_100C_1v60 MODE=func SDC=constraints/crochet_rsq_func.sdc OUT=build/grade_check/functional \
+    DEF=build/metal/rev3/final.def \
+      SPEF=build/signoff/crochet_rsq-rev3/parasitics/ss_100C_1v60.spef \
+      CORNER=ss_100C_1v60 MODE=func SDC=constraints/crochet_rsq_func.sdc OUT=<scratch folder> \
       THREADS=4 openroad -no_init -no_splash -exit -threads 4 scripts/grade_timing.tcl
 
-The grade's shift mode and its functional hold equal sign-off's figures at
-every corner (below), because the grade leaves those checks unchanged.
+The same check on Release 1.5's layout read 1.413 ns, against the 1.412894
+ns of its sign-off. The grade's shift mode and its functional hold equal the
+sign-off figures of ``crochet_rsq-rev3`` at every corner (below), because
+the grade leaves those checks unchanged.
 
 Endpoint classes
 ~~~~~~~~~~~~~~~~
@@ -165,26 +196,25 @@ Every figure of an SRAM class, and every path that starts or ends at an
 SRAM, is an estimate, because the SRAMs have only their typical Liberty at
 every corner (the flow's copies in ``build/crochet_rsq/views``).
 
-Results on Release 1.5's layout
--------------------------------
-
-The tables in this section come from ``make grade_study`` with its defaults:
-Release 1.5's ``build/crochet_rsq/final.def`` (SHA-256 7e9f62ec...) and the
-SPEFs of its sign-off in ``build/signoff/crochet_rsq/parasitics``.
+Results on the ECO layout
+-------------------------
 
 Worst slack
 ~~~~~~~~~~~
+
+The sign-off column gives the figures of ``crochet_rsq-rev3`` at the
+block's own period of 11.659 ns, from its ``report.json``.
 
 =====  ============  ===========  ===========  ===================
 Mode   Corner        Setup (ns)   Hold (ns)    Sign-off at 85.77
                                                MHz, setup / hold
 =====  ============  ===========  ===========  ===================
-func   ss_100C_1v60  -1.230       0.445        1.413 / 0.445
+func   ss_100C_1v60  -1.230       0.446        1.413 / 0.446
 func   tt_025C_1v80  0.700        0.197        3.289 / 0.197
 func   ff_n40C_1v95  1.245        0.094        3.834 / 0.094
-shift  ss_100C_1v60  23.656       0.444        23.656 / 0.444
-shift  tt_025C_1v80  25.907       0.192        25.907 / 0.192
-shift  ff_n40C_1v95  27.011       0.094        27.011 / 0.094
+shift  ss_100C_1v60  23.631       0.444        23.631 / 0.444
+shift  tt_025C_1v80  25.896       0.192        25.896 / 0.192
+shift  ff_n40C_1v95  27.006       0.094        27.006 / 0.094
 =====  ============  ===========  ===========  ===================
 
 Setup by class, functional mode
@@ -196,49 +226,53 @@ that the class reaches at ss.
 ========================  =========  ===============  ==============  ==============
 Class                     Endpoints  ss_100C_1v60     tt_025C_1v80    ff_n40C_1v95
 ========================  =========  ===============  ==============  ==============
-core register             17,042     771, -1.176      0, 3.844        0, 5.678
+core register             17,044     773, -1.176      0, 3.844        0, 5.678
 half register             2,258      3, -1.212        0, 8.052        0, 11.779
 quarter register          6,659      0, 24.113        0, 29.538       0, 31.426
 ring register             258        0, 31.637        0, 35.284       0, 36.709
 core to half              81         0, 3.069         0, 5.737        0, 6.811
-half to core              1,694      12, -0.428       0, 4.139        0, 5.894
+half to core              1,694      12, -0.430       0, 4.138        0, 5.894
 core to quarter           162        0, 3.053         0, 5.338        0, 6.282
 quarter to core           873        3, -0.294        0, 4.537        0, 6.270
 half to quarter           0          no paths         no paths        no paths
 quarter to half           1,183      3, -1.230        0, 8.176        0, 11.781
-ring to core              40         0, 4.915         0, 6.822        0, 7.634
+ring to core              41         0, 4.915         0, 6.822        0, 7.634
 core to ring              35         0, 5.940         0, 7.473        0, 8.037
 SRAM read (estimate)      227        0, 1.738         0, 2.724        0, 3.162
-SRAM inputs (estimate)    372        0, 0.356         0, 4.323        0, 5.995
-clock gate enables        2,898      320, -0.551      0, 3.793        0, 5.648
+SRAM inputs (estimate)    372        0, 0.358         0, 4.324        0, 5.995
+clock gate enables        2,898      320, -0.554      0, 3.792        0, 5.648
 lane inputs               96         0, 11.826        0, 13.929       0, 14.620
 egress outputs            61         2, -0.559        0, 0.700        0, 1.245
-``egress_tready``         21         0, 0.026         0, 1.412        0, 1.954
+``egress_tready``         21         0, 0.024         0, 1.412        0, 1.954
 ring inputs               135        0, 14.104        0, 17.663       0, 18.909
 ring outputs              10         0, 19.018        0, 19.878       0, 20.220
 ``rst_core_n``            1          0, 1.169         0, 2.024        0, 2.363
 ``rst_ring_n``            4          0, 8.836         0, 8.898        0, 8.921
 scan inputs               8          0, 0.443         0, 1.170        0, 1.515
-scan outputs              8          3, -0.630        0, 0.912        0, 1.583
+scan outputs              8          3, -0.629        0, 0.912        0, 1.583
 ========================  =========  ===============  ==============  ==============
 
-The classes add up to 1,117 failing endpoints at ss. Three of them
+The classes add up to 1,119 failing endpoints at ss. Three of them
 (``u_lane_writer.link_write_data[15]`` to ``[17]``) fail both as half
-register paths and as quarter to half crossings, so 1,114 endpoints fail.
-Of the 1,117, 7 fail by more than 1.0 ns, 79 by 0.5 to 1.0 ns, 544 by 0.2
-to 0.5 ns and 487 by less.
+register paths and as quarter to half crossings, so 1,116 endpoints fail.
+Of the 1,119, 7 fail by more than 1.0 ns, 79 by 0.5 to 1.0 ns, 545 by 0.2
+to 0.5 ns and 488 by less.
 
-Of the 771 failing core register endpoints, 745 are in the resequencer, 21
-in the page manager and 5 in the registers, and 700 fail by 0.5 ns or less.
+Of the 773 failing core register endpoints, 746 are in the resequencer, 21
+in the page manager and 6 in the registers, and 703 fail by 0.5 ns or less.
 The resequencer's ``walk_start`` (218) and ``walk_end`` (189) lead, followed
 by ``drain_pending``, ``skip_request``, ``rewrite_pending``,
 ``guard_active``, ``u_bitmaps``, ``walk_pick`` and ``progress``. Their paths
-start at ``result_action`` (424 endpoints) and ``walk_pick`` (266). Of the
+start at ``result_action`` (424 endpoints) and ``walk_pick`` (267). Of the
 320 failing gate enables, 198 are the table entry gates
 (``u_resequencer.u_table``) reached from ``walk_pick``, 75 are in
 ``u_descriptor_queue`` reached from ``class_length``, 18 are in the bitmaps
 reached from ``phase``, and 29 are gates that synthesis inferred
-(``clockgate$_*``) reached from ``result_action``.
+(``clockgate$_*``) reached from ``result_action``. The 12 half to core
+endpoints are entries of ``u_resequencer.u_intake`` reached from
+``u_lane_writer.descriptor_read_pointer``, and the 3 quarter to core ones
+are reached from ``g_lane[0].u_lane.reserve_pages[1]``. These counts come
+from ``func_ss_100C_1v60.failing.tsv``.
 
 Hold by class, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,14 +293,14 @@ quarter to core           1.213         0.554         0.306
 quarter to half           1.278         0.542         0.292
 SRAM read (estimate)      4.780         4.779         4.749
 SRAM inputs (estimate)    0.772         0.420         0.270
-clock gate enables        1.117         0.568         0.335
+clock gate enables        1.109         0.564         0.335
 lane inputs               0.817         0.382         0.210
-egress outputs            1.037         0.551         0.358
-``egress_tready``         0.828         0.389         0.209
+egress outputs            1.036         0.551         0.358
+``egress_tready``         0.828         0.388         0.209
 ring inputs               1.067         0.508         0.291
 ring outputs              1.285         0.611         0.372
 ``rst_core_n``            0.760         0.369         0.204
-scan inputs               0.445         0.286         0.166
+scan inputs               0.446         0.286         0.166
 scan outputs              1.568         0.813         0.502
 ========================  ============  ============  ============
 
@@ -282,18 +316,19 @@ Nothing fails. The worst slack in ns, setup and hold:
 Class                     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 ========================  ===============  ===============  ===============
 scan register             31.677 / 0.493   40.052 / 0.197   43.353 / 0.094
-SRAM inputs (estimate)    40.136 / 0.772   44.103 / 0.420   45.775 / 0.270
-clock gate enables        33.508 / 1.117   40.840 / 0.568   43.759 / 0.335
+SRAM inputs (estimate)    40.138 / 0.772   44.104 / 0.420   45.775 / 0.270
+clock gate enables        33.508 / 1.109   40.840 / 0.564   43.759 / 0.335
 egress outputs            25.658 / 1.003   26.890 / 0.542   27.432 / 0.352
-``egress_tready``         25.354 / 1.480   26.863 / 0.720   27.452 / 0.425
-ring inputs               23.656 / 1.598   25.907 / 0.723   27.011 / 0.499
-ring outputs              26.931 / 1.092   27.656 / 0.539   27.954 / 0.339
+``egress_tready``         25.352 / 1.481   26.862 / 0.721   27.452 / 0.426
+ring inputs               23.631 / 1.609   25.896 / 0.728   27.006 / 0.501
+ring outputs              26.932 / 1.092   27.657 / 0.538   27.955 / 0.339
 scan inputs               26.023 / 0.444   27.228 / 0.192   27.712 / 0.095
-scan outputs              25.187 / 1.375   26.581 / 0.740   27.215 / 0.470
+scan outputs              25.188 / 1.375   26.581 / 0.740   27.215 / 0.470
 ========================  ===============  ===============  ===============
 
 The shift SDC cuts every ``D`` pin, so no SRAM read, lane input or
-``rst_core_n`` path is timed in this mode.
+``rst_core_n`` path is timed in this mode. The ring inputs set the worst
+setup at every corner.
 
 Gate enable slack
 ~~~~~~~~~~~~~~~~~
@@ -306,14 +341,16 @@ Gates          Check   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =============  ======  ============  ============  ============
 SRAM gates     setup   0.204         4.322         5.962
 SRAM gates     hold    1.396         0.689         0.423
-Other gates    setup   -0.551        1.412         1.954
-Other gates    hold    1.117         0.568         0.335
+Other gates    setup   -0.554        1.412         1.954
+Other gates    hold    1.109         0.564         0.335
 =============  ======  ============  ============  ============
 
-At ss the worst SRAM gate is
-``g_window[1].u_window_memory.u_port1_gate.u_cell/GATE`` and the worst
-other gate is ``u_resequencer.u_table.g_entry[17].u_gate.u_cell_copy2106``.
-At tt and ff the worst other gate is the egress output gate, reached from
+At every corner the worst SRAM gate for setup is
+``g_window[1].u_window_memory.u_port1_gate.u_cell``, reached from
+``u_resequencer.phase[0]``. At ss the worst other gate is
+``u_resequencer.u_table.g_entry[17].u_gate.u_cell_copy2106``, reached from
+``u_resequencer.walk_pick[18]``. At tt and ff it is the egress output gate
+(``u_egress.u_output.u_out_gate.u_cell_copy1143``), reached from
 ``egress_tready``.
 
 Pulse width and period
@@ -329,17 +366,22 @@ Mode   Corner        Pulse width                  Period
 func   ss_100C_1v60  7.800 (SRAM ``clk0`` low)    7.034 (SRAM ``clk1``)
 func   tt_025C_1v80  7.866 (SRAM ``clk0`` low)    7.034 (SRAM ``clk1``)
 func   ff_n40C_1v95  7.943 (SRAM ``clk0`` low)    7.034 (SRAM ``clk1``)
-shift  ss_100C_1v60  23.591 (register clock)      48.044 (SRAM ``clk0``)
+shift  ss_100C_1v60  23.590 (register clock)      48.044 (SRAM ``clk0``)
 shift  tt_025C_1v80  23.925 (SRAM ``clk1`` high)  48.044 (SRAM ``clk0``)
 shift  ff_n40C_1v95  23.974 (SRAM ``clk1`` high)  48.044 (SRAM ``clk0``)
 =====  ============  ===========================  ===========================
+
+The register clock of the shift mode at ss is the high pulse at
+``u_lane_writer.bank_write_data[14]``.
 
 Ten worst paths
 ~~~~~~~~~~~~~~~
 
 Setup at ss_100C_1v60 in the functional mode, one path for each of the ten
-worst endpoints. The logic depth counts the cells on the data path after
-the launching register, with buffers and inverters counted apart.
+worst endpoints, from ``func_ss_100C_1v60.worst.tsv`` and the reports in
+``func_ss_100C_1v60.worst.txt``. The logic depth counts the cells on the
+data path after the launching register, with buffers and inverters counted
+apart.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +446,7 @@ the launching register, with buffers and inverters counted apart.
    * - 9
      - ``u_resequencer.walk_pick[34]``
      - ``u_resequencer.class_length[3]``
-     - -0.722
+     - -0.723
      - 17, 3
      - the walk's select, then three ``fa_2`` adder stages
    * - 10
@@ -415,11 +457,11 @@ the launching register, with buffers and inverters counted apart.
      - as rank 2
 
 All ten are register paths, and none passes an SRAM. Their wires add less
-than 0.2 ns each, since the timer puts most of the load in the driving
-cell's delay. The launching clocks also arrive late. Rank 1's quarter clock
-reaches the launching register 0.35 ns after the half clock reaches the
-capturing one, and rank 2's launching register sits behind a clock gate copy
-and arrives 0.47 ns after its capture register::
+than 0.2 ns each (0.186 ns at most), since the timer puts most of the load
+in the driving cell's delay. The launching clocks also arrive late. Rank 1's
+quarter clock reaches the launching register at 3.545 ns, 0.35 ns after the
+half clock reaches the capturing one (3.192 ns). Rank 2's launching clock
+arrives 0.47 ns after its capture clock::
 
        3.437    3.437   clock network delay (propagated)
        0.712    4.149 ^ u_resequencer.snapshot_start[0]$_DFFE_PP_/Q (sky130_fd_sc_hd__sdfxtp_1)
@@ -434,23 +476,44 @@ and arrives 0.47 ns after its capture register::
       -0.486   11.252   library setup time
                -1.176   slack (VIOLATED)
 
-The failing port paths are short. ``egress_tvalid`` is driven from
-``u_clock_reset.core_reset`` through a NAND gate. Its data path takes
-3.07 ns from the launching clock and arrives at 6.213 ns, where the
-reference register's clock (3.334 ns) plus the 2.59 ns window less the
-0.27 ns uncertainty requires 5.654 ns. ``egress_tdata[22]`` leaves its flop
-through two inverters and a ``buf_1`` and misses by 26 ps. ``scan_out[6]``
-and ``scan_out[4]`` end at spare flops of the quarter and half clocks
-(``spare_45_quarter_flop_0``, ``spare_45_half_flop_0``). From the first of
-these, four inverters and a ``buf_16`` load buffer (0.80 ns) carry the chain
-end to its output buffer.
+The reports give the clock network delay as one figure, so they do not show
+which cells of the clock tree make up these differences.
+
+The failing port paths, from ``func_ss_100C_1v60.failing.tsv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 14
+
+   * - Start
+     - End
+     - Slack (ns)
+   * - ``u_clock_reset.core_reset``
+     - ``egress_tvalid``
+     - -0.559
+   * - ``u_egress.u_output.egress_tdata[22]``
+     - ``egress_tdata[22]``
+     - -0.038
+   * - ``spare_45_quarter_flop_0``
+     - ``scan_out[6]``
+     - -0.629
+   * - ``spare_45_half_flop_0``
+     - ``scan_out[4]``
+     - -0.545
+   * - ``g_lane[0].u_lane.crc32[26]``
+     - ``scan_out[5]``
+     - -0.005
+
+The scan outputs 6 and 4 end at spare flops of the quarter and half clocks.
+The run writes full reports only for the ten worst endpoints, so the stage
+delays of these port paths are not in its outputs and are not given here.
 
 What each failing class would need
 ----------------------------------
 
 Every statement in the last column is a hypothesis for the respin, not a
-measured result. The deficit is the worst slack at ss_100C_1v60 on Release
-1.5's layout, and no failing class fails at tt or ff.
+measured result, and none of them was tried. The deficit is the worst slack
+at ss_100C_1v60 on the ECO layout, and no failing class fails at tt or ff.
 
 .. list-table::
    :header-rows: 1
@@ -461,117 +524,118 @@ measured result. The deficit is the worst slack at ss_100C_1v60 on Release
      - Deficit
      - Hypothesis for the respin
    * - core register
-     - 771
+     - 773
      - 1.176 ns
      - Hypothesis: registering the decoded ``walk_pick`` select, or
        splitting the walk's ``result_action`` update over two cycles, takes
-       the fan-out trees out of the walk's cycle and clears most of the 771
-       endpoints, which fail by 0.5 ns or less. The register read of
-       ``snapshot_start`` needs its adder result registered a cycle earlier,
-       or a faster adder than the ripple chain that synthesis built.
+       the fan-out trees out of the walk's cycle and clears most of the 773
+       endpoints, of which 703 fail by 0.5 ns or less. Hypothesis: the
+       register read of ``snapshot_start`` closes with its adder result
+       registered a cycle earlier, or with a faster adder than the ripple
+       chain that synthesis built.
    * - clock gate enables
      - 320
-     - 0.551 ns
+     - 0.554 ns
      - Hypothesis: the table entry enables computed from a registered
        select (the same change as above), or taken from flop enables rather
-       than clock gates. In the worst path the gate's clock arrives 0.71 ns
-       before the launching register's clock, because the gate sits ahead
-       of the registers that it clocks, so an enable has that much less
-       time than a register path.
+       than clock gates. Hypothesis: an enable has less time than a register
+       path, because a gate sits ahead of the registers that it clocks and
+       so receives its clock earlier than the launching register. The run's
+       outputs do not give the clock arrivals of the gate paths.
    * - quarter to half, half register
      - 3 and 3
      - 1.230 ns
      - Hypothesis: a register between the lane FIFO state and the lane
-       writer's link write data. The quarter to half crossing has only one
-       half clock period (17.98 ns), and its 29 logic cells fill it.
+       writer's link write data, because the crossing's 29 logic cells fill
+       its one half clock period (17.98 ns).
    * - half to core
      - 12
-     - 0.428 ns
+     - 0.430 ns
      - Hypothesis: the descriptor read data registered on the half clock
        after its read pointer mux, so that only a flop to flop transfer
        crosses into ``u_resequencer.u_intake`` within a core period.
    * - quarter to core
      - 3
      - 0.294 ns
-     - Hypothesis: ``both_pages`` in ``u_page_manager`` computed from a
-       registered copy of ``reserve_pages``, or placement of the lane
-       registers nearer the page manager.
+     - Hypothesis: ``both_pages`` and ``pair_pages`` in ``u_page_manager``
+       computed from a registered copy of ``reserve_pages``, or placement
+       of the lane registers nearer the page manager.
    * - egress outputs
      - 2
      - 0.559 ns
      - Hypothesis: ``egress_tvalid`` driven straight from a flop, with the
        core reset applied at the flop's input, and every egress output flop
-       placed at its pin with a stronger output buffer. A DMA budget 0.6 ns
-       shorter would also close both endpoints.
+       placed at its pin with a stronger output buffer. Hypothesis: a DMA
+       budget 0.6 ns shorter would also close both endpoints.
    * - scan outputs
      - 3
-     - 0.630 ns
+     - 0.629 ns
      - Hypothesis: the chains of the core, half and quarter clocks ending
        at core flops beside their pins, or a functional mode budget that
        reflects that nothing samples the scan outputs in that mode.
    * - SRAM classes (estimate)
      - 0
      - none
-     - The SRAM inputs keep 0.356 ns at ss on the typical view. Hypothesis:
-       a slow view of the SRAMs would take part of this margin.
+     - Hypothesis: a slow view of the SRAMs would take part of the
+       0.358 ns that the SRAM inputs keep at ss on the typical view.
 
-Revision 3 layout
------------------
+Release 1.5's layout
+--------------------
 
-The revision 3 layout and its sign-off extraction were in the release
-build before the study ended. The same target timed them read-only::
+The study first timed Release 1.5's layout with the defaults of ``make
+grade_study``, that is ``build/crochet_rsq/final.def`` (SHA-256
+7e9f62ec...) on the SPEFs of its sign-off in
+``build/signoff/crochet_rsq/parasitics``, into ``build/grade_111232`` of the
+clone that ran it. That folder is not part of the release build. The six
+sessions took 6 min 31 s, and a second run wrote the same tables byte for
+byte. The table gives the worst slack and failing endpoint figures that
+differ between the two runs, and every class and gate figure that differs
+by more than 1 ps.
 
-    make grade_study GRADE_DEF=/var/cache/crochet/build15b/metal/rev3/final.def \
-      GRADE_PARASITICS=/var/cache/crochet/build15b/signoff/rev3_layout/parasitics \
-      GRADE_OUT=build/grade_111232_rev3
+=====  ======  ==============================  ============  ============
+Mode   Corner  Figure (ns)                     Release 1.5   ECO layout
+=====  ======  ==============================  ============  ============
+func   ss      worst hold                      0.445         0.446
+func   ss      failing endpoints               1,114         1,116
+func   ss      core register setup             771, -1.176   773, -1.176
+func   ss      clock gate enable setup         320, -0.551   320, -0.554
+func   ss      half to core setup              12, -0.428    12, -0.430
+func   ss      ``egress_tready`` setup         0, 0.026      0, 0.024
+func   ss      ``egress_tdata[22]`` setup      -0.026        -0.038
+func   ss      SRAM input setup (estimate)     0, 0.356      0, 0.358
+func   ss      clock gate enable hold          1.117         1.109
+func   tt      clock gate enable hold          0.568         0.564
+shift  ss      worst setup (ring inputs)       23.656        23.631
+shift  tt      worst setup (ring inputs)       25.907        25.896
+shift  ff      worst setup (ring inputs)       27.011        27.006
+shift  ss      ``egress_tready`` setup         25.354        25.352
+shift  ss      SRAM input setup (estimate)     40.136        40.138
+shift  ss      clock gate enable hold          1.117         1.109
+shift  tt      clock gate enable hold          0.568         0.564
+shift  ss      ring input hold                 1.598         1.609
+shift  tt      ring input hold                 0.723         0.728
+shift  ff      ring input hold                 0.499         0.501
+=====  ======  ==============================  ============  ============
 
-The layout was built twice during the study, the second time from the
-revised gate list of revision 3. Each build was signed off by a run named
-``crochet_rsq-rev3``, whose extraction lay in the run's own out folder,
-``signoff/rev3_layout``, not in ``signoff/crochet_rsq-rev3``. The table
-gives the second build (``final.def`` SHA-256 b9d6df0f..., the value that
-the run's ``report.json`` lists). On each build the grade's shift mode and
-functional hold equal that run's own sign-off figures, such as 23.631 ns
-(23.631456) for the shift setup at ss. The first build (22564a89...)
-differs from the second by 1 ps or less in every figure of the table, and
-by 2 ps in the gate enable hold.
-
-============================  ==============  ==============
-Figure at ss_100C_1v60, func  Release 1.5     Revision 3
-============================  ==============  ==============
-Worst setup                   -1.230          -1.230
-Worst hold                    0.445           0.446
-Failing endpoints             1,114           1,116
-core register                 771, -1.176     773, -1.176
-clock gate enables            320, -0.551     320, -0.554
-half to core                  12, -0.428      12, -0.430
-egress outputs                2, -0.559       2, -0.559
-scan outputs                  3, -0.630       3, -0.629
-quarter to core               3, -0.294       3, -0.294
-quarter to half               3, -1.230       3, -1.230
-half register                 3, -1.212       3, -1.212
-``egress_tready``             0, 0.026        0, 0.024
-SRAM inputs (estimate)        0, 0.356        0, 0.358
-============================  ==============  ==============
-
-The two new failing endpoints are ``u_registers.lane_value[7]`` (-0.007 ns,
-from ``u_registers.access_addr[2]``) and
-``u_resequencer.skip_request[21]`` (-0.001 ns, from ``walk_pick[18]``). The
-ten worst paths are the same, within 1 ps. At tt and ff every class passes,
-and the worst slack of any class moved by 11 ps or less. In the shift mode
-the worst setup at ss moved from 23.656 to 23.631 ns, on the ring inputs.
-The six sessions took 6 min 42 s.
-
-Within these differences the tables of the earlier sections describe the
-revision 3 layout as well. In a clone whose ``build`` holds the release's
-layout and sign-off, the same figures come from::
-
-    make grade_study GRADE_DEF=build/metal/rev3/final.def \
-      GRADE_PARASITICS=build/signoff/crochet_rsq-rev3/parasitics GRADE_OUT=build/grade_111232_rev3
+The two endpoints that fail only on the ECO layout are
+``u_registers.lane_value[7]`` (-0.007 ns, from
+``u_registers.access_addr[2]``) and ``u_resequencer.skip_request[21]``
+(-0.001 ns, from ``walk_pick[18]``). The ECO layout also has two more core
+register endpoints (17,044 against 17,042) and one more ring to core
+endpoint (41 against 40). The outputs list only failing endpoints, so the
+added ones are not named here. The ten worst paths have the same ends and
+depths on both layouts, and only rank 9 differs, by 1 ps (-0.722 ns on
+Release 1.5). The gate enable setup figures other than the one above and
+the pulse width and period checks agree within 1 ps.
 
 Open points
 -----------
 
+* The block is signed off at 85.77 MHz only, and nothing here signs off the
+  grade. The sign-off run of the ECO layout in the release build,
+  ``crochet_rsq-rev3``, ended ``SIGNOFF FAIL`` on its ``record`` item alone,
+  because ``runs/signoff.csv`` has no row for that run yet. Its other 31
+  checks passed, timing at 11.659 ns among them.
 * The SRAM figures are estimates. Their Liberty is the typical one at every
   corner, with sign-off's 10% derates.
 * Sign-off's clock check, which holds the registers on port paths within
@@ -581,5 +645,7 @@ Open points
 * The ``rst_ring_n`` class counts an antenna diode pin (``ANTENNA_93``) as
   one of its four endpoints, because the bound from the port ends at every
   pin that the port reaches.
+* The stage delays of the failing port paths and of the gate enable paths
+  are not in the run's outputs.
 * The hypotheses above were not tried. Closing timing at the grade is the
   next release.
