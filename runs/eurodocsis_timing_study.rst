@@ -590,10 +590,11 @@ clone that ran it. That folder is not part of the release build. The six
 sessions took 6 min 31 s, and a second run wrote the same tables byte for
 byte. The table gives the worst slack and failing endpoint figures that
 differ between the two runs, and every class and gate figure that differs
-by more than 1 ps.
+by more than 1 ps. Slack is in ns, after the failing endpoint count where a
+class has one.
 
 =====  ======  ==============================  ============  ============
-Mode   Corner  Figure (ns)                     Release 1.5   ECO layout
+Mode   Corner  Figure                          Release 1.5   ECO layout
 =====  ======  ==============================  ============  ============
 func   ss      worst hold                      0.445         0.446
 func   ss      failing endpoints               1,114         1,116
@@ -624,8 +625,8 @@ The two endpoints that fail only on the ECO layout are
 register endpoints (17,044 against 17,042) and one more ring to core
 endpoint (41 against 40). The outputs list only failing endpoints, so the
 added ones are not named here. The ten worst paths have the same ends and
-depths on both layouts, and only rank 9 differs, by 1 ps (-0.722 ns on
-Release 1.5). The gate enable setup figures other than the one above and
+depths on both layouts, and of their slacks only rank 9's differs, by 1 ps
+(-0.722 ns on Release 1.5). The gate enable setup figures other than the one above and
 the pulse width and period checks agree within 1 ps.
 
 Open points
