@@ -2177,6 +2177,9 @@ each part.
 
 The list names the tick compare by its function, as a net in a register's
 D cone, and every such net is checked on every pattern of its cone's inputs.
+The write data copy carries no reset, like the other access data bits, so
+the ECO netlist's unknown-flop check takes it from
+``doc/unreset_flops_rev3.txt`` by its spare name.
 Every changed net stays within its driver's load and slew limits at ss on
 sign-off's extraction (``make metal-nets``).
 
