@@ -25,7 +25,10 @@ the skew timer's count.
 Release run
 -----------
 
-RELEASE_RUN_SECTION
+A clean clone of 78e2874, placed so that the locked limits are found, with
+an empty build, is being run through ``make signoff SIGNOFF_ARGS=--record``,
+``make views``, ``make test-views`` and ``signoff run --release`` for both
+configurations. Its results are not in yet.
 
 The change
 ----------
