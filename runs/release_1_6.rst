@@ -93,8 +93,9 @@ Three lists came before the committed one, each traced to its cause:
   (``held_route: 1 met1 stubs on nets left with their driver alone``), so
   no router marker is left.
 
-``make metal-layout`` routed the 57 nets with every other net held (``no
-router violation on a changed net``). Each changed net's length, load and
+``make metal-layout`` routed the 57 nets with every other net held. Its
+global route ended with 1 track of overflow on 1 gcell edge, which the
+detailed router resolved (``no router violation on a changed net``). Each changed net's length, load and
 slew before and after, on the start's extraction and sign-off's extraction
 of the ECO layout at ss, against its driver's Liberty limit and the SDC's
 1.5 ns (``make metal-nets``, ``PASS metal-nets: 57 changed nets within their
