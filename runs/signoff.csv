@@ -31,3 +31,19 @@ crochet_rsq-rev2,setup_slack_ns,1.39313
 crochet_rsq-rev2,synth_cells,39664
 crochet_rsq-rev2,timed_endpoints,49225
 crochet_rsq-rev2,wire_length_um,3.55586e+06
+crochet_rsq-rev3,bench_egress_words_per_kcycle,1000
+crochet_rsq-rev3,bench_ingress_bytes_per_kcycle,2000
+crochet_rsq-rev3,bench_max_latency_cycles,20
+crochet_rsq-rev3,cell_area_um2,680274
+crochet_rsq-rev3,core_area_um2,5.34279e+06
+crochet_rsq-rev3,die_area_um2,5.44133e+06
+crochet_rsq-rev3,excepted_endpoints,13869
+crochet_rsq-rev3,exceptions,11
+crochet_rsq-rev3,hold_slack_ns,0.094469
+crochet_rsq-rev3,max_delays_ns,11.659
+crochet_rsq-rev3,period_ns,11.659
+crochet_rsq-rev3,power_mw,67.9261
+crochet_rsq-rev3,setup_slack_ns,1.41294
+crochet_rsq-rev3,synth_cells,39479
+crochet_rsq-rev3,timed_endpoints,49242
+crochet_rsq-rev3,wire_length_um,3.54889e+06
