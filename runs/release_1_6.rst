@@ -26,9 +26,57 @@ Release run
 -----------
 
 A clean clone of 78e2874, placed so that the locked limits are found, with
-an empty build, is being run through ``make signoff SIGNOFF_ARGS=--record``,
-``make views``, ``make test-views`` and ``signoff run --release`` for both
-configurations. Its results are not in yet.
+``build`` linked to an empty folder, ran::
+
+    make signoff SIGNOFF_ARGS=--record
+    make views
+    make test-views
+    signoff run signoff/crochet_rsq.toml --release --out build/signoff/release
+    signoff run signoff/crochet_rsq_rev3.toml --release --out build/signoff/release-rev3
+
+``make signoff`` took 56 minutes from an empty build. It built Release 1.5's
+layout again, with the same SHA-256 (7e9f62ec...) as Release 1.5's release,
+signed it off, applied the gate list, proved the edited netlist, routed,
+streamed and signed off the ECO layout, whose SHA-256 (b9d6df0f...) equals
+the working build's, and ran every own check of both. In order, the log
+gives Release 1.5's verdict, the gate list, the proof of the edited netlist
+before routing, the held route and the ECO layout's verdict and checks::
+
+    SIGNOFF PASS crochet_rsq: 31 passed; not applicable: rebuilt, levels, record
+    eco_gates: 28 spares used in 5 groups, 69 pins moved, 57 nets touched
+    signoff run build/metal/rev3/edited.toml --only equiv --out build/signoff/crochet_rsq-rev3-edited
+    PASS  equiv        6 of 6 items passed, 24 s
+    held_route: 1 met1 stubs on nets left with their driver alone
+    no router violation on a changed net
+    SIGNOFF PASS crochet_rsq-rev3: 31 passed; not applicable: rebuilt, levels, record
+    PASS held trees func_ss_100C_1v60: 24 rows within 0.005 ns of Release 1.5
+    the 28 spares used since Release 1.5 are those of build/metal/rev3/spares_used.txt
+    PASS spare_reach: 16187 registers and clock gates within 190 um of a group and 450 um of their domain's spare flop, 444 in listed classes
+
+with every other own check passing and nothing open (``signoff/pending`` is
+empty). ``make views`` wrote the views from the ECO layout and passed 17 of
+17 (``PASS port_timing_ss: 780 port figures within 50 ps``, the widest
+36.5 ps on the hold of ``ring_in_start`` and 35.6 ps on ``egress_tready``),
+and ``make test-views`` ended ``TEST PASS: the check fails on every broken
+view``. The release run of Release 1.5's layout took 1,405 s and ended::
+
+    PASS  frozen       4 of 4 items passed, 145 s
+    PASS  faults       3 of 3 items passed, 93 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS crochet_rsq: 32 passed; not applicable: rebuilt, levels
+
+The release run of the ECO layout took 1,561 s and ended::
+
+    PASS  frozen       11 of 11 items passed, 253 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 98 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS crochet_rsq-rev3: 32 passed; not applicable: rebuilt, levels
+
+The commits after 78e2874 bring the sign-off record and the crossing tables
+from the clone and change documents, this record and the picture. None of
+them changes the RTL, the patches, the gate list, the constraints or the
+flow.
 
 The change
 ----------
