@@ -285,7 +285,7 @@ module crochet_rsq #(
   logic [7:0]  egress_free_tail;
   logic [5:0]  egress_free_pages;
   logic [8:0]  free_pages;
-  logic [6:0]  entries_used;
+  logic [7:0]  entries_used;
   logic        frame_held;
   logic        frame_unheld;
 

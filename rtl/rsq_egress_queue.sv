@@ -21,26 +21,31 @@ module rsq_egress_queue
 );
 
   localparam int ENTRY_BITS = 28;
+  localparam int POINTER_BITS = $clog2(RELEASE_QUEUE_DEPTH);
 
-  logic [4:0]            write_pointer;
-  logic [4:0]            read_pointer;
-  logic [5:0]            count;
-  logic                  array_full;
-  logic                  array_empty;
-  logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] entry;
-  logic [ENTRY_BITS-1:0] array_out;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic                    array_full;
+  logic                    array_empty;
+  logic [RELEASE_QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] entry;
+  logic [ENTRY_BITS-1:0]   array_out;
 
   // head register in front of the array
   logic                  staging_valid;
   logic [ENTRY_BITS-1:0] staging;
 
-  assign array_full = count == 6'(QUEUE_DEPTH);
-  assign array_empty = count == 6'd0;
+  assign array_full = count == (POINTER_BITS + 1)'(RELEASE_QUEUE_DEPTH);
+  assign array_empty = count == '0;
   assign release_ready = !array_full && !core_reset;
 
   // an empty queue passes the release straight to the walker
   assign head_valid = staging_valid || release_valid;
   assign {head_page, head_dsid} = staging_valid ? staging : {release_head, release_dsid};
+
+  function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(RELEASE_QUEUE_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
 
   // route each release
   logic accept;
@@ -57,21 +62,21 @@ module rsq_egress_queue
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      write_pointer <= 5'd0;
-      read_pointer <= 5'd0;
-      count <= 6'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
       staging_valid <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= next_pointer(write_pointer);
       end
       if (pop) begin
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= next_pointer(read_pointer);
       end
       if (push && !pop) begin
-        count <= count + 6'd1;
+        count <= count + 1'b1;
       end else if (pop && !push) begin
-        count <= count - 6'd1;
+        count <= count - 1'b1;
       end
       if (staging_free) begin
         staging_valid <= pop || (accept && !bypass);
@@ -88,12 +93,12 @@ module rsq_egress_queue
   end
 
   // array entries, one clock gate each
-  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
+  for (genvar index = 0; index < RELEASE_QUEUE_DEPTH; index++) begin : g_entry
     logic entry_clk;
 
     rsq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 5'(index)),
+      .enable      (push && write_pointer == POINTER_BITS'(index)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -108,5 +113,20 @@ module rsq_egress_queue
   end
 
   assign array_out = entry[read_pointer];
+
+  // The array holds every frame that the free pages can hold, so a release never waits for it.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !core_reset && release_valid) begin
+      assert (!array_full);
+    end
+  end
 
 endmodule

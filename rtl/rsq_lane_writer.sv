@@ -81,6 +81,7 @@ module rsq_lane_writer
   logic [LANES-1:0] leaves_page;
   logic [LANES-1:0] holds_head;
   logic [LANES-1:0] head_ready;
+  logic [LANES-1:0] ready;
   logic [LANES-1:0] eligible;
   logic             head_write_now;
 
@@ -98,11 +99,11 @@ module rsq_lane_writer
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      eligible[lane] = word_valid[lane]
-                       && !half_reset
-                       && (!takes_prefetch[lane] || prefetch_valid[lane])
-                       && (!word_last[lane] || (info_valid[lane] && !head_pending[lane] && !descriptor_full))
-                       && (!writes_link[lane] || !head_write_now);
+      ready[lane] = word_valid[lane]
+                    && !half_reset
+                    && (!takes_prefetch[lane] || prefetch_valid[lane])
+                    && (!word_last[lane] || (info_valid[lane] && !head_pending[lane] && !descriptor_full));
+      eligible[lane] = ready[lane] && (!writes_link[lane] || !head_write_now);
     end
   end
 
@@ -116,6 +117,11 @@ module rsq_lane_writer
   logic [LANES-1:0] grant;
   logic             selected;
   logic [2:0]       select_lane;
+  logic [LANES-1:0] ready_upper;
+  logic [LANES-1:0] first_ready;
+  logic [LANES-1:0] first_refused;
+  logic             hold_pointer;
+  logic [2:0]       refused_lane;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -134,6 +140,31 @@ module rsq_lane_writer
   end
 
   assign grant = (|eligible_upper) ? grant_upper : grant_lower;
+
+  // keep the pointer on a lane that only the held link write refused
+  // Otherwise the grant passes that lane, and the held writes of other lanes can refuse it again
+  // on its next turns until its word FIFO entry is written again.
+  assign ready_upper = ready & upper_mask;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (|ready_upper) begin
+        first_ready[lane] = ready_upper[lane] && (ready_upper & ((LANES)'(1) << lane) - 1'b1) == '0;
+      end else begin
+        first_ready[lane] = ready[lane] && (ready & ((LANES)'(1) << lane) - 1'b1) == '0;
+      end
+    end
+  end
+
+  assign first_refused = first_ready & ~eligible;
+  assign hold_pointer = |first_refused;
+
+  always_comb begin
+    refused_lane = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      refused_lane = refused_lane | (first_refused[lane] ? 3'(lane) : 3'd0);
+    end
+  end
 
   always_comb begin
     select_lane = 3'd0;
@@ -243,7 +274,9 @@ module rsq_lane_writer
         head_pending[lane] <= 1'b0;
       end
     end else begin
-      if (selected) begin
+      if (hold_pointer) begin
+        round_robin <= refused_lane;
+      end else if (selected) begin
         round_robin <= select_lane + 3'd1;
       end
 
@@ -518,6 +551,22 @@ module rsq_lane_writer
   always_ff @(posedge clk_half) begin
     if (checks_on && !half_reset && refill_valid) begin
       assert (!prefetch_valid[refill_lane]);
+    end
+  end
+
+  // a ready word is taken within 16 half cycles
+  logic [4:0] ready_wait [LANES];
+
+  always_ff @(posedge clk_half) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (half_reset || !ready[lane] || grant[lane]) begin
+        ready_wait[lane] <= 5'd0;
+      end else if (ready_wait[lane] != 5'd31) begin
+        ready_wait[lane] <= ready_wait[lane] + 5'd1;
+      end
+      if (checks_on && !half_reset) begin
+        assert (ready_wait[lane] < 5'd16);
+      end
     end
   end
 

@@ -56,7 +56,7 @@ module rsq_page_manager
 
   // status
   output logic [8:0]  free_pages,
-  output logic [6:0]  entries_used
+  output logic [7:0]  entries_used
 );
 
   localparam int END_DEPTH = 8;
@@ -237,8 +237,8 @@ module rsq_page_manager
   assign first_difference = available - {3'b000, first_pages};
   assign second_difference = available - {3'b000, second_pages};
   assign pair_difference = available - {2'b00, both_pages};
-  assign room_one = entries_used < 7'd32;
-  assign room_two = entries_used < 7'd31;
+  assign room_one = entries_used < 8'(QUEUE_DEPTH);
+  assign room_two = entries_used < 8'(QUEUE_DEPTH - 1);
 
   // The upper bits of the count decide alone, because a page count has 6 bits and a pair sum 7.
   logic first_fits;
@@ -488,7 +488,7 @@ module rsq_page_manager
       list_empty <= 1'b1;
       free_pages <= INITIAL_FREE;
       available <= INITIAL_FREE;
-      entries_used <= 7'd0;
+      entries_used <= 8'd0;
     end else begin
       if (from_watermark) begin
         watermark <= watermark + 9'd1;
@@ -508,8 +508,8 @@ module rsq_page_manager
       end else begin
         available <= available + available_amount;
       end
-      entries_used <= entries_used + {6'd0, first_grant} + {6'd0, second_grant} - {6'd0, append}
-                    - {6'd0, frame_held} + {6'd0, frame_unheld};
+      entries_used <= entries_used + {7'd0, first_grant} + {7'd0, second_grant} - {7'd0, append}
+                    - {7'd0, frame_held} + {7'd0, frame_unheld};
     end
   end
 

@@ -13,8 +13,11 @@ package rsq_pkg;
   localparam int PDU_MIN_BYTES = 18;
   localparam int PDU_MAX_BYTES = 1522;
 
-  // frames admitted and not yet freed
+  // admitted frames outside the resequencer's windows
   localparam int QUEUE_DEPTH = 32;
+
+  // every frame that the free pages can hold
+  localparam int RELEASE_QUEUE_DEPTH = PAGES - LANES;
 
   // resequencing window
   localparam int WINDOW_SLOTS = 32;

@@ -30,7 +30,7 @@ module rsq_registers #(
 
   // status and configuration
   input  logic [8:0]  free_pages,
-  input  logic [6:0]  entries_used,
+  input  logic [7:0]  entries_used,
   output logic [8:0]  low_water,
   output logic        hold_under_pressure,
   output logic        euro_tick,
@@ -222,7 +222,7 @@ module rsq_registers #(
       local_read_data = {hold_under_pressure, euro_tick, 21'd0, low_water};
     end
     if (decode_status) begin
-      local_read_data = {9'd0, entries_used, 7'd0, free_pages};
+      local_read_data = {8'd0, entries_used, 7'd0, free_pages};
     end
     if (decode_lane) begin
       local_read_data = {16'd0, lane_value};

@@ -216,6 +216,7 @@ module rsq_resequencer #(
   logic [CONTEXTS-1:0] progress;
   logic [CONTEXTS-1:0] guard_active;
   logic [CONTEXTS-1:0] timer_word_valid;
+  logic [CONTEXTS-1:0] age_valid;
 
   // walk state: start slot, end slot, and a flag for a walk over the whole window
   logic [4:0]          walk_start [CONTEXTS];
@@ -242,6 +243,7 @@ module rsq_resequencer #(
   logic       view_progress;
   logic       view_guard;
   logic       view_word_valid;
+  logic       view_age_valid;
 
   // match entry of the walk's context in phase 0 and of the register port's otherwise
   logic [5:0]  table_view_context;
@@ -286,7 +288,7 @@ module rsq_resequencer #(
   end
 
   // Both views have 64 entries, so an index past the last context reads zero.
-  logic [18:0] context_state [64];
+  logic [19:0] context_state [64];
   logic [20:0] table_entry [64];
 
   for (genvar entry = 0; entry < 64; entry++) begin : g_view
@@ -294,7 +296,8 @@ module rsq_resequencer #(
       assign context_state[entry] = {walk_start[entry], walk_end[entry], walk_full[entry],
                                      walk_active[entry], fresh[entry], drain_pending[entry],
                                      rewrite_pending[entry], skip_request[entry], progress[entry],
-                                     guard_active[entry], timer_word_valid[entry]};
+                                     guard_active[entry], timer_word_valid[entry],
+                                     age_valid[entry]};
       assign table_entry[entry] = {table_enable[entry], table_dsid[20*entry +: 20]};
     end else begin : g_unused
       assign context_state[entry] = '0;
@@ -303,7 +306,8 @@ module rsq_resequencer #(
   end
 
   assign {view_start, view_end, view_full, view_active, view_fresh, view_drain, view_rewrite,
-          view_skip, view_progress, view_guard, view_word_valid} = context_state[view_context];
+          view_skip, view_progress, view_guard, view_word_valid,
+          view_age_valid} = context_state[view_context];
 
   assign {view_enable, view_dsid} = table_entry[table_view_context];
 
@@ -367,6 +371,7 @@ module rsq_resequencer #(
     .visit_progress        (view_progress),
     .visit_guard_active    (view_guard),
     .visit_word_valid      (view_word_valid),
+    .visit_age_valid       (view_age_valid),
     .word_read_data        (context_port0_read_data),
     .word_write_data       (timer_word),
     .skip_set              (timer_skip_set),
@@ -1156,6 +1161,7 @@ module rsq_resequencer #(
   logic        snapshot_fresh;
   logic        snapshot_guard;
   logic        snapshot_word_valid;
+  logic        snapshot_age_valid;
   logic [5:0]  read_length;
   logic        read_behind;
 
@@ -1166,6 +1172,7 @@ module rsq_resequencer #(
       snapshot_fresh <= view_fresh;
       snapshot_guard <= view_guard;
       snapshot_word_valid <= view_word_valid;
+      snapshot_age_valid <= view_age_valid;
     end
   end
 
@@ -1185,7 +1192,8 @@ module rsq_resequencer #(
       case (register_word)
         2'd1: begin
           read_value <= snapshot_word_valid
-                      ? {6'd0, context_port1_read_data[25:0]}
+                      ? {6'd0, snapshot_age_valid ? context_port1_read_data[25:8] : 18'd0,
+                         context_port1_read_data[7:0]}
                       : {24'd0, DEFAULT_TIMEOUT};
         end
         2'd2: begin
@@ -1410,6 +1418,7 @@ module rsq_resequencer #(
       progress <= '0;
       guard_active <= '0;
       timer_word_valid <= '0;
+      age_valid <= '0;
     end else begin
       fresh <= (fresh & ~(lane_restart ? result_select : '0)) | table_select;
       drain_pending <= ((drain_pending | (lane_flush ? result_select : '0) | rewrite_select)
@@ -1426,6 +1435,9 @@ module rsq_resequencer #(
                        | (lane_guard ? result_select : '0))
                     & ~table_select;
       timer_word_valid <= timer_word_valid | (timer_word_valid_set ? visit_select : '0);
+      // A write of word 0 leaves the ages of the old flow in word 1, and the next visit must not
+      // continue them, so the write marks them stale until that visit has written new ones.
+      age_valid <= (age_valid | (timer_word_valid_set ? visit_select : '0)) & ~table_select;
     end
   end
 

@@ -25,6 +25,7 @@ module rsq_skew_timer #(
   input  logic        visit_progress,
   input  logic        visit_guard_active,
   input  logic        visit_word_valid,
+  input  logic        visit_age_valid,
   input  logic [31:0] word_read_data,
   output logic [31:0] word_write_data,
   output logic        skip_set,
@@ -115,6 +116,7 @@ module rsq_skew_timer #(
   logic progress;
   logic guard_active;
   logic word_valid;
+  logic age_valid;
   logic pressure;
 
   always_ff @(posedge clk) begin
@@ -124,6 +126,7 @@ module rsq_skew_timer #(
       progress <= visit_progress;
       guard_active <= visit_guard_active;
       word_valid <= visit_word_valid;
+      age_valid <= visit_age_valid;
     end
   end
 
@@ -151,14 +154,13 @@ module rsq_skew_timer #(
   assign compute = phase == 2'd2;
 
   always_comb begin
-    if (word_valid) begin
-      timeout = word_read_data[7:0];
+    timeout = word_valid ? word_read_data[7:0] : DEFAULT_TIMEOUT;
+    if (word_valid && age_valid) begin
       wait_age = word_read_data[15:8];
       guard_age = word_read_data[23:16];
       was_waiting = word_read_data[24];
       guard_seen = word_read_data[25];
     end else begin
-      timeout = DEFAULT_TIMEOUT;
       wait_age = '0;
       guard_age = '0;
       was_waiting = 1'b0;
