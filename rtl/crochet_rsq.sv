@@ -360,7 +360,6 @@ module crochet_rsq #(
   logic        release_valid;
   logic        release_ready;
   logic [7:0]  release_head;
-  logic [19:0] release_dsid;
   logic        event_unmatched;
   logic        context_port0_enable;
   logic        context_port0_write;
@@ -409,7 +408,6 @@ module crochet_rsq #(
     .release_valid            (release_valid),
     .release_ready            (release_ready),
     .release_head             (release_head),
-    .release_dsid             (release_dsid),
     .frame_held               (frame_held),
     .frame_unheld             (frame_unheld),
     .drop_free_valid          (drop_free_valid),
@@ -475,7 +473,6 @@ module crochet_rsq #(
     .release_valid       (release_valid),
     .release_ready       (release_ready),
     .release_head        (release_head),
-    .release_dsid        (release_dsid),
     .link_read_enable    (link_port1_enable),
     .link_read_addr      (link_port1_addr),
     .link_read_data      (link_port1_read_data),

@@ -12,7 +12,6 @@ module rsq_egress
   input  logic         release_valid,
   output logic         release_ready,
   input  logic [7:0]   release_head,
-  input  logic [19:0]  release_dsid,
 
   // link memory port 1
   output logic         link_read_enable,
@@ -46,7 +45,6 @@ module rsq_egress
   // release queue
   logic        queue_valid;
   logic [7:0]  queue_page;
-  logic [19:0] queue_dsid;
   logic        start;
 
   rsq_egress_queue u_queue (
@@ -56,10 +54,8 @@ module rsq_egress
     .release_valid (release_valid),
     .release_ready (release_ready),
     .release_head  (release_head),
-    .release_dsid  (release_dsid),
     .head_valid    (queue_valid),
     .head_page     (queue_page),
-    .head_dsid     (queue_dsid),
     .take          (start)
   );
 
@@ -168,10 +164,18 @@ module rsq_egress
   logic [2:0] link_last_word;
   logic [3:0] link_keep;
 
+  logic [19:0] link_dsid;
+
   assign link_last_page = link_read_data[LINK_LAST_BIT];
   assign link_bytes = link_read_data[LINK_BYTES_LSB +: 6];
   assign link_bytes_less = link_bytes - 6'd1;
-  assign link_last_word = link_bytes_less[4:2];
+
+  // A page that is not the last holds eight words, and its head page's bytes field holds DSID bits.
+  assign link_last_word = link_last_page ? link_bytes_less[4:2] : 3'd7;
+
+  assign link_dsid = {link_last_page ? link_read_data[LINK_DSID_LAST_LSB +: 6]
+                                     : link_read_data[LINK_BYTES_LSB +: 6],
+                      link_read_data[LINK_DSID_LOW_LSB +: 14]};
 
   always_comb begin
     case (link_bytes[1:0])
@@ -226,7 +230,6 @@ module rsq_egress
       current_word <= 3'd1;
       frame_head <= queue_page;
       frame_pages <= 6'd1;
-      frame_dsid <= queue_dsid;
     end else if (continue_read && page_switch) begin
       current_page <= current_next;
       current_word <= 3'd0;
@@ -245,6 +248,7 @@ module rsq_egress
         current_keep <= link_keep;
         current_next <= link_read_data[LINK_NEXT_LSB +: 8];
         frame_priority <= link_read_data[LINK_PRIORITY_LSB +: 3];
+        frame_dsid <= link_dsid;
       end
       if (ahead_stage2) begin
         next_last_page <= link_last_page;
@@ -270,13 +274,11 @@ module rsq_egress
   logic        tag1_last;
   logic [3:0]  tag1_keep;
   logic        tag1_first;
-  logic [19:0] tag1_dsid;
   logic        tag2_valid;
   logic [1:0]  tag2_bank;
   logic        tag2_last;
   logic [3:0]  tag2_keep;
   logic        tag2_first;
-  logic [19:0] tag2_dsid;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -294,22 +296,22 @@ module rsq_egress
       tag1_last <= issue_last;
       tag1_keep <= issue_last ? current_keep : 4'b1111;
       tag1_first <= start;
-      tag1_dsid <= active ? frame_dsid : queue_dsid;
     end
     if (tag1_valid) begin
       tag2_bank <= tag1_bank;
       tag2_last <= tag1_last;
       tag2_keep <= tag1_keep;
       tag2_first <= tag1_first;
-      tag2_dsid <= tag1_dsid;
     end
   end
 
-  // word 0 arrives with the head link word, which carries the priority
+  // word 0 arrives with the head link word, which carries the priority and the DSID
   logic [2:0]  arrival_priority;
+  logic [19:0] arrival_dsid;
   logic [31:0] arrival_data;
 
   assign arrival_priority = tag2_first ? link_read_data[LINK_PRIORITY_LSB +: 3] : frame_priority;
+  assign arrival_dsid = tag2_first ? link_dsid : frame_dsid;
   assign arrival_data = bank_read_data[32*tag2_bank +: 32];
 
   rsq_egress_output u_output (
@@ -320,7 +322,7 @@ module rsq_egress
     .arrival_data  (arrival_data),
     .arrival_keep  (tag2_keep),
     .arrival_last  (tag2_last),
-    .arrival_user  ({arrival_priority, tag2_dsid}),
+    .arrival_user  ({arrival_priority, arrival_dsid}),
     .egress_tdata  (egress_tdata),
     .egress_tkeep  (egress_tkeep),
     .egress_tlast  (egress_tlast),

@@ -11,16 +11,14 @@ module rsq_egress_queue
   input  logic        release_valid,
   output logic        release_ready,
   input  logic [7:0]  release_head,
-  input  logic [19:0] release_dsid,
 
   // oldest release, taken by the chain walker
   output logic        head_valid,
   output logic [7:0]  head_page,
-  output logic [19:0] head_dsid,
   input  logic        take
 );
 
-  localparam int ENTRY_BITS = 28;
+  localparam int ENTRY_BITS = 8;
   localparam int POINTER_BITS = $clog2(RELEASE_QUEUE_DEPTH);
 
   logic [POINTER_BITS-1:0] write_pointer;
@@ -41,7 +39,7 @@ module rsq_egress_queue
 
   // an empty queue passes the release straight to the walker
   assign head_valid = staging_valid || release_valid;
-  assign {head_page, head_dsid} = staging_valid ? staging : {release_head, release_dsid};
+  assign head_page = staging_valid ? staging : release_head;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(RELEASE_QUEUE_DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -88,7 +86,7 @@ module rsq_egress_queue
     if (pop) begin
       staging <= array_out;
     end else if (staging_free && accept && !bypass) begin
-      staging <= {release_head, release_dsid};
+      staging <= release_head;
     end
   end
 
@@ -106,7 +104,7 @@ module rsq_egress_queue
     logic [ENTRY_BITS-1:0] value;
 
     always_ff @(posedge entry_clk) begin
-      value <= {release_head, release_dsid};
+      value <= release_head;
     end
 
     assign entry[index] = value;

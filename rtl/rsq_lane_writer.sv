@@ -357,6 +357,8 @@ module rsq_lane_writer
   logic [2:0] link_index;
   logic [2:0] link_bytes;
   logic [2:0] link_priority;
+  logic       link_head;
+  logic [19:0] link_dsid;
   logic [2:0] link_head_lane;
 
   always_ff @(posedge clk_half) begin
@@ -377,6 +379,8 @@ module rsq_lane_writer
       link_index <= select_index;
       link_bytes <= select_bytes;
       link_priority <= select_priority;
+      link_head <= select_pages == 6'd1;
+      link_dsid <= select_dsid;
     end
     if (head_write_now) begin
       link_head_lane <= head_lane;
@@ -397,17 +401,25 @@ module rsq_lane_writer
       link_next_data[LINK_LAST_BIT] = 1'b1;
       link_next_data[LINK_BYTES_LSB +: 6] = {link_index, 2'b00} + {3'b000, link_bytes};
       link_next_data[LINK_PRIORITY_LSB +: 3] = link_priority;
+      if (link_head) begin
+        link_next_data[LINK_DSID_LAST_LSB +: 6] = link_dsid[19:14];
+        link_next_data[LINK_DSID_LOW_LSB +: 14] = link_dsid[13:0];
+      end
     end else if (link_word_pending) begin
       link_next_valid = 1'b1;
       link_next_data[LINK_NEXT_LSB +: 8] = link_next;
-      link_next_data[LINK_BYTES_LSB +: 6] = 6'd32;
+      link_next_data[LINK_BYTES_LSB +: 6] = link_head ? link_dsid[19:14] : 6'd32;
       link_next_data[LINK_PRIORITY_LSB +: 3] = link_priority;
+      if (link_head) begin
+        link_next_data[LINK_DSID_LOW_LSB +: 14] = link_dsid[13:0];
+      end
     end else if (link_head_pending) begin
       link_next_valid = 1'b1;
       link_next_page = head_page[link_head_lane];
       link_next_data[LINK_NEXT_LSB +: 8] = head_next[link_head_lane];
-      link_next_data[LINK_BYTES_LSB +: 6] = 6'd32;
+      link_next_data[LINK_BYTES_LSB +: 6] = info_dsid[20*link_head_lane + 14 +: 6];
       link_next_data[LINK_PRIORITY_LSB +: 3] = info_priority[3*link_head_lane +: 3];
+      link_next_data[LINK_DSID_LOW_LSB +: 14] = info_dsid[20*link_head_lane +: 14];
     end
   end
 

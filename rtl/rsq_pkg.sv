@@ -37,4 +37,9 @@ package rsq_pkg;
   localparam int LINK_BYTES_LSB = 9;
   localparam int LINK_PRIORITY_LSB = 15;
 
+  // A head page's link word carries the frame's DSID, bits 13:0 in 31:18 and bits 19:14 in the
+  // bytes field of a page that is not the last, or in the next field of one that is.
+  localparam int LINK_DSID_LOW_LSB = 18;
+  localparam int LINK_DSID_LAST_LSB = 0;
+
 endpackage

@@ -38,7 +38,6 @@ module rsq_resequencer #(
   output logic        release_valid,
   input  logic        release_ready,
   output logic [7:0]  release_head,
-  output logic [19:0] release_dsid,
   output logic        frame_held,
   output logic        frame_unheld,
 
@@ -154,7 +153,6 @@ module rsq_resequencer #(
   logic [7:0]  entry_head;
   logic [7:0]  entry_tail;
   logic [5:0]  entry_pages;
-  logic [19:0] entry_dsid;
   logic [15:0] entry_sequence;
   logic        entry_change_count;
   logic        entry_has_sequence;
@@ -184,7 +182,6 @@ module rsq_resequencer #(
     .entry_head              (entry_head),
     .entry_tail              (entry_tail),
     .entry_pages             (entry_pages),
-    .entry_dsid              (entry_dsid),
     .entry_sequence          (entry_sequence),
     .entry_change_count      (entry_change_count),
     .entry_has_sequence      (entry_has_sequence),
@@ -245,7 +242,7 @@ module rsq_resequencer #(
   logic       view_word_valid;
   logic       view_age_valid;
 
-  // match entry of the walk's context in phase 0 and of the register port's otherwise
+  // match entry of the register port's context
   logic [5:0]  table_view_context;
   logic [19:0] view_dsid;
   logic        view_enable;
@@ -265,7 +262,7 @@ module rsq_resequencer #(
       case (phase)
         2'd3: begin
           view_context <= walk_grant_index;
-          table_view_context <= walk_grant_index;
+          table_view_context <= register_index_next;
           bitmap_select <= operation_context;
         end
         2'd0: begin
@@ -642,7 +639,6 @@ module rsq_resequencer #(
   logic [7:0]  result_head;
   logic [7:0]  result_tail;
   logic [5:0]  result_pages;
-  logic [19:0] result_dsid;
   logic [31:0] result_counters;
 
   always_ff @(posedge clk) begin
@@ -739,7 +735,6 @@ module rsq_resequencer #(
       result_head <= entry_head;
       result_tail <= entry_tail;
       result_pages <= entry_pages;
-      result_dsid <= entry_dsid;
       result_counters <= (w3_write && result_context == operation_context)
                        ? w3_value
                        : context_port1_read_data;
@@ -917,10 +912,8 @@ module rsq_resequencer #(
   logic [CONTEXTS-1:0] walk_grant;
   logic                walk_pick_valid;
   logic [4:0]          walk_slot;
-  logic [19:0]         walk_pick_dsid;
   logic                walk_read;
   logic                walk_memory;
-  logic [19:0]         walk_dsid;
 
   rsq_resequencer_arbiter #(
     .WIDTH (CONTEXTS)
@@ -947,11 +940,10 @@ module rsq_resequencer #(
     end
   end
 
-  // phase 0: read its first slot and DSID
+  // phase 0: read its first slot
   always_ff @(posedge clk) begin
     if (phase0) begin
       walk_slot <= view_start;
-      walk_pick_dsid <= view_dsid;
     end
   end
 
@@ -982,7 +974,6 @@ module rsq_resequencer #(
     end
     if (walk_step) begin
       walk_memory <= walk_slot[0];
-      walk_dsid <= walk_pick_dsid;
     end
   end
 
@@ -1038,7 +1029,7 @@ module rsq_resequencer #(
   // ---------------------------------------------------------------------------------------------
 
   logic        release_push;
-  logic [27:0] release_entry;
+  logic [7:0]  release_entry;
   logic        lane_release;
   logic        lane_drop;
 
@@ -1054,12 +1045,10 @@ module rsq_resequencer #(
   // walk releases it, so that held frames never refuse admission.
   assign frame_held = hold_write;
   assign frame_unheld = phase1 & walk_read;
-  assign release_entry = phase0
-                       ? {result_head, result_dsid}
-                       : {window_port1_read_data[8*walk_memory +: 8], walk_dsid};
+  assign release_entry = phase0 ? result_head : window_port1_read_data[8*walk_memory +: 8];
 
   rsq_resequencer_queue #(
-    .WIDTH (28),
+    .WIDTH (8),
     .DEPTH (RELEASE_DEPTH)
   ) u_release_queue (
     .clk        (clk),
@@ -1068,7 +1057,7 @@ module rsq_resequencer #(
     .push_data  (release_entry),
     .out_valid  (release_valid),
     .out_ready  (release_ready),
-    .out_data   ({release_head, release_dsid})
+    .out_data   (release_head)
   );
 
   rsq_resequencer_queue #(
@@ -1461,15 +1450,14 @@ module rsq_resequencer #(
 
   // The registered selects show the context that each phase names.
   selects_follow_phase: assert property (@(posedge clk) disable iff (core_reset)
-    (!phase0 || (view_context == walk_index && table_view_context == walk_index
-                 && bitmap_select == result_context))
+    (!phase0 || (view_context == walk_index && bitmap_select == result_context))
     && (!phase1 || (view_context == visit_context && bitmap_select == visit_context))
     && (!phase2 || (view_context == operation_context && bitmap_select == walk_index))
     && (!phase3 || bitmap_select == operation_context));
 
   selects_follow_register_port: assert property (@(posedge clk) disable iff (core_reset)
     (register_state != REGISTER_IDLE)
-    |-> table_view_context == (phase0 ? walk_index : register_index)
+    |-> table_view_context == register_index
         && (!phase3 || view_context == register_index));
 
   // The registered strobes and selects equal the decodes of the result that they replace.

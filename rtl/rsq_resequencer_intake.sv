@@ -29,7 +29,6 @@ module rsq_resequencer_intake #(
   output logic [7:0]             entry_head,
   output logic [7:0]             entry_tail,
   output logic [5:0]             entry_pages,
-  output logic [19:0]            entry_dsid,
   output logic [15:0]            entry_sequence,
   output logic                   entry_change_count,
   output logic                   entry_has_sequence,
@@ -186,8 +185,9 @@ module rsq_resequencer_intake #(
 
   // oldest entry
   assign entry_valid = occupied[read_pointer] & resolved[read_pointer];
-  assign {entry_head, entry_tail, entry_pages, entry_dsid, entry_sequence, entry_change_count,
-          entry_has_sequence} = entries[read_pointer];
+  // the DSID has served the match and is left out
+  assign {entry_head, entry_tail, entry_pages} = entries[read_pointer][59:38];
+  assign {entry_sequence, entry_change_count, entry_has_sequence} = entries[read_pointer][17:0];
   assign entry_matched = matched[read_pointer];
   assign entry_context = contexts[read_pointer];
 
