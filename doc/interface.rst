@@ -268,7 +268,7 @@ ceil(PDU length / 32), can be reserved and fewer than 32 admitted frames are
 outside the resequencer's windows. A frame counts from admission until its
 pages are freed, except while the resequencer holds it for an earlier number
 or joins it to a release in progress, so held frames never refuse the frame
-that their flow waits for while pages are free. Register 0x0002 bits 22:16
+that their flow waits for while pages are free. Register 0x0002 bits 23:16
 give the count, which can pass 32 while released frames wait for egress. A
 frame that fails after admission frees its pages. No partly received frame is ever
 lost for lack of pages.
@@ -402,7 +402,7 @@ context word 3 follow the rules in `Context words`_.
    * - 0x0002
      - RO
      -
-     - Bits 8:0 free pages, bits 22:16 admitted frames outside the
+     - Bits 8:0 free pages, bits 23:16 admitted frames outside the
        resequencer's windows
    * - 0x0010 + 8n + k
      - RO
@@ -493,7 +493,8 @@ until the context is made fresh again.
    * - 1
      - 23:16
      - RO
-     - Age of the late guard in ticks
+     - Age of the late guard in ticks while the guard is active (word 2 bit
+       23), any value otherwise
    * - 1
      - 24
      - RO
@@ -537,13 +538,12 @@ until the context is made fresh again.
 
 Bits that the table does not list read 0.
 
-Words 2 and 3 read 0 while the context is fresh. A write of word 0 to a
-context that holds frames waits until its held frames have been released in
-order, so the ring answer of that write comes late. The held frames need
-room behind egress. They take up to about 70 slots of four core cycles while
-there is room, and up to about 2,000 more core cycles with ``egress_tready``
-high when the frames ahead of them fill every page. While ``egress_tready``
-stays low the write is not answered. A frame of that context that arrives
+Words 2 and 3 read 0 while the context is fresh, and word 1 reads 0 in bits
+25:8 after a write of word 0 until the timer's next visit of the context. A
+write of word 0 to a context that holds frames waits until its held frames
+have been released in order (up to about 70 slots of four core cycles), so the
+ring answer of that write comes late, whatever ``egress_tready`` does. A frame
+of that context that arrives
 meanwhile waits, with every frame behind it, and is matched against the new
 entry once the write is made. A write of word 1 waits for the timer's next visit of the
 context (up to two sweeps of ``CONTEXTS`` slots).
@@ -789,15 +789,18 @@ are ignored.
 Revisions
 ---------
 
-This document gives revision 3 of the block as Release 1.8 carries it.
+This document gives revision 3 of the block as Release 1.9 carries it.
 Release 1.6 made revision 3 in metal on the layers of Release 1.5, and
-Release 1.7 carries it in the sources and builds every layer again. Release
-1.8 keeps the identification and mends two faults of revision 3. In Releases
+Release 1.7 carries it in the sources and builds every layer again. Releases
+1.8 and 1.9 keep the identification and mend faults of revision 3. In Releases
 1.6 and 1.7 a write of word 0 can be left unanswered, and every later frame
 with it, when a frame of that context arrives during the drain. Their
 admission also counts held frames, so register 0x0002 gives all frames in
 flight in bits 21:16, and held frames can refuse the frame that their flow
-waits for. Revision 2 (Releases
+waits for. In Release 1.8 register 0x0002 gives the admitted frames outside
+the windows in bits 22:16, a write of word 0 can wait for egress, a late
+guard started right after a write of word 0 can end early, and a lane's word
+can wait long enough to be overwritten. Revision 2 (Releases
 1.4 and 1.5) differs from it only in the identification, 0x52535132 ("RSQ2"),
 and in CONTROL bit 30, which it reserves, so that its tick is always 8,577 core
 cycles. Revision 1 (Releases 1.1 to 1.3) reads 0x52535131 ("RSQ1") and also
@@ -853,7 +856,14 @@ revisions apart.
        and pin order of Release 1.1, and timed at both core clocks (85.77 and
        111.232 MHz). The ports and registers are those of Release 1.6.
    * - 1.8
+     - aeeddef
+     - Revision 3 with the first two faults above mended, rebuilt from
+       synthesis with the outline, pins and pin order of Release 1.1.
+       Register 0x0002 bits 22:16 count the admitted frames outside the
+       windows.
+   * - 1.9
      -
-     - Revision 3 with the two faults above mended, rebuilt from synthesis
-       with the outline, pins and pin order of Release 1.1. Register 0x0002
-       bits 22:16 count the admitted frames outside the windows.
+     - Revision 3 with the other three faults above mended, rebuilt from
+       synthesis with the outline, pins and pin order of Release 1.1.
+       Register 0x0002 bits 23:16 count the admitted frames outside the
+       windows.

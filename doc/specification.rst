@@ -174,7 +174,8 @@ Memories
    * - Link memory
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - both on ``clk_core``
-     - One word per page: next page, last-page flag, byte count, priority
+     - One word per page: next page, last-page flag, byte count, priority,
+       and on a frame's head page its DSID
    * - Context memory
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - both on ``clk_core``
@@ -834,15 +835,9 @@ much.
 A lane completes at most one word per four quarter cycles, because a word takes
 four bytes and a short last word is followed by at least six header bytes. The
 entry of word j is written again by the first byte of word j + 4, at least 13
-quarter cycles (26 half cycles) after word j became visible. The writer serves
-every lane whose word is eligible within eight half cycles while no head-page
-link write is held, so at line rate at most three entries are then in use: two
-complete words and one being filled. A held link write refuses every lane's
-word 7 and last word for a half cycle, and the grant moves past the waiting
-lane. Frames on the other lanes can repeat this, and in a simulation with legal
-frames of 18 to 220 bytes on all eight lanes one lane's word 7 waited 26 half
-cycles, so its entry was written again before the writer took it, and the frame
-left egress with a wrong byte and no count. This is an open fault. The
+quarter cycles (26 half cycles) after word j became visible. The writer takes
+a ready word within 16 half cycles (see `Round robin`_), well inside that
+margin. The
 extra word that closes a cut frame can follow the previous word by one quarter
 cycle, but at least nine quarter cycles without a word follow it. The info FIFO
 holds at most two entries, because a frame occupies the lane for at least 24
@@ -878,6 +873,17 @@ when its word FIFO shows a word, the writer is out of reset, and these hold:
   which a held head-page link write is chosen, because both link words would
   be formed in the next one.
 
+When the first ready lane from the pointer is refused only for that reason, the
+pointer stays on it instead of moving past the lane that is granted, so the
+lane is first in turn in the next half cycle. A lane is ready when its word
+meets every condition but the last. The pointer therefore never passes a ready
+lane that has not been served, and each half cycle either serves a lane ahead
+of a waiting one, serves the waiting one, or carries a held link write. A
+ready word is taken within 16 half cycles: at most seven lanes ahead of it,
+and at most eight held link writes, because each lane holds one per frame and
+a lane's frames start at least 48 half cycles apart. An assertion in the writer
+checks the bound on every lane.
+
 Prefetch
 ~~~~~~~~
 
@@ -902,21 +908,27 @@ Every page has one link word:
    * - Bits
      - Field
    * - 7:0
-     - Next page, valid while bit 8 is 0
+     - Next page while bit 8 is 0. On a head page that is the last, bits 5:0
+       hold DSID bits 19:14.
    * - 8
      - Last page of the frame
    * - 14:9
-     - Bytes in this page, 1 to 32 (32 on every page but the last)
+     - Bytes in this page, 1 to 32, on the last page. On a head page that is
+       not the last, DSID bits 19:14, and 32 on the other pages.
    * - 17:15
      - Priority of the frame
    * - 31:18
-     - 0
+     - DSID bits 13:0 on a head page, 0 on the others
 
 Word 7 of a page that is not the frame's last writes that page's link with the
 prefetched page as next and 32 bytes. The last word writes the link of its own
 page with the last flag, the bytes in that page and the priority of the info
-entry that is popped with it. The writer registers the page, next page, word
-position, byte count and priority of the word that it takes and forms the link
+entry that is popped with it. A head page's link also carries the frame's DSID
+from the info entry, so that the release path needs only head pages, and every
+frame leaves with the DSID of its own header. Egress takes the priority and
+the DSID from the head page's link word, and reads the bytes field of the last
+page alone. The writer registers the page, next page, word
+position, byte count, priority and DSID of the word that it takes and forms the link
 word from them in the next half cycle, so a link write leaves one half cycle
 after its word's bank write and events. The writer sends at most one link write
 and one event per half cycle, and the page manager takes both in every half
@@ -930,7 +942,7 @@ entry that carries the priority is written only when the frame closes, so when
 word 7 of the head page is taken before the entry is visible, the head page's
 link write is held in the writer together with its next page. It is chosen in
 the first half cycle in which the lane's entry is visible and goes out in the
-next one, with that entry's priority, lowest lane first when several are
+next one, with that entry's priority and DSID, lowest lane first when several are
 held. The lane's last word is taken at the earliest in the half cycle in
 which the held write goes out. A page after the head carries the priority when
 the entry was visible as the page was left, and 0 otherwise. Egress never reads
@@ -1080,12 +1092,13 @@ missing frame never refuse that frame or the frames of another flow while
 pages are free. The frames between admission and the resequencer's decision
 are therefore at most 32, which the 34 places of the writer's descriptor FIFO,
 the descriptor queue and the intake always hold. Walk releases can take the
-count past 32 while egress is slower than the walk, up to 32 plus the 39 frames
-that the release path holds (four in the resequencer's release queue, 33 in
-egress's release queue and two in egress), 71 in all, so the count has 7 bits.
-No release queue can overflow, because every push waits for room: the
-resequencer's decision and walk step count the credits of its own queue, and
-that queue moves on only with ``release_ready``.
+count past 32 while egress is slower than the walk, up to every frame that the
+pages can hold, so the count has 8 bits. Every admitted frame reserves at least
+one page out of ``available``, which starts at 248, so at most 248 frames hold
+pages at any time. Egress's release queue holds 248 frames (see `Release
+queue`_), so a release never finds it full, and the resequencer's own queue
+of four, which counts its credits before every push, moves on in every cycle
+in which it holds a frame.
 
 Reservation timing
 ~~~~~~~~~~~~~~~~~~
@@ -1273,7 +1286,7 @@ unchanged, so the bypass passes 255 on as well.
      - Walk's context
      - Operation's result (bit set)
      - Walk state write-back, bitmap set, context flags, release or drop
-       push, walk's start slot and DSID
+       push, walk's start slot
    * - 1
      - Operation writes word 3
      - Operation reads word 3
@@ -1337,8 +1350,7 @@ compares the DSID of the oldest unmatched entry with every enabled match entry
 in one cycle and encodes the lowest matching context in the next. A write of
 the match table during the compare cancels the result, and every queued
 descriptor is matched again against the new table. A frame without a sequence
-number is released with its own DSID without a match, even when no context
-holds that DSID.
+number is released without a match, even when no context holds its DSID.
 
 From the edge that takes a descriptor, ``release_valid`` for a frame released
 at once rises 8 or 10 cycles later: 2 for the match, 1 or 3 waiting for phase 0,
@@ -1447,13 +1459,12 @@ Release walk
 In phase 3 the walk picks a context with L > 0, round robin, from the lengths
 after the step of phase 2, and keeps the pick both one-hot and as an index. A
 pick made a cycle earlier would see the length from before the step and step an
-empty walk. In phase 0 the walk reads that context's E and DSID, before that
+empty walk. In phase 0 the walk reads that context's E, before that
 edge's write-back. The step is decided at the end of phase 1 from the release
 credits that phase 2 will hold. In phase 2, when the release queue has room,
 the walk reads the head page of slot E from the window memory, clears that bit
 and advances E, which clears the full flag. The head page arrives two cycles
-later and enters the release queue in phase 1 of the next slot, with the
-context's DSID. One frame leaves by the walk in each slot. An operation that
+later and enters the release queue in phase 1 of the next slot. One frame leaves by the walk in each slot. An operation that
 joins the same context in that slot takes E after the walk's step.
 
 Seek, skip and drain
@@ -1516,8 +1527,8 @@ The run that follows the drain's last seek counts as an operation on the
 context, so the write comes two slots after that seek at the earliest. The
 held-back descriptor stays at the head of the intake and is decided in a later
 slot against the new entry. The write makes the
-context fresh, clears its drain, rewrite, skip, progress and guard flags, and
-keeps the timeout in word 1. Reads of words 2 and 3 return 0 while the context
+context fresh, clears its drain, rewrite, skip, progress and guard flags, marks
+the ages in word 1 stale (see `Skew timer`_) and keeps the timeout. Reads of words 2 and 3 return 0 while the context
 is fresh.
 
 Walk slots and new frames
@@ -1544,9 +1555,8 @@ and the answer is formed from the copy in the next cycle. Reads of words 2 and
 has written both words and the operation of the current slot has not. A write
 of word 1 is merged into the timer's next visit (see `Skew timer`_), at most
 two slots later. A write of word 0 waits for the drain of the context, up to
-about 70 slots with a full window while the release path has room (see
-`Limits`_), and for a slot whose operation leaves the context as it is (see
-`Fresh contexts`_). It is decided at the end of phase 2 and made at the end of phase 3,
+about 70 slots with a full window (see `Limits`_), and for a slot whose
+operation leaves the context as it is (see `Fresh contexts`_). It is decided at the end of phase 2 and made at the end of phase 3,
 because the port's fresh, rewrite and drain flags do not change at the end of
 phase 2. An access to a context at or above ``CONTEXTS`` reads 0 and writes
 nothing, although the register block already answers it with status 11. How
@@ -1559,11 +1569,9 @@ Limits
 A flush or a write of word 0 holds the descriptor stream until its drain ends.
 The drain takes one seek and one run for each run of held frames, and one walk
 step per frame, so it lasts up to about 64 slots (256 core cycles) with a full
-window of single held frames while the release path has room. A walk step waits
-for a credit of the resequencer's release queue, so when the frames ahead fill
-the release path the drain waits for egress: with ``egress_tready`` high for
-up to about 2,000 core cycles (every page's eight words), and without end while
-it stays low. Descriptors of other contexts wait behind the drain, two in the
+window of single held frames. The release path holds every frame that the
+pages can hold (see `Release queue`_), so no walk step of a drain waits for
+egress, whatever ``egress_tready`` does. Descriptors of other contexts wait behind the drain, two in the
 intake, 24 in the descriptor queue and eight in the writer's descriptor FIFO,
 and while all are full the writer takes no last word, so the lanes' word FIFOs
 would then overflow. Admission keeps the frames between admission and the
@@ -1596,6 +1604,13 @@ At each visit:
 - The guard age is cleared at the first visit after a guard starts and counts
   on aging visits while the guard is active. The guard ends when an aging visit
   finds its age at or above the timeout.
+
+A write of word 0 leaves the old flow's ages and flags in word 1, so it marks
+them stale (``age_valid``), and the next visit takes both ages and bits 24
+and 25 as 0. A guard that the first frame after the write starts before that
+visit therefore starts at age 0 as well, and lasts between the timeout and one
+tick more, and a wait of the new flow never continues the old one. Reads of
+word 1 return 0 in bits 25:8 until that visit has written the word.
 
 The free pages are compared with the mark in a register of the timer, one
 cycle after the page manager's count, and hold under pressure (CONTROL bit 31)
@@ -1649,13 +1664,14 @@ memory and the read ports of the four banks.
 Release queue
 ~~~~~~~~~~~~~
 
-The release queue holds 32 entries (head page and DSID) behind a head register,
-33 in all. An empty queue passes a release straight to the walker, which starts
-it in the cycle in which it is presented. ``release_ready`` is low while the
-array is full or during a core reset. Frames that the walk releases are not
-bounded by the entry count, so a run of them can fill the array while egress is
-slower than the walk, and the resequencer's release queue then waits for
-``release_ready``.
+The release queue holds 248 head pages behind a head register, one for every frame that the free pages can hold (``PAGES`` less
+``LANES``), so a release never finds it full and no walk step or drain waits
+for egress. An assertion checks that no release meets a full array. Each entry
+has its own clock gate, opened by the write pointer, and the head register
+loads from a multiplexer on the read pointer. An empty queue passes a release
+straight to the walker, which starts it in the cycle in which it is presented.
+``release_ready`` is low while the array is full, which the assertion rules
+out, and during a core reset.
 
 Walk
 ~~~~
@@ -1698,8 +1714,8 @@ Stream
 
 ``egress_tkeep`` is 1111 except on a frame's last word, where it follows the
 bytes of the last page modulo 4 (0 gives 1111, 1 gives 0001, 2 gives 0011 and 3
-gives 0111). ``egress_tuser`` carries the priority from the head page's link
-word and the DSID of the release. Every stream output is driven by a register
+gives 0111). ``egress_tuser`` carries the priority and the DSID from the head
+page's link word, which egress reads with word 0. Every stream output is driven by a register
 of the output stage, with only the port buffer after it. ``egress_tvalid`` has
 a register of its own, which takes the next valid flag and ``rst_core_n``
 itself, so it is low from the cycle after the first edge that samples
