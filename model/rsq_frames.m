@@ -7,7 +7,8 @@ const
   FLOWS : 2;
   LANES : 2;
   PAGES : 5;
-  QUEUE_DEPTH : 2;
+  ENTRIES : 2;
+  RELEASE_DEPTH : PAGES - LANES;
   FIFO_DEPTH : 2;
   EPOCHS : 4;
 
@@ -23,7 +24,7 @@ const
   GUARD_AFTER_FIRST_FRAME : true;
   ADMIT_BY_QUEUE : true;
   RETURN_HELD_ENTRIES : true;
-  WAIT_FOR_ROOM : true;
+  SIZE_QUEUE_BY_PAGES : true;
 
 type
   seq_t : 0..SEQS-1;
@@ -81,8 +82,8 @@ var
   sources : array [flow_t] of source_state;
   fifo : array [0..FIFO_DEPTH-1] of page_t;
   fifo_count : 0..FIFO_DEPTH;
-  queue : array [0..QUEUE_DEPTH-1] of page_t;
-  queue_count : 0..QUEUE_DEPTH;
+  queue : array [0..RELEASE_DEPTH-1] of page_t;
+  queue_count : 0..RELEASE_DEPTH;
   reserved : 0..LANES;
   entries_used : 0..PAGES;
   last_out : array [flow_t] of egress_check;
@@ -147,14 +148,19 @@ end;
 
 -- Release-queue entries and room
 
-function queue_room() : boolean;
-begin
-  return !WAIT_FOR_ROOM | queue_count < QUEUE_DEPTH;
-end;
-
 function entry_room() : boolean;
 begin
-  return !ADMIT_BY_QUEUE | entries_used < QUEUE_DEPTH;
+  return !ADMIT_BY_QUEUE | entries_used < ENTRIES;
+end;
+
+-- Without the rule the queue has the old depth of one entry per admission.
+function queue_room() : boolean;
+begin
+  if SIZE_QUEUE_BY_PAGES then
+    return queue_count < RELEASE_DEPTH;
+  else
+    return queue_count < ENTRIES;
+  end;
 end;
 
 -- Frames by their page tokens
@@ -205,9 +211,10 @@ end;
 
 -- Release queue
 
+-- No release waits for egress, so every release must find room.
 procedure release(p : page_t);
 begin
-  assert queue_count < QUEUE_DEPTH "release queue overflow";
+  assert queue_room() "a release finds the release queue full";
   if pages[p].owner = HELD & RETURN_HELD_ENTRIES then
     entries_used := entries_used + 1;
   end;
@@ -476,11 +483,7 @@ begin
   taken := true;
 
   alias x : contexts[c] do
-    -- Wait for release-queue room before a release or a window set
-    if (x.fresh | x.restart) & !queue_room() then
-      taken := false;
-
-    elsif x.fresh | x.restart then
+    if x.fresh | x.restart then
       if x.restart then
         if x.count != k then
           x.guard := true;
@@ -505,9 +508,7 @@ begin
 
     else
       d := distance(s, x.walk_end);
-      if d < SLOTS & !queue_room() then
-        taken := false;
-      elsif d = 0 & (walk_length(c) = 0 | !JOIN_WALK) then
+      if d = 0 & (walk_length(c) = 0 | !JOIN_WALK) then
         x.walk_start := plus(s, 1);
         x.walk_end := plus(s, 1);
         release(p);
@@ -554,7 +555,6 @@ end;
 ruleset c : flow_t do
   rule "walk step"
     !contexts[c].fresh & !contexts[c].restart & walk_length(c) > 0
-    & queue_room()
   ==>
   var slot : slot_t;
       p : page_t;
@@ -632,7 +632,7 @@ var p : page_t;
     f : flow_t;
 begin
   p := queue[0];
-  for i := 0 to QUEUE_DEPTH - 2 do
+  for i := 0 to RELEASE_DEPTH - 2 do
     if i + 1 < queue_count then
       queue[i] := queue[i + 1];
     end;
@@ -677,7 +677,7 @@ begin
       if contexts[c].held[s] & contexts[c].head[s] = p then n := n + 1; end;
     end;
   end;
-  for i := 0 to QUEUE_DEPTH - 1 do
+  for i := 0 to RELEASE_DEPTH - 1 do
     if i < queue_count & queue[i] = p then n := n + 1; end;
   end;
   return n;
@@ -692,7 +692,7 @@ invariant "every page has exactly one owner"
 invariant "entries in use match the page tokens"
   entries_used = frames_outside_windows() + (RETURN_HELD_ENTRIES ? 0 : frames_held())
   & frames_outside_windows() + frames_held() = PAGES - free_pages() - (LANES - reserved)
-  & (!ADMIT_BY_QUEUE | frames_before_resequencer() <= QUEUE_DEPTH);
+  & (!ADMIT_BY_QUEUE | frames_before_resequencer() <= ENTRIES);
 
 -- A flow that holds frames behind its missing frame must be able to admit
 -- that frame on a free page unless the frames outside the windows take every
@@ -703,7 +703,7 @@ invariant "held frames never refuse the missing frame"
      & walk_length(f) = 0 & holds_frames(f)
      & free_pages() > reserved
      & exists l : lane_t do !lanes[l].busy & lanes[l].has_prefetch end
-     & frames_outside_windows() < QUEUE_DEPTH)
+     & frames_outside_windows() < ENTRIES)
     -> entry_room()
   end;
 
@@ -739,5 +739,7 @@ cover "a frame is held" exists s : slot_t do contexts[0].held[s] end;
 cover "the walk covers the window" !contexts[0].fresh & !contexts[0].restart & walk_length(0) = SLOTS;
 cover "a flush drains the context" contexts[0].draining;
 cover "the late guard is active" contexts[0].guard;
-cover "the release queue is full" queue_count = QUEUE_DEPTH;
-cover "a frame is held beside a full count" frames_held() > 0 & frames_outside_windows() = QUEUE_DEPTH;
+cover "the release queue holds a frame on every page" queue_count = RELEASE_DEPTH;
+cover "the walk releases past the admission entries"
+  !contexts[0].fresh & !contexts[0].restart & walk_length(0) > 0 & queue_count >= ENTRIES;
+cover "a frame is held beside a full count" frames_held() > 0 & frames_outside_windows() = ENTRIES;
