@@ -2686,16 +2686,21 @@ two flows, and ``model/rsq_slots.m`` follows the slot pipeline cycle by cycle
 with its tables, the bypass and the release walk. Both use a window of two
 slots and sequence numbers modulo 8, because a window of four slots ran past
 five minutes. ``make model-faults`` turns off each protocol rule in turn and
-expects a counterexample. ``rsq_slots.m`` follows the walk timing of the RTL:
-it picks at the end of phase 3 from the lengths after the phase 2 step, reads
-the start slot at the end of phase 0 before that edge's write-back, and steps
-in phase 2. With its rule ``PICK_AFTER_STEP`` off it picks at the end of phase
-2, and the walk reads an empty slot. The notes give the results of the last run
-with every rule on and with each rule off (Resequencing protocol models, Last
-results), and what the models leave out (What the models leave out). Three of
-the rules above came from them: the late guard at a fresh context's first
-frame, a running guard kept across a restart without a count change, and the
-end of a drain in the decision of the seek that finds the context empty.
+expects a counterexample. The release queue of ``rsq_frames.m`` holds a frame
+on every page beyond the lanes' prefetches, as egress's does, so no walk step,
+drain or insert release waits for egress, and a release that finds the queue
+full is an error. With its rule ``SIZE_QUEUE_BY_PAGES`` off the queue has one
+place for each admission entry, and a release finds it full. ``rsq_slots.m``
+follows the walk timing of the RTL: it picks at the end of phase 3 from the
+lengths after the phase 2 step, reads the start slot at the end of phase 0
+before that edge's write-back, and steps in phase 2. With its rule
+``PICK_AFTER_STEP`` off it picks at the end of phase 2, and the walk reads an
+empty slot. The notes give the results of the last run with every rule on and
+with each rule off (Resequencing protocol models, Last results), and what the
+models leave out (What the models leave out). Three of the rules above came
+from them: the late guard at a fresh context's first frame, a running guard
+kept across a restart without a count change, and the end of a drain in the
+decision of the seek that finds the context empty.
 
 Assertions
 ~~~~~~~~~~
