@@ -873,10 +873,10 @@ when its word FIFO shows a word, the writer is out of reset, and these hold:
   which a held head-page link write is chosen, because both link words would
   be formed in the next one.
 
-When the first ready lane from the pointer is refused only for that reason, the
-pointer stays on it instead of moving past the lane that is granted, so the
-lane is first in turn in the next half cycle. A lane is ready when its word
-meets every condition but the last. The pointer therefore never passes a ready
+A lane is ready when its word meets every condition but the last. When the
+first ready lane from the pointer is refused only for that reason, the pointer
+stays where it is instead of moving past the lane that is granted, so that lane
+is still first in turn in the next half cycle. The pointer therefore never passes a ready
 lane that has not been served, and each half cycle either serves a lane ahead
 of a waiting one, serves the waiting one, or carries a held link write. A
 ready word is taken within 16 half cycles: at most seven lanes ahead of it,

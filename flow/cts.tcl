@@ -695,7 +695,11 @@ if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$scan_buffer getMaster] getName]]} {
   [$scan_buffer findITerm X] connect $port_buffered
   puts "gave clk_scan a buffer of its own in place of [$port_load getName] ([[$port_load getMaster] getName])"
 }
-$scan_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+# Drive the unbroken trunk as strongly as the core trunks
+# A clkbuf_8 left the 2.3 mm trunk over the slew margin, so the repair of
+# the routing stage put buffers on it after the delays below were set, and
+# the ring registers were then clocked 1.7 ns ahead of the mean in shift.
+$scan_buffer swapMaster [[ord::get_db] findMaster $trunk_master]
 set scan_net [output_net $scan_buffer]
 set old_feed {}
 foreach domain {core half quarter ring} {

@@ -119,9 +119,7 @@ module rsq_lane_writer
   logic [2:0]       select_lane;
   logic [LANES-1:0] ready_upper;
   logic [LANES-1:0] first_ready;
-  logic [LANES-1:0] first_refused;
   logic             hold_pointer;
-  logic [2:0]       refused_lane;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -141,7 +139,7 @@ module rsq_lane_writer
 
   assign grant = (|eligible_upper) ? grant_upper : grant_lower;
 
-  // keep the pointer on a lane that only the held link write refused
+  // hold the pointer while a held link write refuses the first ready lane
   // Otherwise the grant passes that lane, and the held writes of other lanes can refuse it again
   // on its next turns until its word FIFO entry is written again.
   assign ready_upper = ready & upper_mask;
@@ -156,15 +154,7 @@ module rsq_lane_writer
     end
   end
 
-  assign first_refused = first_ready & ~eligible;
-  assign hold_pointer = |first_refused;
-
-  always_comb begin
-    refused_lane = 3'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      refused_lane = refused_lane | (first_refused[lane] ? 3'(lane) : 3'd0);
-    end
-  end
+  assign hold_pointer = |(first_ready & ~eligible);
 
   always_comb begin
     select_lane = 3'd0;
@@ -274,9 +264,7 @@ module rsq_lane_writer
         head_pending[lane] <= 1'b0;
       end
     end else begin
-      if (hold_pointer) begin
-        round_robin <= refused_lane;
-      end else if (selected) begin
+      if (selected && !hold_pointer) begin
         round_robin <= select_lane + 3'd1;
       end
 
