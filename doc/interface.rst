@@ -541,10 +541,11 @@ Bits that the table does not list read 0.
 Words 2 and 3 read 0 while the context is fresh, and word 1 reads 0 in bits
 25:8 after a write of word 0 until the timer's next visit of the context. A
 write of word 0 to a context that holds frames waits until its held frames
-have been released in order (up to about 70 slots of four core cycles), so the
-ring answer of that write comes late, whatever ``egress_tready`` does. A frame
-of that context that arrives
-meanwhile waits, with every frame behind it, and is matched against the new
+have been released in order, so the ring answer of that write comes late,
+whatever ``egress_tready`` does. That takes up to about 70 slots of four core
+cycles while no other context's held frames are being released, and each of
+its frames can wait one more slot for every context that is. A frame of that
+context that arrives meanwhile waits, with every frame behind it, and is matched against the new
 entry once the write is made. A write of word 1 waits for the timer's next visit of the
 context (up to two sweeps of ``CONTEXTS`` slots).
 

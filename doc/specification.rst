@@ -1555,7 +1555,7 @@ and the answer is formed from the copy in the next cycle. Reads of words 2 and
 has written both words and the operation of the current slot has not. A write
 of word 1 is merged into the timer's next visit (see `Skew timer`_), at most
 two slots later. A write of word 0 waits for the drain of the context, up to
-about 70 slots with a full window (see `Limits`_), and for a slot whose
+about 70 slots with a full window and no other walk (see `Limits`_), and for a slot whose
 operation leaves the context as it is (see `Fresh contexts`_). It is decided at the end of phase 2 and made at the end of phase 3,
 because the port's fresh, rewrite and drain flags do not change at the end of
 phase 2. An access to a context at or above ``CONTEXTS`` reads 0 and writes
@@ -1569,7 +1569,10 @@ Limits
 A flush or a write of word 0 holds the descriptor stream until its drain ends.
 The drain takes one seek and one run for each run of held frames, and one walk
 step per frame, so it lasts up to about 64 slots (256 core cycles) with a full
-window of single held frames. The release path holds every frame that the
+window of single held frames while no other walk is in progress. The walk
+serves the walking contexts round robin, one step per slot, so each step of
+the drain can wait one slot for every other context whose walk is in
+progress. The release path holds every frame that the
 pages can hold (see `Release queue`_), so no walk step of a drain waits for
 egress, whatever ``egress_tready`` does. Descriptors of other contexts wait behind the drain, two in the
 intake, 24 in the descriptor queue and eight in the writer's descriptor FIFO,
