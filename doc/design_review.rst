@@ -931,13 +931,11 @@ serious findings, and the lesser ones have no number.
        drain's walk waits for a release credit. The old rule kept every
        frame in flight within the release path, so a drain never waited.
      - Serious
-     - Not changed in the RTL. Keeping a drain from waiting needs every held
-       frame counted against the release path, which is the fault of U2.
-       The interface gives the wait (up to about 2,000 core cycles more with
-       ``egress_tready`` high, no answer while it stays low), and the
-       descriptor places in front of the resequencer now rest on admission
-       (at most 32 undecided frames against 34 places) instead of the
-       drain's length.
+     - Not changed in Release 1.8, and mended in Release 1.9 (V2 below).
+       Keeping a drain from waiting that way needs every held frame counted
+       against the release path, which is the fault of U2. The descriptor
+       places in front of the resequencer rest on admission (at most 32
+       undecided frames against 34 places) instead of the drain's length.
      - The review's case in simulation, and the ``held_admission`` run's
        part with the release path full
    * - U4
@@ -993,3 +991,110 @@ serious findings, and the lesser ones have no number.
      - Not changed in this release. The interface does not yet give the
        age's value outside an active guard.
      - None in the testbench
+
+Findings of the Release 1.9 plan
+--------------------------------
+
+Release 1.9 mends three faults of revision 3 in the RTL and lays the block out
+again. The changed rules were reviewed by working cases through the changed
+specification and RTL, several of them in simulation, and by synthesizing the
+changed release queue alone. V marks the serious findings, and the lesser ones
+have no number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - A context with a timeout of three ticks has a late guard of age 3.
+       Word 0 is written again, and the first frame after the write (count
+       1) arrives before the timer's next visit. The visit finds bit 25 of
+       word 1 set from the old guard and continues its age, so the new guard
+       ends at the next aging visit, frame 101 of count 0 flushes the
+       context 1.5 ticks later and frame 5001 of count 1 is dropped as late.
+     - Serious
+     - A write of word 0 marks the ages in word 1 stale, and the timer's next
+       visit takes both ages and bits 24 and 25 as 0, so every guard starts
+       at age 0 and no wait of the new flow continues the old one. Reads of
+       word 1 give 0 in bits 25:8 until that visit.
+     - The ``rewrite_wait`` run and the sign-off fault ``guard_age_kept``
+   * - V2
+     - 15 frames of a context are held, and 32 frames without a sequence
+       number wait behind a stalled egress. A write of word 0 to the context
+       is not answered while ``egress_tready`` stays low, because the
+       drain's walk waits for room in the release path (U3).
+     - Serious
+     - Egress's release queue holds 248 head pages, every frame that the
+       free pages can hold, so no release waits for egress. A frame's DSID
+       moves into its head page's link word, where the writer puts it with
+       the priority, so the queue needs no DSID. The entry count has 8 bits
+       (register 0x0002 bits 23:16).
+     - The ``held_admission`` run, the sign-off fault
+       ``release_queue_short``, the egress queue's assertion and the message
+       model's rule ``SIZE_QUEUE_BY_PAGES``
+   * - V3
+     - Legal frames on all eight lanes: held head-page link writes refuse a
+       lane's word 7 in the half cycles in which it is next in turn, and
+       the grant moves past it each time, so it waits 26 half cycles and
+       its word FIFO entry is written again before the writer takes it.
+     - Serious
+     - While a held link write refuses the first ready lane from the
+       pointer, the pointer stays where it is. A ready word is then taken
+       within 16 half cycles, against a margin of 26.
+     - The writer schedule of the testbench, the sign-off fault
+       ``writer_passes_refused_lane`` and the writer's assertion on the bound
+   * - V4
+     - The first version of V2 kept head page and DSID in each of the 248
+       entries. Synthesis gave about 10,300 more cells and 164,000 um2 more
+       area, 49.4% utilization at the floorplan against the 46% setting and
+       the 50% that a placed layout may reach, and an estimated 1.0 to 1.5 mW
+       of clock gates and tree against 1.58 mW left under the power goal.
+     - Serious
+     - The DSID moved into the head page's link word (V2), and the queue
+       keeps 8-bit entries: 46.9% at the floorplan.
+     - The floorplan check of CI, and the release run's power figure
+   * - V5
+     - The first version of V3 moved the pointer back to the refused lane.
+       With eight frames whose last words wait for their own held link
+       writes, the pointer then stood on lane 0 ahead of lanes 1 to 7, every
+       burst left from lane 0, and the ``latency`` run's turn check failed.
+     - Serious
+     - The pointer is held where it is. The bound of 16 half cycles still
+       holds, because the pointer never passes a ready lane.
+     - The ``latency`` run
+   * - \-
+     - A drain waits one walk slot per frame for every other context whose
+       walk is in progress, so six walks of 30 frames made a write of word
+       0 take about 112 slots, against the figure of about 70.
+     - Minor
+     - The interface and the specification (Limits) give the figure for a
+       drain without other walks and state the added wait.
+     - The review's case in simulation, not a testbench run
+   * - \-
+     - The testbench read register 0x0002 bits 22:16, which show 148
+       entries as 20.
+     - Minor
+     - The testbench reads bits 23:16.
+     - Every run that reads register 0x0002
+   * - \-
+     - The sign-off fault ``held_frames_take_entries`` no longer applied to
+       the page manager, so sign-off's fault check could not run.
+     - Minor
+     - The patch follows the 8-bit count.
+     - Sign-off's fault check
+   * - \-
+     - The four-state simulation of the testbench reports failures of the
+       assertion ``length_difference`` in every run, on Release 1.8 as well.
+     - Minor
+     - Not mended in this release. The lookahead subtraction that the
+       assertion checks equals the walk end less the walk start for all
+       1,024 pairs of values (checked by enumeration), so the design is not
+       at fault there, and how that simulator evaluates the assertion was
+       not investigated. The simulation that sign-off and CI run does not
+       report it.
+     - None
