@@ -25,6 +25,22 @@ proc driver_iterm {net} {
   return NULL
 }
 
+# Keep the scan clock feed from the pin to each mux as built
+# Its delay cells set each tree's arrival in shift, so a repair that resizes
+# or buffers the feed moves the trees apart in that mode.
+proc keep_scan_feed {} {
+  set port_net [[[ord::get_db_block] findBTerm clk_scan] getNet]
+  foreach domain {core half quarter ring} {
+    set net [[[clock_mux $domain] findITerm A1] getNet]
+    while {$net ne $port_net} {
+      $net setDoNotTouch 1
+      set driver [driver_iterm $net]
+      [$driver getInst] setDoNotTouch 1
+      set net [[lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+  }
+}
+
 proc is_clock_gate {inst} {
   return [string match *lclkp* [[$inst getMaster] getName]]
 }

@@ -302,6 +302,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the scan clock feed too
+# Repair here once made its input buffer a buf_4 and buffered its 2.3 mm
+# trunk, which delayed the other trees in shift and left the ring outputs
+# 0.147 ns short of hold in that mode.
+keep_scan_feed
+
 # Route on the flow's layers and capacities
 lassign $::env(LAYER_ADJUST) met1 met2 met3 met4
 set_global_routing_layer_adjustment met1 $met1

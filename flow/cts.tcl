@@ -800,16 +800,7 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "delayed the scan inputs of the muxes by $shift_delays(half) (half), $shift_delays(quarter) (quarter) and $shift_delays(ring) (ring) cells"
 
-# Keep the scan clock feed as built
-foreach domain {core half quarter ring} {
-  set net [[[clock_mux $domain] findITerm A1] getNet]
-  while {$net ne $scan_port_net} {
-    $net setDoNotTouch 1
-    set driver [driver_iterm $net]
-    [$driver getInst] setDoNotTouch 1
-    set net [[lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-  }
-}
+keep_scan_feed
 
 # Keep the tree as built
 # Repair would otherwise buffer or resize the gated nets and undo the
