@@ -915,9 +915,9 @@ module crochet_rsq_tb;
   task automatic check_no_leak(string when);
     logic [31:0] data;
     ring_read(REG_STATUS, data);
-    if (data[8:0] != IDLE_FREE_PAGES || data[22:16] != 0) begin
+    if (data[8:0] != IDLE_FREE_PAGES || data[23:16] != 0) begin
       fail($sformatf("%s: STATUS shows %0d free pages and %0d release-queue entries in use, expected %0d and 0",
-                     when, data[8:0], data[22:16], IDLE_FREE_PAGES));
+                     when, data[8:0], data[23:16], IDLE_FREE_PAGES));
     end else begin
       note($sformatf("%s: %0d free pages, no release-queue entry in use", when, data[8:0]));
     end
@@ -1055,17 +1055,17 @@ module crochet_rsq_tb;
         waiting_pages += pages_for(frames[index].pdu_length);
       end
     end
-    released = int'(status_word[22:16]) - busy_lanes;
+    released = int'(status_word[23:16]) - busy_lanes;
     if (int'(status_word[8:0]) > IDLE_FREE_PAGES - waiting_pages) begin
       fail($sformatf("%s: %0d free pages at the reset, but %0d stored frames that have not left egress hold %0d pages",
                      case_name, status_word[8:0], waiting, waiting_pages));
     end
     if (released < 1 || released >= waiting) begin
       fail($sformatf("%s: %0d release-queue entries in use with %0d lanes busy and %0d stored frames waiting, expected some of them released and some held",
-                     case_name, status_word[22:16], busy_lanes, waiting));
+                     case_name, status_word[23:16], busy_lanes, waiting));
     end
     note($sformatf("%s: core reset with %0d lanes busy, %0d release-queue entries in use, %0d frames released and %0d held, %0d free pages and a ring read open",
-                   case_name, busy_lanes, status_word[22:16], released, waiting - released,
+                   case_name, busy_lanes, status_word[23:16], released, waiting - released,
                    status_word[8:0]));
 
     // reset across a ring read
@@ -1393,10 +1393,10 @@ module crochet_rsq_tb;
     forever begin
       wait_egress_idle(200, limit_cycles);
       ring_read(REG_STATUS, data);
-      if (data[22:16] == 0 && data[8:0] == IDLE_FREE_PAGES) break;
+      if (data[23:16] == 0 && data[8:0] == IDLE_FREE_PAGES) break;
       if (core_edge - start > limit_cycles) begin
         fail($sformatf("%0d release-queue entries in use and %0d free pages after %0d cycles",
-                       data[22:16], data[8:0], limit_cycles));
+                       data[23:16], data[8:0], limit_cycles));
         break;
       end
       wait_core(2000);
@@ -1814,14 +1814,14 @@ module crochet_rsq_tb;
                      (good_after - good_before) & 16'hffff, QUEUE_ENTRIES));
     end
     ring_read(REG_STATUS, status);
-    if (status[22:16] != QUEUE_ENTRIES ||
+    if (status[23:16] != QUEUE_ENTRIES ||
         status[8:0] != IDLE_FREE_PAGES - QUEUE_ENTRIES * pages_for(PDU_BYTES)) begin
       fail($sformatf("release-queue limit: STATUS shows %0d free pages and %0d release-queue entries in use, expected %0d and %0d",
-                     status[8:0], status[22:16],
+                     status[8:0], status[23:16],
                      IDLE_FREE_PAGES - QUEUE_ENTRIES * pages_for(PDU_BYTES), QUEUE_ENTRIES));
     end
     note($sformatf("release-queue limit: %0d admission drops, %0d free pages, %0d release-queue entries in use",
-                   (admission_after - admission_before) & 16'hffff, status[8:0], status[22:16]));
+                   (admission_after - admission_before) & 16'hffff, status[8:0], status[23:16]));
 
     // drain and compare each flow with its admitted frames
     first_arrival = arrived.size();
@@ -2045,9 +2045,9 @@ module crochet_rsq_tb;
   task automatic check_held(string when, int held, int held_pages);
     logic [31:0] status;
     ring_read(REG_STATUS, status);
-    if (status[22:16] != 0 || status[8:0] != IDLE_FREE_PAGES - held_pages || arrived.size() != 0) begin
+    if (status[23:16] != 0 || status[8:0] != IDLE_FREE_PAGES - held_pages || arrived.size() != 0) begin
       fail($sformatf("%s: %0d release-queue entries in use, %0d free pages and %0d frames at egress, expected %0d held frames to take no entry and %0d pages",
-                     when, status[22:16], status[8:0], arrived.size(), held, held_pages));
+                     when, status[23:16], status[8:0], arrived.size(), held, held_pages));
     end else begin
       note($sformatf("%s: %0d free pages and no release-queue entry in use with %0d frames held",
                      when, status[8:0], held));
@@ -3172,12 +3172,12 @@ module crochet_rsq_tb;
       end
     end
     held_pages = pages_for(pressure_length[0]) + pages_for(pressure_length[1]);
-    if (data[22:16] != 0 || data[8:0] != IDLE_FREE_PAGES - held_pages) begin
+    if (data[23:16] != 0 || data[8:0] != IDLE_FREE_PAGES - held_pages) begin
       fail($sformatf("two held frames: STATUS shows %0d free pages and %0d release-queue entries in use, expected %0d and 0",
-                     data[8:0], data[22:16], IDLE_FREE_PAGES - held_pages));
+                     data[8:0], data[23:16], IDLE_FREE_PAGES - held_pages));
     end
     note($sformatf("%0d free pages, %0d release-queue entries in use, %0d cycles after the last frame",
-                   data[8:0], data[22:16], PRESSURE_HOLD_CYCLES));
+                   data[8:0], data[23:16], PRESSURE_HOLD_CYCLES));
     ring_write(REG_CONTROL, 32'(PRESSURE_MARK));
     cleared = core_edge;
     pressure_wait(ids, cleared, "the write that cleared it", "bit 31 cleared below the mark");
@@ -3275,9 +3275,9 @@ module crochet_rsq_tb;
         if (frames[held[lane][frame]].delivered != 0) early = {early, $sformatf(" %0d", held[lane][frame])};
       end
     end
-    if (data[22:16] != 0 || data[8:0] != IDLE_FREE_PAGES - held_pages || early != "") begin
+    if (data[23:16] != 0 || data[8:0] != IDLE_FREE_PAGES - held_pages || early != "") begin
       fail($sformatf("held flows: STATUS shows %0d free pages and %0d release-queue entries in use, expected %0d and 0 with all %0d frames held; left egress:%s",
-                     data[8:0], data[22:16], IDLE_FREE_PAGES - held_pages, LANES * FILL_HELD, early));
+                     data[8:0], data[23:16], IDLE_FREE_PAGES - held_pages, LANES * FILL_HELD, early));
     end else begin
       note($sformatf("held flows: %0d free pages and no release-queue entry in use with %0d frames held",
                      data[8:0], LANES * FILL_HELD));
@@ -3957,7 +3957,7 @@ module crochet_rsq_tb;
   // Test: held_admission
 
   // Frames held in a window take their pages but no release-queue entry, so
-  // frames held behind a late one never refuse that frame. STATUS bits 22:16
+  // frames held behind a late one never refuse that frame. STATUS bits 23:16
   // count the frames admitted and not held, and a frame is admitted while
   // that count is below 32 and its pages can be reserved.
   localparam int ADMISSION_CONTEXT = 11;
@@ -3996,7 +3996,7 @@ module crochet_rsq_tb;
   task automatic read_status(output int entries, output int free_pages);
     logic [31:0] data;
     ring_read(REG_STATUS, data);
-    entries = data[22:16];
+    entries = data[23:16];
     free_pages = data[8:0];
   endtask
 
