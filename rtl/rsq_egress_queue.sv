@@ -90,24 +90,34 @@ module rsq_egress_queue
     end
   end
 
-  // array entries, one clock gate each
-  for (genvar index = 0; index < RELEASE_QUEUE_DEPTH; index++) begin : g_entry
-    logic entry_clk;
+  // array entries, one clock gate for each group of eight
+  // A gate for each entry would put 248 gates on the core tree, and the tree that reaches them
+  // draws power in every cycle. The entries of a group hold their value through the flop's
+  // enable instead.
+  localparam int GROUP_ENTRIES = 8;
+  localparam int GROUPS = RELEASE_QUEUE_DEPTH / GROUP_ENTRIES;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic group_clk;
 
     rsq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == POINTER_BITS'(index)),
+      .enable      (push && write_pointer[POINTER_BITS-1:3] == (POINTER_BITS - 3)'(group)),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (group_clk)
     );
 
-    logic [ENTRY_BITS-1:0] value;
+    for (genvar member = 0; member < GROUP_ENTRIES; member++) begin : g_entry
+      logic [ENTRY_BITS-1:0] value;
 
-    always_ff @(posedge entry_clk) begin
-      value <= release_head;
+      always_ff @(posedge group_clk) begin
+        if (write_pointer[2:0] == 3'(member)) begin
+          value <= release_head;
+        end
+      end
+
+      assign entry[GROUP_ENTRIES * group + member] = value;
     end
-
-    assign entry[index] = value;
   end
 
   assign array_out = entry[read_pointer];
