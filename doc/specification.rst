@@ -1670,7 +1670,7 @@ Release queue
 The release queue holds 248 head pages behind a head register, one for every frame that the free pages can hold (``PAGES`` less
 ``LANES``), so a release never finds it full and no walk step or drain waits
 for egress. An assertion checks that no release meets a full array. Each group
-of eight entries has one clock gate, opened by the write pointer, and the
+of four entries has one clock gate, opened by the write pointer, and the
 entries of a group hold their value through the flop's enable. The head register
 loads from a multiplexer on the read pointer. An empty queue passes a release
 straight to the walker, which starts it in the cycle in which it is presented.

@@ -90,11 +90,12 @@ module rsq_egress_queue
     end
   end
 
-  // array entries, one clock gate for each group of eight
+  // array entries, one clock gate for each group of four
   // A gate for each entry would put 248 gates on the core tree, and the tree that reaches them
   // draws power in every cycle. The entries of a group hold their value through the flop's
-  // enable instead.
-  localparam int GROUP_ENTRIES = 8;
+  // enable instead. Groups of eight gave each gate 64 registers, and those branches ended the
+  // core tree late.
+  localparam int GROUP_ENTRIES = 4;
   localparam int GROUPS = RELEASE_QUEUE_DEPTH / GROUP_ENTRIES;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -102,7 +103,7 @@ module rsq_egress_queue
 
     rsq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer[POINTER_BITS-1:3] == (POINTER_BITS - 3)'(group)),
+      .enable      (push && write_pointer[POINTER_BITS-1:2] == (POINTER_BITS - 2)'(group)),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
@@ -111,7 +112,7 @@ module rsq_egress_queue
       logic [ENTRY_BITS-1:0] value;
 
       always_ff @(posedge group_clk) begin
-        if (write_pointer[2:0] == 3'(member)) begin
+        if (write_pointer[1:0] == 2'(member)) begin
           value <= release_head;
         end
       end
