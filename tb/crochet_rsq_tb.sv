@@ -2186,9 +2186,47 @@ module crochet_rsq_tb;
                 counters_before, unmatched_before);
   endtask
 
+  // Held link writes in lane 0's turns
+  // Eight frames start together, one on each lane, and the seven short ones
+  // close while word 7 of lane 0's head page waits. Their held head-page link
+  // writes fall in the half cycles in which lane 0 is next in turn. A writer
+  // that moves its pointer past the refused lane leaves that word waiting 27
+  // half cycles, and the first byte of word 11 overwrites its word FIFO entry
+  // after 26. scripts/held_link_turns.py models the turns of these frames.
+  localparam frame_kind_e TURNS_KIND [LANES] = '{KIND_SHORT, KIND_NONE, KIND_NONE, KIND_SHORT,
+                                                 KIND_SHORT, KIND_NONE, KIND_SHORT, KIND_SHORT};
+  localparam int TURNS_PDU [LANES] = '{212, 49, 35, 38, 39, 41, 42, 38};
+  localparam int TURNS_LEAD [LANES] = '{0, 0, 4, 0, 5, 4, 0, 0};
+
+  task automatic check_held_link_turns();
+    int ids [LANES];
+    note("held head-page link writes in the turns of lane 0's word 7");
+
+    // start one frame on each lane
+    align_lanes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ids[lane] = new_frame(lane, TURNS_KIND[lane], 20'h2e000 + 20'(lane), 16'h0, 1'b0,
+                            3'(7 - lane), TURNS_PDU[lane]);
+      frames[ids[lane]].expect_delivery = 1'b1;
+      send_gap(lane, TURNS_LEAD[lane]);
+      send_frame(ids[lane], lane);
+    end
+    wait_drained(20000);
+
+    // check that each frame left egress once
+    foreach (ids[lane]) begin
+      if (frames[ids[lane]].delivered != 1) begin
+        fail($sformatf("held link turns: frame %0d on lane %0d left egress %0d times", ids[lane],
+                       lane, frames[ids[lane]].delivered));
+      end
+    end
+    check_delivery_accounting("held link turns");
+  endtask
+
   task automatic run_flush_line_rate();
     flow_order_check = 1'b1;
     check_flush_line_rate();
+    check_held_link_turns();
   endtask
 
   // ---------------------------------------------------------------------
