@@ -39,6 +39,11 @@ fails = "bench:run/test=rewrite_wait"
 patch = "signoff/faults/held_frames_take_entries.patch"
 fails = "bench:run/test=held_admission"
 
+# the lane writer's pointer passing a lane that only a held link write refused
+[[fault]]
+patch = "signoff/faults/writer_passes_refused_lane.patch"
+fails = "bench:run/test=flush_line_rate"
+
 # modes
 [[mode]]
 name = "func"
