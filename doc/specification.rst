@@ -2492,7 +2492,12 @@ it only waits. You choose a run with ``+test=NAME`` and a seed with
        every lane sends 18-byte PDUs at line rate for 720 quarter cycles, about
        ten times the drain. Every frame must leave egress unchanged and in the
        order of the rules, or be counted as an admission drop on its lane or as
-       a late drop of the context, and no page may leak.
+       a late drop of the context, and no page may leak. Last, one frame starts
+       on each lane within five quarter cycles, so that the held head-page link
+       writes of the seven short ones fall in the turns of word 7 of lane 0's
+       head page, and each frame must leave egress unchanged. Release 1.8's
+       writer left that word waiting 27 half cycles, and its word FIFO entry
+       was written again.
    * - ``counter_limits``
      - Three contexts each take one of the counts that stop (skips, late
        drops, duplicate drops) through 254 and 255 and stay at 255, while
