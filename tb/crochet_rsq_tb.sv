@@ -3954,6 +3954,446 @@ module crochet_rsq_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Test: rewrite_wait, the late guard after a rewrite
+
+  // The first frame into a fresh context starts a late guard that must last
+  // one timeout, whatever guard the context ran before a write of word 0.
+  // The old flow's guard is polled until the timer has seen it at the
+  // timeout's age. The rewrite then comes just before a visit of the context
+  // that no tick ages, so that the new flow's first frame is decided before
+  // the next visit. The case restarts the core to follow the visits from E0:
+  // phase 0 is the cycle that starts at E0 - 1, each phase 3 chooses the next
+  // visit, a sweep takes CONTEXTS slots, and each write of word 1 takes one
+  // slot out of the sweep.
+  localparam int GUARD_CONTEXT = 7;
+  localparam int GUARD_CONTEXTS = 50;
+  localparam logic [15:0] GUARD_WORD0 = REG_CONTEXT_BASE + 16'(4 * GUARD_CONTEXT);
+  localparam logic [19:0] GUARD_DSID = 20'h6a6a0;
+  localparam logic [31:0] GUARD_ENTRY = {1'b1, 11'd0, GUARD_DSID};
+  localparam int GUARD_TIMEOUT = 3;
+  localparam int GUARD_LANE = 2;
+  localparam int GUARD_PDU = 20;
+  localparam int GUARD_POLL = 400;
+  // a ring read takes up to about 100 core cycles at 111.232 MHz
+  localparam int GUARD_READ_CYCLES = 150;
+  localparam int GUARD_SWEEP_CYCLES = 4 * GUARD_CONTEXTS;
+  // the visit comes this many core cycles after byte 0 of the rewrite
+  localparam int GUARD_VISIT_AFTER = 10;
+  // no tick this close to the visits around the rewrite, so that none of them ages
+  localparam int GUARD_TICK_CLEAR = 500;
+  // the first frame's last byte after byte 0 of the rewrite
+  localparam int GUARD_SPACING_LOW = 64;
+  localparam int GUARD_SPACING_HIGH = 92;
+  localparam int GUARD_OLD_FIRST = 100;
+  localparam int GUARD_NEW_FIRST = 5000;
+  localparam int GUARD_ORDINARY_FIRST = 4000;
+  // 1.5 ticks
+  localparam int GUARD_CHANGE_AFTER = 12865;
+  localparam int GUARD_NEXT_AFTER = 400;
+  // a frame of the other count this long before the timeout ends
+  localparam int GUARD_END_MARGIN = 400;
+  // the guard has ended by then: its first visit within a sweep of the
+  // decision, and its last aging visit within a tick and a sweep of the timeout
+  localparam int GUARD_END_LIMIT = (GUARD_TIMEOUT + 1) * TICK_CYCLES + 3 * GUARD_SWEEP_CYCLES;
+
+  int guard_redirects;
+  longint guard_first_end;
+  int guard_first_number;
+  real guard_spacings [$];
+
+  function automatic logic [31:0] guard_word1(bit active, int age);
+    return {6'd0, active, 1'b0, 8'(age), 8'd0, 8'(GUARD_TIMEOUT)};
+  endfunction
+
+  function automatic logic [31:0] guard_word2(bit active, bit count, int next_sequence);
+    return {8'd0, active, count, 6'd0, 16'(next_sequence)};
+  endfunction
+
+  function automatic logic [31:0] guard_word3(int accepted, int late);
+    return {8'd0, 8'(late), 8'd0, 8'(accepted)};
+  endfunction
+
+  // Edge at which the timer samples the context's flags in its first visit
+  // at or after the given edge. Visit m is chosen at E0 + 4m + 3 and samples
+  // the flags at E0 + 4m + 5.
+  function automatic longint guard_visit(longint edge_number);
+    longint choice;
+    choice = (edge_number - e0_edge - 2) / 4;
+    if (choice < guard_redirects) choice = guard_redirects;
+    while ((choice - guard_redirects) % GUARD_CONTEXTS != GUARD_CONTEXT) choice++;
+    return e0_edge + 4 * choice + 5;
+  endfunction
+
+  function automatic longint guard_last_tick();
+    return (tick_edges.size() > 0) ? tick_edges[$] : e0_edge;
+  endfunction
+
+  // CONTROL bit 30 stays 0 in this case
+  function automatic longint guard_next_tick();
+    return core_edge + longint'(TICK_CYCLES - 1 - tick_count);
+  endfunction
+
+  function automatic int guard_ticks(longint from_edge, longint to_edge);
+    int count;
+    count = 0;
+    foreach (tick_edges[index]) begin
+      if (tick_edges[index] > from_edge && tick_edges[index] <= to_edge) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int guard_frame(int sequence_number, logic change_count, bit released);
+    int id;
+    id = new_frame(GUARD_LANE, KIND_DS, GUARD_DSID, 16'(sequence_number), change_count, 3'd5,
+                   GUARD_PDU);
+    frames[id].expect_delivery = released;
+    frames[id].deliberate_drop = !released;
+    return id;
+  endfunction
+
+  task automatic guard_wait(longint edge_number);
+    if (edge_number > core_edge) wait_core_ring_held(int'(edge_number - core_edge));
+  endtask
+
+  // Queue a frame whose last byte the lane samples on the quarter edge
+  // nearest the given edge, and return that edge. With hold set the ring
+  // clock stops while the bench waits.
+  task automatic guard_send(int id, longint last_edge, bit hold, output longint placed);
+    longint start;
+    placed = e0_edge + 4 * ((last_edge - e0_edge + 2) / 4);
+    start = placed - 4 * frames[id].lane_bytes();
+    if (hold) guard_wait(start - 1);
+    while (core_edge < start) @(posedge clk_core);
+    send_frame(id, GUARD_LANE);
+  endtask
+
+  // The frame's last byte was sampled where it was placed, and it left
+  // egress or was dropped as the bench expects.
+  task automatic guard_fate(int id, longint placed, string what);
+    string fate;
+    if (frames[id].end_edge != placed) begin
+      fail($sformatf("%s: the last byte of frame %0d was sampled at edge %0d, placed for %0d", what,
+                     frames[id].sequence_number, frames[id].end_edge, placed));
+    end
+    fate = frames[id].delivered ? "left egress" : "did not leave egress";
+    if (frames[id].delivered != frames[id].expect_delivery) begin
+      fail($sformatf("%s: frame %0d (count %0d) %s %0d cycles after frame %0d's last byte", what,
+                     frames[id].sequence_number, frames[id].change_count, fate,
+                     placed - guard_first_end, guard_first_number));
+    end
+  endtask
+
+  task automatic guard_check_words(logic [31:0] word2, logic [31:0] word3, string what);
+    logic [31:0] data;
+    ring_read(GUARD_WORD0 + 16'd2, data);
+    if (data != word2) begin
+      fail($sformatf("%s: word 2 reads %08h, expected %08h", what, data, word2));
+    end
+    ring_read(GUARD_WORD0 + 16'd3, data);
+    if (data != word3) begin
+      fail($sformatf("%s: word 3 reads %08h, expected %08h", what, data, word3));
+    end
+  endtask
+
+  // Poll word 1 until the given edge has nearly come, or until the timer has
+  // seen the guard at the timeout's age when at_timeout is set. The age
+  // starts at 0 at the first visit after the guard starts and grows by one at
+  // most between polls, and the guard ends only after the timer has seen it
+  // at the timeout's age.
+  task automatic guard_poll(string what, longint until_edge, bit at_timeout, inout int age,
+                            output bit ok);
+    logic [31:0] word1;
+    int seen;
+    bit ended;
+    ok = 1'b0;
+    while (core_edge + GUARD_POLL + GUARD_READ_CYCLES < until_edge) begin
+      wait_core_ring_held(GUARD_POLL);
+      ring_read(GUARD_WORD0 + 16'd1, word1);
+      seen = int'(word1[23:16]);
+      ended = age >= GUARD_TIMEOUT && (word1 == guard_word1(1'b0, GUARD_TIMEOUT + 1) ||
+                                       word1 == guard_word1(1'b0, 0));
+      if (ended) begin
+        age = GUARD_TIMEOUT + 1;
+      end else if (age < 0 && word1 == guard_word1(1'b0, 0)) begin
+        continue;
+      end else if (word1 != guard_word1(1'b1, seen) || seen > age + 1 || seen < age) begin
+        fail($sformatf("%s: word 1 reads %08h %0d cycles after frame %0d, after a guard age of %0d",
+                       what, word1, core_edge - guard_first_end, guard_first_number, age));
+        return;
+      end else begin
+        age = seen;
+      end
+      if (at_timeout && age == GUARD_TIMEOUT) begin
+        ok = 1'b1;
+        return;
+      end
+    end
+    ok = !at_timeout;
+    if (at_timeout) begin
+      fail($sformatf("%s: word 1 never showed the guard at age %0d in %0d cycles", what,
+                     GUARD_TIMEOUT, core_edge - guard_first_end));
+    end
+  endtask
+
+  // Restart the context with frame 100 of count 0, whose guard the poll
+  // follows. The frame waits two sweeps after the write, so that the timer
+  // has visited the fresh context and no guard of the last case runs on.
+  task automatic guard_start(string what, output bit ok);
+    int first;
+    ok = 1'b0;
+    ring_write(GUARD_WORD0, GUARD_ENTRY);
+    wait_core_ring_held(2 * GUARD_SWEEP_CYCLES);
+    flow_last_sequence.delete(int'(GUARD_DSID));
+    first = guard_frame(GUARD_OLD_FIRST, 1'b0, 1'b1);
+    send_frame(first, GUARD_LANE);
+    wait_delivered(first, TRAFFIC_LIMIT);
+    guard_first_end = frames[first].end_edge;
+    guard_first_number = GUARD_OLD_FIRST;
+    if (frames[first].delivered == 0) begin
+      fail($sformatf("%s: frame %0d, the first of the context, did not leave egress", what,
+                     GUARD_OLD_FIRST));
+      return;
+    end
+    ok = 1'b1;
+  endtask
+
+  // The guard of the first frame after reset: a frame of the other count is
+  // dropped until the timeout, and after the guard has ended it changes the
+  // count.
+  task automatic guard_ordinary();
+    string what;
+    bit ok;
+    int age;
+    int late;
+    int change;
+    longint placed;
+    logic [31:0] word1;
+    logic [31:0] data;
+
+    what = "ordinary late guard";
+    guard_start(what, ok);
+    if (!ok) return;
+    age = -1;
+    late = guard_frame(GUARD_ORDINARY_FIRST, 1'b1, 1'b0);
+    guard_poll(what, guard_first_end + GUARD_TIMEOUT * TICK_CYCLES - GUARD_END_MARGIN -
+               4 * frames[late].lane_bytes(), 1'b0, age, ok);
+    if (!ok) return;
+    guard_send(late, guard_first_end + GUARD_TIMEOUT * TICK_CYCLES - GUARD_END_MARGIN, 1'b1, placed);
+    guard_wait(placed + 200);
+    guard_fate(late, placed, what);
+    guard_check_words(guard_word2(1'b1, 1'b0, GUARD_OLD_FIRST + 1), guard_word3(1, 1),
+                      $sformatf("%s, %0d cycles after the first frame", what, placed - guard_first_end));
+
+    guard_poll(what, guard_first_end + GUARD_END_LIMIT, 1'b0, age, ok);
+    if (!ok) return;
+    guard_wait(guard_first_end + GUARD_END_LIMIT);
+    ring_read(GUARD_WORD0 + 16'd1, word1);
+    ring_read(GUARD_WORD0 + 16'd2, data);
+    if (age < GUARD_TIMEOUT || word1[25] || data[23]) begin
+      fail($sformatf("%s: %0d cycles after the first frame words 1 and 2 read %08h %08h, after a guard age of %0d",
+                     what, core_edge - guard_first_end, word1, data, age));
+    end
+    change = guard_frame(GUARD_ORDINARY_FIRST + 1, 1'b1, 1'b1);
+    guard_send(change, core_edge + 200, 1'b0, placed);
+    guard_wait(placed + 200);
+    guard_fate(change, placed, what);
+    guard_check_words(guard_word2(1'b1, 1'b1, GUARD_ORDINARY_FIRST + 2), guard_word3(2, 1),
+                      $sformatf("%s, count changed %0d cycles after the first frame", what,
+                                placed - guard_first_end));
+    note($sformatf("%s: a frame of the other count %0d cycles after the first was dropped, the guard had ended %0d cycles after it",
+                   what, GUARD_TIMEOUT * TICK_CYCLES - GUARD_END_MARGIN, GUARD_END_LIMIT));
+  endtask
+
+  // The rewrite, and frame 5000 of count 1 with its last byte the given
+  // number of cycles after byte 0 of the write
+  task automatic guard_spacing(int target);
+    string what;
+    bit ok;
+    bit answered;
+    int age;
+    int first;
+    int change;
+    int next;
+    int late;
+    int after_late;
+    int ticks;
+    longint visit;
+    longint byte0_edge;
+    longint placed;
+    longint change_placed;
+    real byte0_ns;
+    real spacing;
+    int errors_before;
+    longint stale_margin;
+    logic [31:0] stale;
+    logic [31:0] word1;
+    logic [31:0] data;
+
+    what = $sformatf("late guard, spacing %0d", target);
+    errors_before = error_count;
+    guard_start(what, ok);
+    if (!ok) return;
+    age = -1;
+    guard_poll(what, guard_first_end + (GUARD_TIMEOUT + 1) * TICK_CYCLES, 1'b1, age, ok);
+    if (!ok) return;
+
+    // a visit that no tick ages, and byte 0 of the rewrite just before it
+    @(posedge clk_ring);
+    visit = guard_visit(core_edge + 200);
+    if (visit - GUARD_TICK_CLEAR < guard_last_tick()) begin
+      visit = guard_visit(guard_last_tick() + GUARD_TICK_CLEAR);
+    end
+    if (visit + GUARD_SWEEP_CYCLES + GUARD_TICK_CLEAR > guard_next_tick()) begin
+      fail($sformatf("%s: no visit of context %0d clear of the ticks before the old guard ends",
+                     what, GUARD_CONTEXT));
+      return;
+    end
+    byte0_ns = core_edge_ns(visit) - real'(GUARD_VISIT_AFTER) * core_period_ns;
+    byte0_edge = ring_edge + longint'($floor((byte0_ns - real'(ring_rise_ps) / 1000.0) /
+                                             ring_period_ns + 0.5));
+    byte0_ns = ring_edge_ns(byte0_edge);
+
+    // the quarter edge nearest the spacing, kept within 64 to 92 cycles
+    placed = core_edge + longint'($floor((byte0_ns + real'(target) * core_period_ns -
+                                          real'(core_rise_ps) / 1000.0) / core_period_ns + 0.5));
+    placed = e0_edge + 4 * ((placed - e0_edge + 2) / 4);
+    if (core_edge_ns(placed) - byte0_ns < real'(GUARD_SPACING_LOW) * core_period_ns) placed += 4;
+    if (core_edge_ns(placed) - byte0_ns > real'(GUARD_SPACING_HIGH) * core_period_ns) placed -= 4;
+    first = guard_frame(GUARD_NEW_FIRST, 1'b1, 1'b1);
+    guard_send(first, placed, 1'b0, placed);
+    spacing = (core_edge_ns(placed) - byte0_ns) / core_period_ns;
+    if (ring_edge >= byte0_edge - 1) begin
+      fail($sformatf("%s: byte 0 of the rewrite could not be placed", what));
+      return;
+    end
+    while (ring_edge < byte0_edge - 1) @(posedge clk_ring);
+    ring_send(ring_frame(8'd0, 1'b1, GUARD_WORD0, GUARD_ENTRY));
+    guard_spacings.push_back(spacing);
+    what = $sformatf("late guard, spacing %0.1f cycles", spacing);
+    rewrite_answer(byte0_edge, GUARD_WORD0, GUARD_ENTRY, what, answered);
+    if (!answered) return;
+
+    // No age of the old flow is left after the rewrite. An answer that comes
+    // after the next visit may show the new guard instead.
+    ring_read(GUARD_WORD0 + 16'd1, stale);
+    if (stale != guard_word1(1'b0, 0) && !(core_edge > visit + GUARD_SWEEP_CYCLES &&
+                                           stale == guard_word1(1'b1, 0))) begin
+      fail($sformatf("%s: word 1 reads %08h after the rewrite, before the timer's next visit, expected %08h",
+                     what, stale, guard_word1(1'b0, 0)));
+    end
+    stale_margin = visit + GUARD_SWEEP_CYCLES - core_edge;
+    wait_delivered(first, TRAFFIC_LIMIT);
+    guard_first_end = placed;
+    guard_first_number = GUARD_NEW_FIRST;
+    guard_fate(first, placed, what);
+
+    // the new guard starts at age 0
+    guard_wait(visit + GUARD_SWEEP_CYCLES + 20);
+    ring_read(GUARD_WORD0 + 16'd1, word1);
+    if (word1 != guard_word1(1'b1, 0)) begin
+      fail($sformatf("%s: word 1 reads %08h one sweep after the rewrite, expected %08h",
+                     what, word1, guard_word1(1'b1, 0)));
+    end
+
+    // frame 101 of the old count 1.5 ticks later, then 5001
+    change = guard_frame(GUARD_OLD_FIRST + 1, 1'b0, 1'b0);
+    next = guard_frame(GUARD_NEW_FIRST + 1, 1'b1, 1'b1);
+    guard_send(change, guard_first_end + GUARD_CHANGE_AFTER, 1'b1, change_placed);
+    guard_send(next, change_placed + GUARD_NEXT_AFTER, 1'b1, placed);
+    guard_wait(placed + 200);
+    guard_fate(change, change_placed, what);
+    guard_fate(next, placed, what);
+    ring_read(GUARD_WORD0 + 16'd1, word1);
+    ticks = guard_ticks(visit + GUARD_SWEEP_CYCLES, core_edge);
+    if (!word1[25] || int'(word1[23:16]) > ticks || int'(word1[23:16]) < ticks - 1) begin
+      fail($sformatf("%s: word 1 reads %08h %0d ticks after the new guard's first visit", what,
+                     word1, ticks));
+    end
+    guard_check_words(guard_word2(1'b1, 1'b1, GUARD_NEW_FIRST + 2), guard_word3(2, 1),
+                      $sformatf("%s, after frames %0d and %0d", what, GUARD_OLD_FIRST + 1,
+                                GUARD_NEW_FIRST + 1));
+
+    // the guard holds until the timeout, and then ends
+    late = guard_frame(GUARD_OLD_FIRST + 2, 1'b0, 1'b0);
+    after_late = guard_frame(GUARD_NEW_FIRST + 2, 1'b1, 1'b1);
+    guard_send(late, guard_first_end + GUARD_TIMEOUT * TICK_CYCLES - GUARD_END_MARGIN, 1'b1,
+               change_placed);
+    guard_send(after_late, change_placed + GUARD_NEXT_AFTER, 1'b1, placed);
+    guard_wait(placed + 200);
+    guard_fate(late, change_placed, what);
+    guard_fate(after_late, placed, what);
+    guard_check_words(guard_word2(1'b1, 1'b1, GUARD_NEW_FIRST + 3), guard_word3(3, 2),
+                      $sformatf("%s, %0d cycles after frame %0d", what, change_placed - guard_first_end,
+                                GUARD_NEW_FIRST));
+    guard_wait(guard_first_end + GUARD_END_LIMIT);
+    ring_read(GUARD_WORD0 + 16'd1, word1);
+    ring_read(GUARD_WORD0 + 16'd2, data);
+    if (word1[25] || data[23]) begin
+      fail($sformatf("%s: the guard was still active %0d cycles after frame %0d (words 1 and 2 read %08h %08h)",
+                     what, core_edge - guard_first_end, GUARD_NEW_FIRST, word1, data));
+    end
+    if (error_count > errors_before) return;
+    note($sformatf("%s: answered in %0.0f ns, word 1 read %08h %0d cycles before the next visit, frames %0d and %0d dropped %0d and %0d cycles after frame %0d, guard ended by %0d",
+                   what, rewrite_answer_ns, stale, stale_margin, GUARD_OLD_FIRST + 1,
+                   GUARD_OLD_FIRST + 2, GUARD_CHANGE_AFTER,
+                   GUARD_TIMEOUT * TICK_CYCLES - GUARD_END_MARGIN, GUARD_NEW_FIRST, GUARD_END_LIMIT));
+  endtask
+
+  task automatic run_rewrite_guard();
+    logic [1:0] status;
+    logic [31:0] data;
+    real sorted [$];
+    real widest;
+
+    // The case takes about 37 ticks.
+    watchdog_cycles = core_edge + 50 * TICK_CYCLES;
+    note("late guard: core reset, so that the bench follows the timer's visits from E0");
+    flush_lanes();
+    core_reset(16);
+    ring_rx.delete();
+    ring_rx_start_edge.delete();
+    void_frames();
+    ring_read_ready(REG_ID, data);
+    while (core_edge < e0_edge + 16) @(posedge clk_core);
+    flow_order_check = 1'b1;
+    ready_mode = READY_HIGH;
+
+    // the sweep's length: words of the last context answer 01, those beyond it 11
+    ring_access(1'b0, REG_CONTEXT_BASE + 16'(4 * (GUARD_CONTEXTS - 1)), 32'h0, status, data);
+    if (status != RING_DONE) fail($sformatf("context %0d is not there", GUARD_CONTEXTS - 1));
+    ring_access(1'b0, REG_CONTEXT_BASE + 16'(4 * GUARD_CONTEXTS), 32'h0, status, data);
+    if (status != RING_BAD_ADDRESS) fail($sformatf("context %0d is there", GUARD_CONTEXTS));
+    ring_write(GUARD_WORD0 + 16'd1, 32'(GUARD_TIMEOUT));
+    guard_redirects = 1;
+
+    guard_ordinary();
+    note("late guard: rewrites of word 0 with the first frame's last byte 64 to 92 cycles after byte 0");
+    for (int index = 0; index < 5; index++) begin
+      guard_spacing(GUARD_SPACING_LOW + (GUARD_SPACING_HIGH - GUARD_SPACING_LOW) * index / 4);
+    end
+
+    // Each spacing lies within a quarter cycle of its target, so the five
+    // leave no gap over three quarter cycles.
+    sorted = guard_spacings;
+    sorted.sort();
+    widest = 0.0;
+    foreach (sorted[index]) begin
+      if (index > 0 && sorted[index] - sorted[index - 1] > widest) widest = sorted[index] - sorted[index - 1];
+    end
+    if (sorted.size() < 5 || sorted[0] < real'(GUARD_SPACING_LOW) ||
+        sorted[0] > real'(GUARD_SPACING_LOW + 4) || sorted[$] > real'(GUARD_SPACING_HIGH) ||
+        sorted[$] < real'(GUARD_SPACING_HIGH - 4) || widest > 12.0) begin
+      fail($sformatf("late guard: %0d spacings from %0.1f to %0.1f cycles, widest gap %0.1f", sorted.size(),
+                     (sorted.size() > 0) ? sorted[0] : 0.0, (sorted.size() > 0) ? sorted[$] : 0.0,
+                     widest));
+    end
+    note($sformatf("late guard: %0d spacings from %0.1f to %0.1f cycles, widest gap %0.1f",
+                   sorted.size(), sorted[0], sorted[$], widest));
+    wait_egress_idle(200, 20000);
+    check_no_leak("after the late guard cases");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Test: held_admission
 
   // Frames held in a window take their pages but no release-queue entry, so
@@ -4382,6 +4822,7 @@ module crochet_rsq_tb;
       "rewrite_wait": begin
         run_ring_reset_rewrite();
         run_rewrite_wait();
+        run_rewrite_guard();
       end
       "held_admission": run_held_admission();
       default: fail($sformatf("unknown test %s", test_name));
