@@ -4397,7 +4397,7 @@ module crochet_rsq_tb;
   // Test: held_admission
 
   // Frames held in a window take their pages but no release-queue entry, so
-  // frames held behind a late one never refuse that frame. STATUS bits 22:16
+  // frames held behind a late one never refuse that frame. STATUS bits 23:16
   // count the frames admitted and not held, and a frame is admitted while
   // that count is below 32 and its pages can be reserved.
   localparam int ADMISSION_CONTEXT = 11;
@@ -4436,7 +4436,7 @@ module crochet_rsq_tb;
   task automatic read_status(output int entries, output int free_pages);
     logic [31:0] data;
     ring_read(REG_STATUS, data);
-    entries = data[22:16];
+    entries = data[23:16];
     free_pages = data[8:0];
   endtask
 
@@ -4738,12 +4738,297 @@ module crochet_rsq_tb;
     check_no_leak("after the full release path");
   endtask
 
+  // A context holds 15 single frames, and 32 frames without a sequence
+  // number fill the admission count behind a stalled egress. A write of word
+  // 0 to the context must be answered within the drain of 70 slots, the table
+  // write and the ring transfer while egress_tready stays low, and every
+  // frame must leave once egress moves again, the drained ones with the DSID
+  // they were admitted with.
+  localparam int STALL_CONTEXT = 20;
+  localparam logic [15:0] STALL_WORD0 = REG_CONTEXT_BASE + 16'(4 * STALL_CONTEXT);
+  localparam logic [19:0] STALL_DSID = 20'h3d3d0;
+  localparam int STALL_FIRST = 700;
+  localparam int STALL_HELD = 15;
+  localparam int STALL_WAITING = 32;
+  localparam int STALL_PDU = 20;
+  localparam int STALL_CYCLES = 6000;
+
+  // Core cycles from the ring edge that samples byte 0 of the write to the
+  // first byte of its answer: bytes 1 to 7, then the limit of rewrite_wait
+  function automatic real stall_answer_limit();
+    return (7.0 * ring_period_ns + rewrite_answer_limit_ns()) / core_period_ns;
+  endfunction
+
+  task automatic admission_stalled_rewrite(logic [31:0] word0);
+    string what;
+    int first;
+    int held [STALL_HELD];
+    int waiting [STALL_WAITING];
+    int id;
+    int want [$];
+    int got [$];
+    bit answered;
+    bit done;
+    longint byte0_edge;
+    longint start;
+    real byte0_ns;
+    real answer_cycles;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] entry;
+    logic [31:0] unmatched_before;
+    logic [31:0] unmatched_after;
+    logic [63:0] reply;
+
+    what = $sformatf("stalled egress, word 0 written %08h", word0);
+    note($sformatf("%s: %0d frames held and %0d frames without a sequence number waiting for egress",
+                   what, STALL_HELD, STALL_WAITING));
+    ready_mode = READY_HIGH;
+    ring_write(STALL_WORD0, {1'b1, 11'd0, STALL_DSID});
+    flow_last_sequence.delete(int'(STALL_DSID));
+    first = new_frame(0, KIND_DS, STALL_DSID, 16'(STALL_FIRST), 1'b0, 3'd6, STALL_PDU);
+    frames[first].expect_delivery = 1'b1;
+    send_frame(first, 0);
+    wait_delivered(first, 4000);
+    wait_egress_idle(100, 20000);
+    arrived.delete();
+
+    // 702 to 730 in every other slot
+    align_lanes();
+    for (int index = 0; index < STALL_HELD; index++) begin
+      held[index] = new_frame(index % LANES, KIND_DS, STALL_DSID, 16'(STALL_FIRST + 2 + 2 * index),
+                              1'b0, 3'd6, STALL_PDU);
+      frames[held[index]].expect_delivery = 1'b1;
+      send_frame(held[index], index % LANES);
+    end
+    wait_lanes_idle();
+    wait_core(100);
+    check_held(what, STALL_HELD, STALL_HELD * pages_for(STALL_PDU));
+
+    // 32 frames without a sequence number behind a stalled egress
+    ready_mode = READY_LOW;
+    align_lanes();
+    for (int index = 0; index < STALL_WAITING; index++) begin
+      waiting[index] = new_frame(index % LANES, KIND_NONE, 20'h0, 16'h0, 1'b0, 3'd0, STALL_PDU);
+      frames[waiting[index]].expect_delivery = 1'b1;
+      send_frame(waiting[index], index % LANES);
+    end
+    wait_lanes_idle();
+    wait_core(100);
+    expected = {8'd0, 8'(STALL_WAITING), 7'd0,
+                9'(IDLE_FREE_PAGES - (STALL_HELD + STALL_WAITING) * pages_for(STALL_PDU))};
+    ring_read(REG_STATUS, status);
+    if (status != expected) begin
+      fail($sformatf("%s: STATUS reads %08h before the write, expected %08h", what, status, expected));
+    end
+
+    // the write, answered while egress stays stalled
+    @(posedge clk_ring);
+    byte0_edge = ring_edge + 1;
+    ring_send(ring_frame(8'd0, 1'b1, STALL_WORD0, word0));
+    byte0_ns = ring_edge_ns(byte0_edge);
+    answered = 1'b0;
+    while (!answered && real'(core_rise_ps) / 1000.0 - byte0_ns < real'(STALL_CYCLES) * core_period_ns) begin
+      @(posedge clk_core);
+      answered = ring_rx.size() > 0;
+    end
+    if (answered) begin
+      answer_cycles = (ring_edge_ns(ring_rx_start_edge[0]) - byte0_ns) / core_period_ns;
+      reply = ring_take_reply();
+      if (reply != {8'd0, 1'b1, 5'd0, RING_DONE, STALL_WORD0, word0}) begin
+        fail($sformatf("%s: the write was answered %016h", what, reply));
+      end
+      if (answer_cycles > stall_answer_limit()) begin
+        fail($sformatf("%s: the write was answered %0.1f core cycles after its byte 0, more than %0.1f",
+                       what, answer_cycles, stall_answer_limit()));
+      end
+      note($sformatf("%s: the write was answered %0.1f core cycles after its byte 0 with egress_tready low, limit %0.1f",
+                     what, answer_cycles, stall_answer_limit()));
+
+      // the drained frames wait behind the others
+      expected[23:16] = 8'(STALL_WAITING + STALL_HELD);
+      ring_read(REG_STATUS, status);
+      if (status != expected) begin
+        fail($sformatf("%s: STATUS reads %08h after the write, expected %08h", what, status,
+                       expected));
+      end
+    end else begin
+      fail($sformatf("%s: the write was not answered in %0d core cycles with egress_tready low",
+                     what, STALL_CYCLES));
+    end
+    while (real'(core_rise_ps) / 1000.0 - byte0_ns < real'(STALL_CYCLES) * core_period_ns) begin
+      @(posedge clk_core);
+    end
+    ready_mode = READY_HIGH;
+    if (!answered) begin
+      start = core_edge;
+      while (ring_rx.size() == 0 && core_edge - start < 4000) @(posedge clk_core);
+      if (ring_rx.size() > 0) begin
+        note($sformatf("%s: the write was answered %0d core cycles after egress_tready rose", what,
+                       core_edge - start));
+        reply = ring_take_reply();
+      end else begin
+        fail($sformatf("%s: the write was not answered in 4000 core cycles after egress_tready rose",
+                       what));
+        return;
+      end
+    end
+
+    // every frame leaves, the held ones in order with their own DSID
+    foreach (held[index]) want.push_back(held[index]);
+    start = core_edge;
+    done = 1'b0;
+    while (!done && core_edge - start < 4000) begin
+      @(posedge clk_core);
+      done = 1'b1;
+      foreach (want[index]) if (frames[want[index]].delivered == 0) done = 1'b0;
+      foreach (waiting[index]) if (frames[waiting[index]].delivered == 0) done = 1'b0;
+    end
+    foreach (arrived[index]) if (frames[arrived[index]].dsid == STALL_DSID) got.push_back(arrived[index]);
+    if (got != want) begin
+      fail($sformatf("%s: DSID %05h left egress as %p, expected %p", what, STALL_DSID, got, want));
+    end
+    foreach (waiting[index]) begin
+      if (frames[waiting[index]].delivered != 1) begin
+        fail($sformatf("%s: frame %0d without a sequence number on lane %0d left egress %0d times",
+                       what, waiting[index], frames[waiting[index]].lane,
+                       frames[waiting[index]].delivered));
+      end
+    end
+
+    // the new entry decides the next frame
+    ring_read(REG_UNMATCHED, unmatched_before);
+    if (word0[31]) begin
+      id = new_frame(0, KIND_DS, word0[19:0], 16'd40, 1'b0, 3'd6, STALL_PDU);
+      frames[id].expect_delivery = 1'b1;
+    end else begin
+      id = new_frame(0, KIND_DS, STALL_DSID, 16'(STALL_FIRST + 31), 1'b0, 3'd6, STALL_PDU);
+      frames[id].deliberate_drop = 1'b1;
+    end
+    send_frame(id, 0);
+    wait_lanes_idle();
+    wait_delivered(id, 400);
+    ring_read(REG_UNMATCHED, unmatched_after);
+    ring_read(STALL_WORD0, entry);
+    // a disabled context stays fresh
+    if (frames[id].delivered != (word0[31] ? 1 : 0) ||
+        unmatched_after - unmatched_before != (word0[31] ? 0 : 1) ||
+        entry != (word0[31] ? word0 : word0 | 32'h40000000)) begin
+      fail($sformatf("%s: a frame of DSID %05h left egress %0d times with %0d unmatched drops, and word 0 reads %08h",
+                     what, frames[id].dsid, frames[id].delivered, unmatched_after - unmatched_before,
+                     entry));
+    end
+    wait_egress_idle(100, 20000);
+    check_no_leak(what);
+  endtask
+
+  // Five flows release 155 frames at once into a stalled egress, so that
+  // STATUS bits 23:16 must count past 127.
+  localparam int WIDE_FLOWS = 5;
+  localparam int WIDE_FLOW_HELD = 30;
+  localparam int WIDE_CONTEXT = 21;
+  localparam logic [19:0] WIDE_DSID = 20'h0b100;
+  localparam int WIDE_FIRST = 3000;
+
+  task automatic admission_wide_count();
+    int first [WIDE_FLOWS];
+    int missing [WIDE_FLOWS];
+    int held [WIDE_FLOWS][$];
+    int want [$];
+    int got [$];
+    int lane;
+    int entries;
+    int free_pages;
+    int admission_before;
+    int admission_after;
+    int expected_entries;
+    bit admitted;
+
+    note("wide count: five flows release 155 frames at once with egress stalled");
+    ready_mode = READY_HIGH;
+    for (int flow = 0; flow < WIDE_FLOWS; flow++) begin
+      program_context(WIDE_CONTEXT + flow, WIDE_DSID + 20'(flow), 100);
+      flow_last_sequence.delete(int'(WIDE_DSID + 20'(flow)));
+      first[flow] = new_frame(flow, KIND_DS, WIDE_DSID + 20'(flow), 16'(WIDE_FIRST), 1'b0, 3'd1, 20);
+      frames[first[flow]].expect_delivery = 1'b1;
+      send_frame(first[flow], flow);
+    end
+    foreach (first[flow]) wait_delivered(first[flow], 4000);
+    wait_egress_idle(100, 20000);
+    lane_counter_sum(LANE_ADMISSION, admission_before);
+    arrived.delete();
+
+    // 150 frames held behind 3001 of each flow
+    align_lanes();
+    lane = 0;
+    for (int index = 0; index < WIDE_FLOW_HELD; index++) begin
+      for (int flow = 0; flow < WIDE_FLOWS; flow++) begin
+        held[flow].push_back(new_frame(lane, KIND_DS, WIDE_DSID + 20'(flow), 16'(WIDE_FIRST + 2 + index),
+                                       1'b0, 3'd1, 20));
+        frames[held[flow][index]].expect_delivery = 1'b1;
+        send_frame(held[flow][index], lane);
+        lane = (lane + 1) % LANES;
+      end
+    end
+    wait_lanes_idle();
+    wait_core(100);
+    check_held("wide count", WIDE_FLOWS * WIDE_FLOW_HELD, WIDE_FLOWS * WIDE_FLOW_HELD * pages_for(20));
+
+    // the missing frames with egress stalled
+    ready_mode = READY_LOW;
+    align_lanes();
+    for (int flow = 0; flow < WIDE_FLOWS; flow++) begin
+      missing[flow] = new_frame(flow, KIND_DS, WIDE_DSID + 20'(flow), 16'(WIDE_FIRST + 1), 1'b0, 3'd1, 20);
+      frames[missing[flow]].expect_delivery = 1'b1;
+      send_frame(missing[flow], flow);
+    end
+    wait_lanes_idle();
+    wait_core(1000);
+    expected_entries = WIDE_FLOWS * (WIDE_FLOW_HELD + 1);
+    read_status(entries, free_pages);
+    if (entries != expected_entries || free_pages != IDLE_FREE_PAGES - expected_entries * pages_for(20)) begin
+      fail($sformatf("wide count: STATUS shows %0d frames outside the windows and %0d free pages, expected %0d and %0d",
+                     entries, free_pages, expected_entries, IDLE_FREE_PAGES - expected_entries * pages_for(20)));
+    end else begin
+      note($sformatf("wide count: STATUS shows %0d frames outside the windows and %0d free pages with egress stalled",
+                     entries, free_pages));
+    end
+    admission_probe(entries, free_pages, admitted);
+
+    // every frame leaves, each flow in order
+    ready_mode = READY_HIGH;
+    wait_egress_idle(200, 20000);
+    for (int flow = 0; flow < WIDE_FLOWS; flow++) begin
+      want.delete();
+      got.delete();
+      want.push_back(missing[flow]);
+      foreach (held[flow][index]) want.push_back(held[flow][index]);
+      foreach (arrived[index]) begin
+        if (frames[arrived[index]].dsid == WIDE_DSID + 20'(flow)) got.push_back(arrived[index]);
+      end
+      if (got != want) begin
+        fail($sformatf("wide count: DSID %05h left egress as %p, expected %p", WIDE_DSID + 20'(flow),
+                       got, want));
+      end
+    end
+    lane_counter_sum(LANE_ADMISSION, admission_after);
+    if (((admission_after - admission_before) & 16'hffff) != (admitted ? 0 : 1)) begin
+      fail($sformatf("wide count: %0d admission drops counted, %0d expected",
+                     (admission_after - admission_before) & 16'hffff, admitted ? 0 : 1));
+    end
+    check_delivery_accounting("wide count");
+    check_no_leak("after the wide count");
+  endtask
+
   task automatic run_held_admission();
     flow_order_check = 1'b1;
     admission_late_frame(32'h00000010);
     admission_late_frame(32'h80000010);
     ring_write(REG_CONTROL, 32'(CONTROL_RESET_LOW_WATER));
     admission_full_release();
+    admission_stalled_rewrite(32'h0003d3d0);
+    admission_stalled_rewrite(32'h8003d3d5);
+    admission_wide_count();
   endtask
 
   // ---------------------------------------------------------------------
