@@ -4933,9 +4933,10 @@ module crochet_rsq_tb;
   task automatic admission_wide_count();
     int first [WIDE_FLOWS];
     int missing [WIDE_FLOWS];
-    int held [WIDE_FLOWS][$];
+    int held [WIDE_FLOWS * WIDE_FLOW_HELD];
     int want [$];
     int got [$];
+    int id;
     int lane;
     int entries;
     int free_pages;
@@ -4943,6 +4944,7 @@ module crochet_rsq_tb;
     int admission_after;
     int expected_entries;
     bit admitted;
+    logic [31:0] counters;
 
     note("wide count: five flows release 155 frames at once with egress stalled");
     ready_mode = READY_HIGH;
@@ -4958,15 +4960,15 @@ module crochet_rsq_tb;
     lane_counter_sum(LANE_ADMISSION, admission_before);
     arrived.delete();
 
-    // 150 frames held behind 3001 of each flow
+    // 150 frames held behind 3001 of each flow, flow f's frame k at f * 30 + k
     align_lanes();
     lane = 0;
     for (int index = 0; index < WIDE_FLOW_HELD; index++) begin
       for (int flow = 0; flow < WIDE_FLOWS; flow++) begin
-        held[flow].push_back(new_frame(lane, KIND_DS, WIDE_DSID + 20'(flow), 16'(WIDE_FIRST + 2 + index),
-                                       1'b0, 3'd1, 20));
-        frames[held[flow][index]].expect_delivery = 1'b1;
-        send_frame(held[flow][index], lane);
+        id = new_frame(lane, KIND_DS, WIDE_DSID + 20'(flow), 16'(WIDE_FIRST + 2 + index), 1'b0, 3'd1, 20);
+        frames[id].expect_delivery = 1'b1;
+        send_frame(id, lane);
+        held[flow * WIDE_FLOW_HELD + index] = id;
         lane = (lane + 1) % LANES;
       end
     end
@@ -5002,13 +5004,18 @@ module crochet_rsq_tb;
       want.delete();
       got.delete();
       want.push_back(missing[flow]);
-      foreach (held[flow][index]) want.push_back(held[flow][index]);
+      for (int index = 0; index < WIDE_FLOW_HELD; index++) want.push_back(held[flow * WIDE_FLOW_HELD + index]);
       foreach (arrived[index]) begin
         if (frames[arrived[index]].dsid == WIDE_DSID + 20'(flow)) got.push_back(arrived[index]);
       end
       if (got != want) begin
         fail($sformatf("wide count: DSID %05h left egress as %p, expected %p", WIDE_DSID + 20'(flow),
                        got, want));
+      end
+      ring_read(REG_CONTEXT_BASE + 16'(4 * (WIDE_CONTEXT + flow) + 3), counters);
+      if (counters != 32'(WIDE_FLOW_HELD + 2)) begin
+        fail($sformatf("wide count: word 3 of DSID %05h reads %08h, expected %0d frames accepted and no drop",
+                       WIDE_DSID + 20'(flow), counters, WIDE_FLOW_HELD + 2));
       end
     end
     lane_counter_sum(LANE_ADMISSION, admission_after);
