@@ -39,6 +39,16 @@ fails = "bench:run/test=rewrite_wait"
 patch = "signoff/faults/held_frames_take_entries.patch"
 fails = "bench:run/test=held_admission"
 
+# the skew timer continuing the old flow's guard age after a write of word 0
+[[fault]]
+patch = "signoff/faults/guard_age_kept.patch"
+fails = "bench:run/test=rewrite_wait"
+
+# egress's release queue back to 32 entries, so that a drain waits for egress
+[[fault]]
+patch = "signoff/faults/release_queue_short.patch"
+fails = "bench:run/test=held_admission"
+
 # modes
 [[mode]]
 name = "func"
