@@ -2515,9 +2515,9 @@ it only waits. You choose a run with ``+test=NAME`` and a seed with
        a late drop of the context, and no page may leak. Last, one frame starts
        on each lane within five quarter cycles, so that the held head-page link
        writes of the seven short ones fall in the turns of word 7 of lane 0's
-       head page, and each frame must leave egress unchanged. Release 1.8's
-       writer left that word waiting 27 half cycles, and its word FIFO entry
-       was written again.
+       head page, and each frame must leave egress unchanged. A writer that
+       moves its pointer past a refused lane leaves that word waiting 27 half
+       cycles, and its word FIFO entry is written again.
    * - ``counter_limits``
      - Three contexts each take one of the counts that stop (skips, late
        drops, duplicate drops) through 254 and 255 and stay at 255, while
@@ -2823,13 +2823,17 @@ only ``scan_ring`` catches and which the sign-off runs do not include.
 The testbench was not run here on the four-state simulator, on a netlist or
 from a random start state, and ``make model-faults`` was not run.
 
-On the RTL and testbench of Release 1.8 (commit 8a9886c), sign-off's bench
-check ran the twelve runs that the testbench section lists, all of
-which passed in 35.4 s of simulation, and caught the same 28 of 30 and 17 of
-20 mutants. ``make model`` on the models of commit b7306d5 gave
-``rsq_frames`` 1,325,566 states in 72 s and ``rsq_slots`` 3,930,250 states in
-71 s, and ``make model-faults`` failed the model on each of its twelve
-rules.
+On the RTL and testbench of Release 1.9 (commit c5d87c6), sign-off's bench
+check ran the twelve runs that the testbench section lists, all of which
+passed in 57.7 s of simulation, above the 40 s beyond which sign-off warns
+that its netlist runs and mutants slow down. The cases added to
+``rewrite_wait``, ``held_admission`` and ``flush_line_rate`` take most of the
+increase, and ``rewrite_wait`` alone took 16.9 s of processor time. The check
+caught the same 28 of 30 and 17 of 20 mutants, and its fault check saw each of
+the nine sign-off faults fail its run. ``make model`` on the models of commit
+b6e8a0b gave ``rsq_frames`` 1,385,276 states in 81 s and ``rsq_slots``
+3,930,250 states in 76 s, and ``make model-faults`` failed the model on each
+of its twelve rules.
 
 For Release 1.2, sign-off on a clean clone of 5f04d02 ran the twelve runs of
 the testbench, ``counter_limits`` included, and every run passed on the RTL,

@@ -44,3 +44,8 @@ release_1_5,d4ff9d6,50,clock ECO on the routed layout (release clone),1.359,0.00
 release_1_6,78e2874,50,metal-only ECO on Release 1.5's routed layout (release clone),1.359,0.000,3.513,2.713,13.948,0.096,1,0,274582,3070013,0.4596,release_1_6.rst
 release_1_7,70290d0,50,clock ECO on the routed layout at 8.990 ns (release clone),0.237,0.000,4.510,4.194,14.649,0.078,0,0,270006,2996526,0.4620,release_1_7.rst
 release_1_8,8c0ea5a,50,clock ECO on the routed layout at 8.990 ns (release clone),0.599,0.000,3.569,4.311,14.822,0.079,0,0,269273,2996526,0.504,release_1_8.rst
+trial_1_9_scan_trunk,0d29bb5,50,clock ECO on the routed layout at 8.990 ns (working build),-0.015,-0.015,3.701,4.480,14.948,0.092,0,0,not kept,not kept,not kept,release_1_9.rst
+trial_1_9_trunk_buffer,0d29bb5,50,clock ECO on the routed layout at 8.990 ns (working build; flow/cts.tcl of 3f10830),-0.073,-0.101,3.885,4.490,14.953,0.092,0,0,not kept,not kept,not kept,release_1_9.rst
+trial_1_9_entry_gates,3f10830,50,clock ECO on the routed layout at 8.990 ns (working build),0.319,0.000,3.237,4.462,14.678,0.093,0,0,not kept,not kept,not kept,release_1_9.rst
+trial_1_9_groups_of_eight,b107a35,50,clock ECO on the routed layout at 8.990 ns (release clone),0.562,0.000,2.444,4.474,15.277,0.098,0,0,not kept,not kept,not kept,release_1_9.rst
+release_1_9,002ea05,50,clock ECO on the routed layout at 8.990 ns (release clone),0.323,0.000,4.026,4.575,14.520,0.068,0,0,273200,2996526,0.511,release_1_9.rst
