@@ -96,3 +96,149 @@ flow to GDS, and sign-off's timing and power checks judged it
      - Nothing: every slack, slew and clock check passed, and the workload
        drew 69.727 mW at 85.77 MHz
      - Released
+
+Release run
+-----------
+
+A clean clone of 002ea05, placed so that the locked files are found, with
+``build`` linked to an empty folder, ran the flow to GDS in the thread
+counts of ``make signoff`` (``final.def`` SHA-256 5b21c1ef...). The clone was
+then brought to c5d87c6 (the testbench cases, the sign-off faults, the lists
+that the own checks read and the spare list of this layout), which changes
+no input of the flow, and ran::
+
+    make signoff SIGNOFF_ARGS=--record
+    make views
+
+``make signoff`` took 110 minutes with the flow's stages already built,
+alongside trial runs. Both sign-offs passed::
+
+    SIGNOFF PASS crochet_rsq: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS crochet_rsq_eurodocsis: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Sign-off's fault check saw each of the nine faults fail its run, the three
+new ones among them: ``guard_age_kept`` (``rewrite_wait``: "word 1 reads
+02030003 one sweep" after the write), ``release_queue_short``
+(``held_admission``: "stalled egress, word 0 written 0003d3d0: the write was
+not answered") and ``writer_passes_refused_lane`` (``flush_line_rate``: the
+writer's assertion on the 16 half cycles). The run ended::
+
+    failed: clock_report_corners
+
+The clock report at ss on sign-off's extraction reads the core tree's
+insertion delay at 3.604 ns against the 3.5 ns limit::
+
+    core      10594    3.023    3.285    3.604  latest u_egress.u_queue.g_group\[37\].g_entry\[1\].value\[6\]$_DFFE_PP_/CLK
+    FAIL core insertion delay at most 3.5 ns: 3.604
+
+The latest core registers are the release queue's, about 2.9 mm from the core
+mux at the north of the block, and each of them has one clock cell more than
+the other core registers: synthesis infers a clock gate for each entry's
+enable behind the gate of its group of four. The flow's own extraction read
+the same tree at 3.404 ns, so the clock balance did not see the miss. Every
+other own check passed: the spare list, the clock gating check (34 groups),
+the chain list (15,070 flops), scan shift and four-state reset on every
+netlist, the unknown flops (9,479, as listed), both crossing tables, the
+floorplan, the supply feeds, the gate enable slack at every corner, the SRAM
+input slew, and the spare reach (18,302 registers and clock gates within
+reach, 63 in listed classes) with its failing cases.
+
+After the release run, a trial clone of e1282ed with the release queue's
+registers kept out of inferred clock gating (``set_clock_gating -except
+{u_egress.u_queue.*}`` in the synthesis script, not committed) ran the flow
+to GDS, sign-off's timing at 85.77 MHz and the clock report. Every slack
+passed (setup +2.469 ns, hold +0.056 ns), and the clock report at ss met
+every limit: core insertion 3.466 ns, half 3.705, quarter 3.780 ns, skews
+0.534, 0.420, 0.506 and 0.034 ns. Its power, its timing at 111.232 MHz and
+the rest of sign-off were not run, so that change is not in this release.
+
+CI (``.ci/run`` with an empty home folder) on a clean clone of c5d87c6
+failed at its equivalence step: the job against the RTL ended undecided at
+its 600 s budget, because of the release queue's read past entry 247 in the
+reference (``tools/README.rst``). With the reference's x taken as don't
+care the job proves the same netlist in about 30 s, and every other step of
+that CI run passed.
+
+Figures against Release 1.8
+---------------------------
+
+Timing is sign-off's, with 3% uncertainty and 5% OCV. The clock figures are
+the clock report's at ss on sign-off's extraction without the derate. SRAM
+figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.8
+     - Release 1.9
+   * - Setup, func at 11.659 ns, ss / tt / ff
+     - +2.765 / +3.859 / +4.362 ns
+     - +2.347 / +3.627 / +4.203 ns
+   * - Setup, func at 8.990 ns, ss / tt / ff
+     - +0.492 / +1.529 / +1.854 ns
+     - +0.310 / +1.523 / +1.809 ns
+   * - Hold, func, ss / tt / ff
+     - +0.453 / +0.192 / +0.091 ns
+     - +0.393 / +0.148 / +0.063 ns
+   * - Setup at ss and hold at ff, shift
+     - +22.459, +0.045 ns
+     - +23.079, +0.069 ns
+   * - Crossing table at 11.659 ns, setup at ss / hold at ff
+     - +3.602 / +0.128 ns
+     - +3.953 / +0.138 ns
+   * - Crossing table at 8.990 ns, setup at ss / hold at ff
+     - +1.013 / +0.128 ns
+     - +1.364 / +0.138 ns
+   * - Core insertion delay (limit 3.5 ns)
+     - 3.458 ns
+     - 3.604 ns
+   * - Half, quarter insertion delay (limit 4.0 ns)
+     - 3.687, 3.804 ns
+     - 3.553, 3.766 ns
+   * - Skew, core / half / quarter / ring (limit 0.6 ns)
+     - 0.499 / 0.317 / 0.447 / 0.112 ns
+     - 0.581 / 0.250 / 0.423 / 0.057 ns
+   * - Worst crossing register pair (limit 0.6 ns)
+     - 0.471 ns (0.494 ns with the late derate)
+     - 0.461 ns (0.484 ns with the late derate)
+   * - Power at 11.659 ns (goal 72.0 mW)
+     - 70.42 mW
+     - 69.73 mW
+   * - Power at 8.990 ns (goal 85.0 mW)
+     - 82.58 mW
+     - 81.67 mW
+   * - Static IR drop at 11.659 ns, VPWR / VGND
+     - 0.47% / 0.66%
+     - 0.47% / 0.57%
+   * - Static IR drop at 8.990 ns, VPWR / VGND
+     - 0.56% / 0.80%
+     - 0.55% / 0.69%
+   * - Cells, synthesized
+     - 40,620
+     - 43,668
+   * - Spare cells, gates and ties / flops
+     - 1,125 / 58
+     - 1,155 / 57
+   * - Registers out of a spare's reach
+     - 1
+     - 0
+   * - Coverage, lines / branches
+     - 98.26 / 96.92%
+     - 98.29 / 96.90%
+   * - Mutants, all / control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - Testbench runs in sign-off's bench check
+     - 35.4 s
+     - 57.7 s
+   * - Latency, ingress, egress
+     - 20 cycles, 2000, 1000
+     - 20 cycles, 2000, 1000
+   * - DRC, LVS, antenna
+     - 0, clean, 0
+     - 0, clean, 0
+
+The mutant survivors are the five of Release 1.8. ``runs/signoff.csv``
+holds the recorded figures of both configurations.
