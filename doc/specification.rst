@@ -2505,6 +2505,18 @@ it only waits. You choose a run with ``+test=NAME`` and a seed with
        and a frame without a sequence number and a frame of another context
        must leave egress after each spacing. A write that is not answered fails
        its spacing, and a core reset clears the block for the next one.
+       Last, a core reset lets the bench follow the timer's visits, and the
+       late guard is checked with a timeout of three ticks. A first frame's
+       guard must drop a frame of the other count 400 cycles before the
+       timeout ends, and it must have ended a tick and three sweeps after the
+       timeout. Five writes of word 0 then come while the old flow's guard
+       stands at age 3, just before a visit of the context, with the new
+       flow's first frame 64 to 92 core cycles after byte 0 of the write and
+       so before the next visit. Word 1 must read no age after the write and
+       the new guard at age 0 a sweep later, frames of the old count 1.5
+       ticks after the first frame and 400 cycles before the timeout must be
+       dropped as late, the flow's own frames must leave egress, and the
+       guard must end as above.
    * - ``flush_line_rate``
      - A context that holds 16 single frames in every other slot of its window
        is flushed by a frame beyond the window, and then one that holds 31
@@ -2536,6 +2548,17 @@ it only waits. You choose a run with ``+test=NAME`` and a seed with
        a time. A frame sent while 32 or more entries are in use must be
        dropped at admission, and one sent below 32 must be admitted. Every
        frame must leave once and in order, and the entries must return to 0.
+       Then a context holds 15 single frames while 32 frames without a
+       sequence number fill the admission count behind a stalled egress
+       (STATUS reads 0x002000C9). A write of word 0 that disables the
+       context, and then one that changes its DSID, must each be answered
+       with ``egress_tready`` still low, within the drain of 70 slots, two
+       slots for the table write and the ring transfer. From byte 0 of the
+       write that is 349 core cycles at 85.77 MHz and 362 at 111.232 MHz.
+       When egress moves again after 6,000 cycles, the drained frames must
+       leave in order with the DSID they were admitted with. Last, five flows
+       release 155 frames at once into a stalled egress, and STATUS bits
+       23:16 must read 155.
 
 The runs print these figures:
 
