@@ -4,14 +4,14 @@ Crochet-RSQ hand-off views
 Crochet-RSQ is delivered as one flat hard block, ``crochet_rsq``. These views
 are written by ``make views`` from the routed layout of the release, with
 the extraction of its sign-off, and the same target checks them against that
-layout before you receive them. Release 1.8, the release to integrate,
+layout before you receive them. Release 1.9, the release to integrate,
 carries revision 3 of the block (identification 0x52535133, "RSQ3") in its
 sources, built from synthesis with the outline, pins and pin order of Release
 1.1. One layout serves the DOCSIS and the EuroDOCSIS part, and its views serve
-both. Release 1.7 also carries revision 3 in its sources, Release 1.6 made
-revision 3 in metal on Release 1.5's layout, Release 1.5 carries revision 2
-(0x52535132, "RSQ2"), and Releases 1.2 and 1.3 carry revision 1 (Crochet-RSQ
-interface, Revisions).
+both. Releases 1.7 and 1.8 also carry revision 3 in their sources, Release
+1.6 made revision 3 in metal on Release 1.5's layout, Release 1.5 carries
+revision 2 (0x52535132, "RSQ2"), and Releases 1.2 and 1.3 carry revision 1
+(Crochet-RSQ interface, Revisions).
 
 Files
 -----
@@ -36,9 +36,9 @@ model was written in a timing session that had only its own corner and its
 own extraction loaded.
 
 From Release 1.2 on, the netlists and the layout include the block's spare
-cells (Crochet-RSQ integration, Spare cells). Release 1.8 has 1,125 spare
-gates and tie cells in 75 groups and 58 spare flops (36 core, 8 half,
-10 quarter and 4 ring), and uses none of them. Their inputs are tied low and
+cells (Crochet-RSQ integration, Spare cells). Release 1.9 has 1,155 spare
+gates and tie cells in 77 groups and 57 spare flops (38 core, 7 half,
+8 quarter and 4 ring), and uses none of them. Their inputs are tied low and
 their outputs are left unloaded on purpose.
 
 Abstract
@@ -94,12 +94,12 @@ afterwards. Every cell and wire on those paths carries the same design-wide
 derate. The check of ``make views`` times the ss model in a wrapper with
 propagated clocks and compares every port's setup, hold and clock-to-output
 with the routed netlist's own paths at ss, and allows 50 ps. In the release run
-of Release 1.8 (``runs/release_1_8.rst``) it passed 17 of 18 items. Every one
-of the 780 port figures but one lay within 10.8 ps, the widest being the late
-clock-to-output of ``scan_out``. The exception is the hold of a rising
-``egress_tready``, for which the ss model asks 2.205 ns where the routed
-netlist needs 2.132 ns. The model is 73 ps pessimistic there, so timing with
-it is on the safe side.
+of Release 1.9 (``runs/release_1_9.rst``) it passed 18 of 18 items. Every one
+of the 780 port figures but one lay within 10.7 ps, the widest being the late
+clock-to-output of ``scan_out``. The exception is the hold of
+``egress_tready``, for which the ss model asks 2.363 ns where the routed
+netlist needs 2.323 ns. The model is 40 ps pessimistic there, within the
+allowance and on the safe side.
 
 Lane pins and the clock phase
 -----------------------------

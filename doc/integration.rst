@@ -2,20 +2,20 @@ Crochet-RSQ integration
 =======================
 
 Crochet-RSQ is the downstream bonding resequencer of the cable modem SoC. It is
-one flat sky130 hard block, ``crochet_rsq``, with 40,620 cells from synthesis
+one flat sky130 hard block, ``crochet_rsq``, with 43,668 cells from synthesis
 and eight SRAMs. It takes the demodulator's eight lanes on its west edge and
 streams frames to the packet DMA from its east edge, and the demodulator's PLL
 sits in its south-west corner.
 
-Take Release 1.8, which serves the SoC's DOCSIS and EuroDOCSIS parts with one
+Take Release 1.9, which serves the SoC's DOCSIS and EuroDOCSIS parts with one
 layout. It carries revision 3 (Crochet-RSQ interface, Revisions) in its
 sources, and its layout is built again from synthesis with the outline, pins
 and pin order of Release 1.1, which sign-off's frozen check holds. The outline,
 keep-out and pin positions are therefore still those of Release 1.0. Sign-off
 times the layout at both core clocks, 85.77 MHz and 111.232 MHz, each with its
 own functional constraints (see `Two parts, one layout`_). The measured
-figures in this guide come from the release run of Release 1.8
-(``runs/release_1_8.rst``): its sign-off at both clocks, and the project's
+figures in this guide come from the release run of Release 1.9
+(``runs/release_1_9.rst``): its sign-off at both clocks, and the project's
 clock report, ``make sram_slew`` and the view check of ``make views`` on the
 same layout with that sign-off's extraction. Every figure that rests on the
 SRAMs' Liberty is an estimate (see `SRAM timing`_).
@@ -110,10 +110,10 @@ measured at 111.232 MHz:
 ===========  ==========  ====  =================  =========================================
 Part         Power       Rail  Worst static drop  Place (um)
 ===========  ==========  ====  =================  =========================================
-DOCSIS       70.42 mW    VPWR  7.51 mV (0.47%)    ``clock_core_root19`` at (511.06, 209.44)
-DOCSIS       70.42 mW    VGND  10.5 mV (0.66%)    ``clock_core_root19`` at (511.06, 206.72)
-EuroDOCSIS   82.58 mW    VPWR  8.9 mV (0.56%)     ``clock_core_root19`` at (511.06, 209.44)
-EuroDOCSIS   82.58 mW    VGND  12.9 mV (0.80%)    ``clock_core_root19`` at (511.06, 206.72)
+DOCSIS       69.73 mW    VPWR  7.45 mV (0.47%)    ``clock_core_root18`` at (511.06, 187.68)
+DOCSIS       69.73 mW    VGND  9.1 mV (0.57%)     ``clock_core_root18`` at (511.06, 184.96)
+EuroDOCSIS   81.67 mW    VPWR  8.83 mV (0.55%)    ``clock_core_root18`` at (511.06, 187.68)
+EuroDOCSIS   81.67 mW    VGND  11.0 mV (0.69%)    ``clock_core_root18`` at (511.06, 184.96)
 ===========  ==========  ====  =================  =========================================
 
 Every worst point lies east of the keep-out and below its top, where the
@@ -165,33 +165,36 @@ and between launch and capture on the crossings among the three related clocks
 behind a clock gate of its own at the pin, which clocks the port only in the
 cycles in which its chip select is asserted. At ss the report gives, in ns:
 
-===============  ============  =====  ========  =====  ======  =====
-Clock            From          Sinks  Earliest  Mean   Latest  Limit
-===============  ============  =====  ========  =====  ======  =====
-``clk_core``     ``clk_core``  9,627  2.959     3.218  3.458   3.5
-``clk_half``     ``clk_core``  1,105  3.370     3.493  3.687   4.0
-``clk_quarter``  ``clk_core``  3,268  3.356     3.562  3.804   4.0
-``clk_ring``     ``clk_ring``     99  2.220     2.257  2.332   none
-===============  ============  =====  ========  =====  ======  =====
+===============  ============  ======  ========  =====  ======  =====
+Clock            From           Sinks  Earliest  Mean   Latest  Limit
+===============  ============  ======  ========  =====  ======  =====
+``clk_core``     ``clk_core``  10,594  3.023     3.285  3.604   3.5
+``clk_half``     ``clk_core``   1,125  3.303     3.415  3.553   4.0
+``clk_quarter``  ``clk_core``   3,266  3.343     3.550  3.766   4.0
+``clk_ring``     ``clk_ring``      99  1.931     1.936  1.988   none
+===============  ============  ======  ========  =====  ======  =====
 
-The core, half and quarter trees meet their limits. The skew within each
-domain is 0.499 ns (core), 0.317 ns (half) and 0.447 ns (quarter), and
-0.112 ns in the ring tree, which is held to the skew limit alone. The worst
-crossing register pair (``g_lane[7].u_lane.reserve_pages[3]`` to
-``u_page_manager.request_pages[7][3]``, ``clk_quarter`` to ``clk_core``) has
-0.471 ns of skew, within its limit. Sign-off's own clock check, which holds
-the port registers within 0.5 ns of their mean arrival, passed at both
-clocks.
+The half and quarter trees meet their limits, but the core tree misses its
+limit by 104 ps. Its latest sinks are registers of the egress release queue
+near the north edge of the block. The miss stands open in Release 1.9, and the
+clock report of its release run failed on it. The skew within each domain is
+0.581 ns (core), 0.250 ns (half) and 0.423 ns (quarter), and 0.057 ns in the
+ring tree, which is held to the skew limit alone. The worst crossing register
+pair (``u_page_manager.reserve_granted[6]`` to
+``g_lane[6].u_lane.u_info_fifo.g_entry[1].good``, ``clk_core`` to
+``clk_quarter``) has 0.461 ns of skew, with the capture clock arriving later,
+within its limit. Sign-off's own clock check, which holds the port registers
+within 0.5 ns of their mean arrival, passed at both clocks.
 
 At tt and ff the same sinks read, in ns (earliest / mean / latest):
 
 ===============  =====================  =====================
 Clock            tt                     ff
 ===============  =====================  =====================
-``clk_core``     1.659 / 1.809 / 1.959  1.116 / 1.212 / 1.316
-``clk_half``     1.813 / 1.883 / 2.003  1.195 / 1.247 / 1.324
-``clk_quarter``  1.803 / 1.925 / 2.057  1.194 / 1.276 / 1.366
-``clk_ring``     1.209 / 1.229 / 1.286  0.799 / 0.814 / 0.849
+``clk_core``     1.693 / 1.841 / 2.001  1.134 / 1.231 / 1.329
+``clk_half``     1.766 / 1.839 / 1.922  1.167 / 1.218 / 1.276
+``clk_quarter``  1.795 / 1.918 / 2.040  1.187 / 1.272 / 1.360
+``clk_ring``     1.055 / 1.058 / 1.084  0.702 / 0.705 / 0.720
 ===============  =====================  =====================
 
 Two parts, one layout
@@ -280,11 +283,11 @@ the four functional clocks and in shift for ``clk_scan``, in ns:
 ===============  =====  =====  =====
 Clock            ss     tt     ff
 ===============  =====  =====  =====
-``clk_core``     3.215  1.808  1.211
-``clk_half``     3.490  1.882  1.247
-``clk_quarter``  3.559  1.923  1.276
-``clk_ring``     2.255  1.229  0.814
-``clk_scan``     5.145  2.839  1.864
+``clk_core``     3.283  1.840  1.231
+``clk_half``     3.412  1.839  1.218
+``clk_quarter``  3.547  1.916  1.272
+``clk_ring``     1.935  1.059  0.707
+``clk_scan``     4.763  2.685  1.774
 ===============  =====  =====  =====
 
 The arrivals move whenever the layout is rebuilt. The budgets are delays of your logic
@@ -359,23 +362,23 @@ layout's chain list:
 =====  ========  =====
 Chain  Domain    Flops
 =====  ========  =====
-0      core      2,404
-1      core      2,404
-2      core      2,404
-3      core      2,405
-4      half      1,101
-5      quarter   1,634
-6      quarter   1,634
+0      core      2,646
+1      core      2,646
+2      core      2,646
+3      core      2,646
+4      half      1,121
+5      quarter   1,633
+6      quarter   1,633
 7      ring      99
 =====  ========  =====
 
-The 14,085 scan flops include the 58 spare flops (see `Spare cells`_). Their
+The 15,070 scan flops include the 57 spare flops (see `Spare cells`_). Their
 D pins are tied low, so they always capture 0.
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and clock ``clk_scan`` at up
 to 20 MHz. ``scan_mode`` selects ``clk_scan`` at the root of every tree, the
 dividers included, and holds the ring reset synchronizer inactive. ``scan_en``
-also opens every clock gate. A full load takes 2,405 shift cycles, the length
+also opens every clock gate. A full load takes 2,646 shift cycles, the length
 of the longest chain. Tie both low in functional mode. Only shift is timed at
 sign-off. A capture with ``scan_en`` low has no signed-off timing.
 
@@ -388,7 +391,7 @@ and ff rest on typical SRAM data. The SRAM tables end at an input slew of
 40 ps and are flat over it, so the timer reads the 40 ps figures at any
 slower edge. The block holds every SRAM input to 0.5 ns, the views' own
 default limit, which ``make sram_slew`` checks at ss on the routed layout. On
-this layout it measured 0.356 ns at most (``addr0`` of ``g_bank[1]``). The
+this layout it measured 0.335 ns at most (``addr0`` of ``u_link_memory``). The
 clock pins are held to 0.35 ns by the clock report (specification, SRAM clock
 gates), which measured 0.117 ns at most (``clk0`` of ``u_link_memory``). The
 specification (Memories, SRAM timing) lists the figures that rest on the
@@ -424,13 +427,13 @@ Routed database         Analysis or an ECO of the block in the layout tool
 ``make views`` checks them against the layout before you receive them, and
 the hand-off notes (``NOTES.rst`` beside the views) give every file name.
 The check compares every port figure of the ss model with the routed
-netlist's own paths and allows 50 ps. On this layout it passed 17 of 18
-items. Every one of the 780 port figures but one lay within 10.8 ps, the
+netlist's own paths and allows 50 ps. On this layout it passed 18 of 18
+items. Every one of the 780 port figures but one lay within 10.7 ps, the
 widest being the late clock-to-output of ``scan_out``. The exception is the
-hold of a rising ``egress_tready``, for which the model asks 2.205 ns where
-the routed netlist needs 2.132 ns. The model is 73 ps pessimistic there, so
-timing with it is on the safe side. One set of models serves both parts,
-because the port arcs do not depend on the core period.
+hold of ``egress_tready``, for which the model asks 2.363 ns where the routed
+netlist needs 2.323 ns. The model is 40 ps pessimistic there, within the
+allowance and on the safe side. One set of models serves both parts, because
+the port arcs do not depend on the core period.
 
 The Liberty models hold only with the rule of `Byte clock phase`_. They
 check the lane pins on every core edge, so you must give those pins a
@@ -458,20 +461,18 @@ names. Merge it with the same kit as the rest of the chip.
 Spare cells
 -----------
 
-The block contains spare cells for a later change in metal alone: 1,125 gates
-and tie cells in 75 groups, and 58 scan flops (36 on the core clock, 8 on the
-half, 10 on the quarter and 4 on the ring clock). They are placed by their
-reach to the registers, and the reach check covers 17,017 registers and clock
-gates, 76 of them in the channel classes that the specification excuses from
-the group reach. One register, ``u_page_manager.reserve_granted[7]``, stands
-455.2 um from the nearest core spare flop, beyond the 450 um reach. The spares
-stand inside the outline, clear of the keep-out, and add no pin. Release 1.8
-carries revision 3 in its sources, so no spare cell serves the function.
-Their power is included in the IR figures, and the flops are counted in the
-clock and scan figures above. The specification (Spare cells) describes them,
-and ``doc/spare_cells.txt`` lists every spare cell with its clock and place.
-A change that uses them keeps the outline and pins, so your floorplan and
-connections to the block stay valid.
+The block contains spare cells for a later change in metal alone: 1,155 gates
+and tie cells in 77 groups, and 57 scan flops (38 on the core clock, 7 on the
+half, 8 on the quarter and 4 on the ring clock). They are placed by their
+reach to the registers, and the reach check passed for 18,365 registers and
+clock gates, 63 of them in the channel classes that the specification excuses
+from the group reach. The spares stand inside the outline, clear of the
+keep-out, and add no pin. Release 1.9 carries revision 3 in its sources, so no
+spare cell serves the function. Their power is included in the IR figures, and
+the flops are counted in the clock and scan figures above. The specification
+(Spare cells) describes them, and ``doc/spare_cells.txt`` lists every spare
+cell with its clock and place. A change that uses them keeps the outline and
+pins, so your floorplan and connections to the block stay valid.
 
 What was not checked
 --------------------
@@ -480,9 +481,8 @@ The DRC run does not look inside the SRAMs and does not check density, and LVS
 treats the SRAMs as black boxes. The chip's own DRC, density fill and LVS must
 cover the block. The IR analysis is static only, and the clock report holds
 insertion delay and skew to their limits at ss in the functional mode alone.
-On this layout every one of those figures is within its limit (see
-`Clocks`_).
-No timing analysis can check the byte clock phase rule.
+On this layout the core insertion delay misses its limit by 104 ps (see
+`Clocks`_). No timing analysis can check the byte clock phase rule.
 
 Revisions
 ---------
@@ -543,8 +543,15 @@ Revisions
        serves both parts, and it is timed at 85.77 MHz and at 111.232 MHz,
        each with its own functional constraints.
    * - 1.8
-     -
+     - aeeddef
      - Revision 3 in the sources with two of its faults mended, and the
        layout rebuilt from synthesis with the outline, pins and pin order of
        Release 1.1. One layout serves both parts, timed at 85.77 MHz and at
        111.232 MHz.
+   * - 1.9
+     -
+     - Revision 3 in the sources with three more of its faults mended, and
+       the layout rebuilt from synthesis with the outline, pins and pin
+       order of Release 1.1. Register 0x0002 bits 23:16 count the admitted
+       frames outside the windows. One layout serves both parts, timed at
+       85.77 MHz and at 111.232 MHz.
