@@ -143,6 +143,14 @@ floorplan, the supply feeds, the gate enable slack at every corner, the SRAM
 input slew, and the spare reach (18,302 registers and clock gates within
 reach, 63 in listed classes) with its failing cases.
 
+``make views`` passed all 18 checks in 4 minutes: every one of the 780 port
+figures of the ss model lies within 50 ps of the routed netlist, the widest
+being the hold of a rising ``egress_tready`` (model 2.363 ns, routed
+2.323 ns, 40.0 ps). ``make test-views`` then saw the check fail on each of
+its broken copies and pass its unchanged case (``TEST PASS: the check fails
+on every broken view``). The release runs (``signoff run --release``) were
+not run for this release.
+
 After the release run, a trial clone of e1282ed with the release queue's
 registers kept out of inferred clock gating (``set_clock_gating -except
 {u_egress.u_queue.*}`` in the synthesis script, not committed) ran the flow
