@@ -165,7 +165,9 @@ failed at its equivalence step: the job against the RTL ended undecided at
 its 600 s budget, because of the release queue's read past entry 247 in the
 reference (``tools/README.rst``). With the reference's x taken as don't
 care the job proves the same netlist in about 30 s, and every other step of
-that CI run passed.
+that CI run passed. CI then passed on a clean clone of e1282ed, with the
+job's key changed, in 18.9 minutes (bench 455 s, equivalence 37 s). The
+commits after it change documents alone.
 
 Figures against Release 1.8
 ---------------------------
