@@ -47,7 +47,13 @@ read_sdc -read_dir $arg(sdc_dir) $arg(sdc)
 set_dont_touch [get_nets {u_clock_reset.half_divider u_clock_reset.quarter_divider}]
 
 # Gate the clocks of enabled register groups
-set_clock_gating -cells $arg(clock_gate)
+# gating_except lists instance patterns, separated by commas, whose
+# registers keep their enable on the data side.
+if {[info exists arg(gating_except)] && $arg(gating_except) ne ""} {
+  set_clock_gating -cells $arg(clock_gate) -except [split $arg(gating_except) ,]
+} else {
+  set_clock_gating -cells $arg(clock_gate)
+}
 
 set_thread_count $arg(threads)
 
