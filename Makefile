@@ -57,6 +57,12 @@ READ_CHANNEL_ROWS ?= 3
 PLACE_DENSITY ?= 0.55
 PLACE_SEED ?= 1
 CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_2
+# Registers that synthesis leaves out of clock gating, as instance patterns
+# separated by commas. The release queue's entries sit behind the gate of
+# their group of four and hold their value through the flop's enable, as the
+# RTL writes them. A gate inferred for each entry under its group's gate
+# would add a clock cell to the core tree's longest branch.
+GATING_EXCEPT ?= u_egress.u_queue.*
 
 export TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LIBS MACRO_LEFS PLATFORM_DIR
 export CHAIN_DOMAINS READ_CHANNEL_ROWS TOP THREADS DIE_AREA CORE_AREA UTILIZATION KEEPOUT BANK_X PLACE_DENSITY PLACE_SEED
@@ -111,7 +117,7 @@ $(VIEWS)/%.lef: $(PDK_LIB)/sky130_sram_macros/lef/%.lef
 
 # Synthesis
 SYNTH_INPUTS = $(RTL) $(EXTRA_RTL) $(SYNTH_SCRIPT) $(SDC_FILES) $(LIB_SLOW) $(MACRO_LIBS) $(TECH_LEF)
-SYNTH_SETTINGS = $(CONTEXTS) $(CLOCK_GATE) $(RTL) $(EXTRA_RTL)
+SYNTH_SETTINGS = $(CONTEXTS) $(CLOCK_GATE) $(GATING_EXCEPT) $(RTL) $(EXTRA_RTL)
 
 $(KEYS)/synth.key: FORCE | $(MACRO_LIBS)
 	$(call content_key,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -122,7 +128,7 @@ $(NETLIST): $(KEYS)/synth.key
 	$(SYNTH) $(SYNTH_SCRIPT) out=$(DESIGN_DIR)/synth top=$(TOP) $(if $(CONTEXTS),contexts=$(CONTEXTS)) \
 	  sources=$(DESIGN_DIR)/synth/sources.f sdc=$(SDC_FUNC) \
 	  cell_lib=$(LIB_SLOW) macro_libs=$(subst $(space),$(comma),$(MACRO_LIBS)) sdc_dir=$(SIGNOFF_SDC_DIR) tech_lef=$(TECH_LEF) \
-	  clock_gate=$(CLOCK_GATE) threads=$(THREADS) > $(DESIGN_DIR)/synth.log 2>&1 || { tail -20 $(DESIGN_DIR)/synth.log; exit 1; }
+	  clock_gate=$(CLOCK_GATE) gating_except=$(GATING_EXCEPT) threads=$(THREADS) > $(DESIGN_DIR)/synth.log 2>&1 || { tail -20 $(DESIGN_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|SEQ-011" $(DESIGN_DIR)/synth.log
 	cp $(DESIGN_DIR)/synth/crochet_rsq.v $@
 
