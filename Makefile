@@ -236,24 +236,33 @@ $(ROUTE): $(KEYS)/route.key
 route: $(ROUTE)
 
 # Clock balance on the routed layout
+# The balance judges the trees on sign-off's extraction of its layout at ss
+# and ff, which scripts/layout_extract.tcl makes with OpenROAD's extractor,
+# since the router's own extraction reads the trees up to 40 ps away from
+# sign-off's. The stage then runs the clock report on the ss extraction, and
+# where a tree misses a limit it fails and moves its database aside, so no
+# later stage starts from it. CLOCK_MISS_ANYWAY keeps the database for a
+# trial.
 ECO := $(DESIGN_DIR)/8_clock_eco.odb
-# The slew rounds of the clock balance extract with the PDK's maximum rules,
-# as sign-off does at the slow corner.
-SLEW_RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-export SLEW_RCX_RULES
-ECO_INPUTS = $(ROUTE) $(FLOW_COMMON) flow/clock_eco.tcl flow/clock_common.tcl flow/reports.tcl $(SLEW_RCX_RULES)
+SIGNOFF_EXTRACT = $(TIMER_RUN) -threads $(THREADS) scripts/layout_extract.tcl
+ECO_INPUTS = $(ROUTE) $(FLOW_COMMON) flow/clock_eco.tcl flow/clock_common.tcl flow/reports.tcl flow/clock_report.tcl scripts/layout_extract.tcl
 $(KEYS)/clock_eco.key: FORCE $(ROUTE)
 	$(call content_key,$(ECO_INPUTS),$(LAYER_ADJUST))
 $(ECO): $(KEYS)/clock_eco.key
-	STAGE_INPUT=$(ROUTE) $(call run_stage,clock_eco,8_clock_eco)
+	STAGE_INPUT=$(ROUTE) SIGNOFF_EXTRACT="$(SIGNOFF_EXTRACT)" $(call run_stage,clock_eco,8_clock_eco)
+	@( $(clock_report_run) ) || if [ -n "$(CLOCK_MISS_ANYWAY)" ]; then echo "a tree misses its limit; the database stays for a trial"; \
+	  else mv $@ $@.missed; echo "a tree misses its limit on sign-off's extraction (8_clock_eco.clocks.log): $@ moved to $@.missed"; exit 1; fi
 clock_eco: $(ECO)
 
 # Insertion delay and skew of the trees at ss
-# The report reads the final layout with its extracted wires, and
-# clock_report_cts reads the tree stage with estimated ones.
+# The report reads the final layout with sign-off's extraction at ss, which
+# the clock balance wrote, and clock_report_cts reads the tree stage with
+# estimated wires.
+clock_report_run = STAGE_INPUT=$(ECO) SPEF=$(DESIGN_DIR)/8_clock_eco.spef CORNERS=slow CLOCK_REPORT=8_clock_eco.clocks \
+  $(PNR_RUN) flow/clock_report.tcl > $(DESIGN_DIR)/8_clock_eco.clocks.log 2>&1; \
+  status=$$?; grep -h "^PASS\|^FAIL\|^clock report" $(DESIGN_DIR)/8_clock_eco.clocks.log; test $$status -eq 0
 clock_report: $(ECO)
-	STAGE_INPUT=$(ECO) SPEF=$(DESIGN_DIR)/8_clock_eco.spef CORNERS=slow CLOCK_REPORT=8_clock_eco.clocks $(PNR_RUN) flow/clock_report.tcl > $(DESIGN_DIR)/8_clock_eco.clocks.log 2>&1; \
-	  status=$$?; grep -h "^PASS\|^FAIL\|^clock report" $(DESIGN_DIR)/8_clock_eco.clocks.log; exit $$status
+	@$(clock_report_run)
 
 # The same report on a routed stage's own extraction, for trials
 CLOCK_STAGE ?= 7_route

@@ -643,22 +643,35 @@ their early side padded, as far as its window allows.
 The extracted wires move some core branches by up to 0.3 ns against that
 estimate, and a trunk into a bank channel runs round the banks and ends later
 than estimated. The routed layout is therefore balanced again in a scripted
-stage (``8_clock_eco``). It first moves a core root on the feed whose sinks end
+stage (``8_clock_eco``), on sign-off's extraction. Before each round the stage
+writes its layout as DEF and extracts it at ss and ff with
+``scripts/layout_extract.tcl``, whose SPEF equals sign-off's, because the
+router's own extraction reads the trees tens of ps away from sign-off's. It
+judges the trees without the derate, as the clock report does, so its targets
+of 3.45 ns (core) and 3.95 ns (divided) stand 50 ps inside the limits on the
+limits' own measure. It first moves a core root on the feed whose sinks end
 after 3.45 ns even without their delay cells onto the mux, in place of the mux
 root that has the most room. The driver of an SRAM clock pin whose slew is
-above 0.35 ns is made stronger, because sign-off's extraction reads such a
-slew about 10% higher and the SRAMs' limit is 0.5 ns. A ``clkbuf`` leaf
+above 0.35 ns, the project's limit there, is made stronger: a ``clkbuf`` leaf
 becomes a ``clkbuf_16`` and a smaller gate becomes ``sdlclkp_4``, and the stage
-prints every pin that it cannot drive harder. A clock
-gate whose slowest register clock pin is above 0.24 ns at ss gets a copy for
-the far half of its registers, because sign-off's limit of 150 ps at tt is
-about 0.58 times the flow's slew at ss. It then judges each group on the extracted wires,
-takes a delay cell out of each group that ends after its clock's target, pads
-each group that starts before its window, repairs hold and routes the changed
-nets again, in two rounds. Further rounds repair slew and load alone on the
-extracted wires, until no pin is over its limit or six rounds in all have run,
-because a repair buffer at the mouth of a bank channel can be routed round the
-bank and break the slew limit again.
+prints every pin that it cannot drive harder. A clock gate whose slowest
+register clock pin is above 0.24 ns at ss gets a copy for the far half of its
+registers, because sign-off's limit of 150 ps at tt is about 0.58 times the
+slew at ss. It then judges each group, takes a delay cell out of each group
+that ends after its clock's target, pads each group that starts before its
+window, repairs setup at ss and then hold at ff, and routes the changed nets
+again, in two rounds. A delay cell that the stage itself added and that ends
+its group late becomes the next smaller cell of the table, because behind
+another delay cell's slow edge a cell can take 0.1 ns more than the table
+gives, and a group that lost or shrank a cell is not padded in the same
+round. A third round only takes delay out of late groups, and repairs setup
+and hold again where it did, so that every delay cell that stays was judged on
+its routed wires. Further rounds repair slew and load alone, until no pin is
+over its limit or six rounds in all have run, because a repair buffer at the
+mouth of a bank channel can be routed round the bank and break the slew limit
+again. The stage ends with the clock report on its ss extraction. Where a
+tree misses a limit, the stage fails and its database is moved aside, so that
+no later stage starts from it.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~

@@ -5,10 +5,81 @@ source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/clock_common.tcl
 set ::clock_tree_built 1
 read_design
-read_spef $::env(DESIGN_DIR)/7_route.spef
+
+# Sign-off's extraction
+# The balance judges the trees, and the stage writes its wires, on the
+# extraction that sign-off makes: SIGNOFF_EXTRACT runs
+# scripts/layout_extract.tcl on a DEF of the current layout, and that
+# script's SPEF equals sign-off's. The router's own extraction with the
+# same rules read one layout's core tree 33 ps earlier and its half tree
+# 38 ps later than sign-off, and with the platform's rules 185 ps earlier, so
+# a tree that missed its limit at sign-off passed here. ss is read for the
+# slow corner and ff for the fast one.
+set wires_dir $::env(DESIGN_DIR)/8_clock_eco_wires
+file mkdir $wires_dir
+array set wires_corner {slow ss_100C_1v60 fast ff_n40C_1v95}
+set ::env(LEFS) $::env(MACRO_LEFS)
+proc read_signoff_wires {} {
+  set def $::wires_dir/layout.def
+  write_def $def
+  set jobs {}
+  foreach corner $::corners {
+    set name $::wires_corner($corner)
+    file delete -force $::wires_dir/$name.spef
+    lappend jobs "DEF=$def CORNER=$name SPEF=$::wires_dir/$name.spef $::env(SIGNOFF_EXTRACT) > $::wires_dir/$name.log 2>&1 &"
+  }
+  exec -ignorestderr sh -c "[join $jobs { }] wait"
+  foreach corner $::corners {
+    set name $::wires_corner($corner)
+    if {![file isfile $::wires_dir/$name.spef] || [file size $::wires_dir/$name.spef] == 0} {
+      puts "sign-off's extraction at $name failed ($::wires_dir/$name.log)"
+      exit 1
+    }
+    read_spef -corner $corner $::wires_dir/$name.spef
+  }
+}
+
+# Judge the trees without the on-chip variation derate
+# The limits hold for the trees' own delays, as the clock report reads them,
+# so the balance takes its arrivals without the derate and its targets are
+# the limits less a margin. The constraints are read again before every
+# repair and before the stage's report: that brings the derate back, since
+# sign-off times setup and hold with it, and it sets the port budgets again
+# from the mean register arrival of the trees as they now stand. Read once,
+# before the balance, they left egress_tready's paths 0.1 ns better than
+# sign-off's timing of the same layout.
+proc clock_judgement {} {
+  unset_timing_derate
+}
+proc timing_judgement {} {
+  read_sdc $::env(SDC)
+}
+
+read_signoff_wires
+clock_judgement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The delay cells of the table, shortest first
+set pads_by_delay [lsort -real -index 1 [lmap {cell delay} $pad_delays {list $cell $delay}]]
+
+# Repair setup, then hold in both modes
+# Setup is repaired to 0.1 ns of slack, since the changed nets are routed
+# again after the repair and a repair to 0 ns left 18 ps at 8.990 ns.
+# Called with the scan enable held at 0, and returns with it free.
+proc mend_setup_and_hold {} {
+  repair_timing -setup -skip_last_gasp -setup_margin 0.1
+  repair_timing -hold -hold_margin 0.05
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.05
+}
+
+# Whether a cell is padding: the tree stage's clock_pad cells and this
+# stage's clock_eco_pad cells
+proc is_delay_pad {inst} {
+  return [regexp {^clock_(eco_)?pad} [$inst getName]]
+}
 
 # The tree was padded on estimated wires, and the extracted ones move some
 # branches by 0.2 to 0.3 ns either way, which breaks the skew. This stage
@@ -317,21 +388,19 @@ set_global_routing_layer_adjustment met4 $met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__*_0}
 
-# Balance in two rounds, then repair until the extracted wires pass
+# Balance in three rounds, then repair until the extracted wires pass
 # Each round judges the groups on the wires that the one before extracted.
 # Later rounds only repair slew and load, because a repair buffer at the
 # mouth of a bank channel can be routed round the bank, far longer than
 # its estimate, and break the slew limit again. They stop once no pin is
 # over its slew or capacitance limit, and after six rounds in all.
-# The slew rounds extract with the PDK's maximum rules, as sign-off does at
-# ss: on the platform's rules a 1.3 mm net in a bank channel read 0.73 ns of
-# slew, where sign-off read 1.69 ns against the 1.5 ns limit.
+# Every round reads sign-off's extraction: on the platform's rules a 1.3 mm
+# net in a bank channel read 0.73 ns of slew, where sign-off read 1.69 ns
+# against the 1.5 ns limit.
 for {set round 0} {$round < 6} {incr round} {
   if {$round > 0} {
-    set rules [expr {$round >= 3 ? $::env(SLEW_RCX_RULES) : "$::env(PLATFORM_DIR)/rcx_patterns.rules"}]
-    extract_parasitics -ext_model_file $rules
-    write_spef $::env(DESIGN_DIR)/8_clock_eco.spef
-    read_spef $::env(DESIGN_DIR)/8_clock_eco.spef
+    read_signoff_wires
+    clock_judgement
   }
   if {$round >= 3} {
     unset_case_analysis [get_ports scan_en]
@@ -362,8 +431,12 @@ for {set round 0} {$round < 6} {incr round} {
     lappend changed {*}[local_ties]
   }
 
-  # Balance the clocks in the first two rounds only
-  set balanced [expr {$round < 2 ? {core half quarter} : {}}]
+  # Balance the clocks in the first three rounds only
+  # The first two take delay out of late groups and pad early ones. The
+  # third only takes delay out of groups that the second round's cells made
+  # late, so that no delay cell stays that no round judged on its wires.
+  set balanced [expr {$round < 3 ? {core half quarter} : {}}]
+  set padding [expr {$round < 2 ? $balanced : {}}]
 
   # Put the core roots that end late onto the mux
   # The tree stage ranked the roots on estimated wires, but a trunk into a
@@ -377,9 +450,9 @@ for {set round 0} {$round < 6} {incr round} {
   # Drive the slow SRAM clock pins harder
   # A leaf buffer that also serves registers can stand a few hundred um from
   # a bank's clock pin, because the rows beside the banks' west edges are
-  # full, and the pin's slew then nears the SRAMs' 0.5 ns limit. The sign-off
-  # extraction reads such a slew about 10% above the flow's, so the leaf
-  # buffer of a pin above 0.35 ns becomes a clkbuf_16. Its sinks then arrive
+  # full, and the pin's slew then nears the SRAMs' 0.5 ns limit. The leaf
+  # buffer of a pin above 0.35 ns, the project's limit there, becomes a
+  # clkbuf_16. Its sinks then arrive
   # a few tens of ps earlier, and the balance below treats them as any other.
   # A pin behind its own clock gate gets sdlclkp_4, the library's largest
   # gate, if it has a smaller one; the gate stands at the pin, so its place
@@ -472,12 +545,15 @@ for {set round 0} {$round < 6} {incr round} {
   # Take one delay cell out of each late group
   # Padding cells sit in a chain on the input of the group's driver. The one
   # taken out is the largest that leaves the group starting inside the window.
+  # A cell that an earlier round of this stage added counts too, since its
+  # delay on the routed wires can pass the room that it was chosen for.
   # The core target is its insertion limit less a margin, and the divided
   # trees may end later, up to their own limit less a margin.
   array set target_end {core 3.45 half 3.95 quarter 3.95}
   array set domain_end {core 0.0 half 0.0 quarter 0.0}
   array set stuck {core {} half {} quarter {}}
   array unset unpadded_gate
+  array unset eased
   foreach domain $balanced {
     set target_start [expr {$target_end($domain) - 0.5}]
     foreach group [leaf_groups $domain] {
@@ -493,14 +569,33 @@ for {set round 0} {$round < 6} {incr round} {
         set domain_end($domain) [expr {max($domain_end($domain), $latest - $unpadded_gate($family))}]
         continue
       }
+      # A delay cell that an earlier round of this stage put on the group's
+      # driver becomes the next smaller cell of the table, where there is
+      # one, because the group was padded into its window and only the
+      # cell's delay on the routed wires passed it.
       set load [input_of [[driver_iterm $net] getInst]]
+      set first_pad [[driver_iterm [$load getNet]] getInst]
+      if {[string match clock_eco_pad* [$first_pad getName]] && [[$load getNet] getITerms] ne "" \
+            && [llength [[$load getNet] getITerms]] == 2} {
+        set index [lsearch -index 0 $pads_by_delay [[$first_pad getMaster] getName]]
+        if {$index > 0} {
+          lassign [lindex $pads_by_delay $index] cell delay
+          lassign [lindex $pads_by_delay [expr {$index - 1}]] smaller_cell smaller_delay
+          $first_pad swapMaster [[ord::get_db] findMaster $smaller_cell]
+          lappend changed [[input_of $first_pad] getNet] [output_net $first_pad]
+          lappend resized $first_pad
+          set eased($net) 1
+          set domain_end($domain) [expr {max($domain_end($domain), $latest - ($delay - $smaller_delay))}]
+          continue
+        }
+      }
       set best ""
       set best_delay 0.0
       while {$load ne "NULL"} {
         set pad_net [$load getNet]
         set pad [[driver_iterm $pad_net] getInst]
         set pad_loads [expr {[llength [$pad_net getITerms]] - 1}]
-        if {![string match clock_pad* [$pad getName]] || ($pad_loads != 1 && $pad_loads != [llength [family_pins $pad_net $family]])} {
+        if {![is_delay_pad $pad] || ($pad_loads != 1 && $pad_loads != [llength [family_pins $pad_net $family]])} {
           break
         }
         set pad_input [input_of $pad]
@@ -526,17 +621,19 @@ for {set round 0} {$round < 6} {incr round} {
           odb::dbNet_destroy $net
           lappend changed $shared
           set domain_end($domain) [expr {max($domain_end($domain), $latest - $pad_delay)}]
+          set eased($shared) 1
           incr removed
           continue
         }
       }
       if {$best eq ""} {
         set pad [[driver_iterm [[input_of [[driver_iterm $net] getInst]] getNet]] getInst]
-        if {[string match clock_pad* [$pad getName]] && [string match *clkdlybuf4s* [[$pad getMaster] getName]]} {
+        if {[is_delay_pad $pad] && [string match *clkdlybuf4s* [[$pad getMaster] getName]]} {
           set pad_delay [expr {[get_property [sta_pin [input_of [[driver_iterm $net] getInst]]] arrival_max_rise] - [get_property [sta_pin [input_of $pad]] arrival_max_rise]}]
           $pad swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
           lappend changed [[input_of $pad] getNet] [output_net $pad]
           lappend resized $pad
+          set eased($net) 1
           set domain_end($domain) [expr {max($domain_end($domain), $latest - $pad_delay + 0.25)}]
           continue
         }
@@ -565,6 +662,7 @@ for {set round 0} {$round < 6} {incr round} {
         $iterm connect $upstream
       }
       lappend changed $upstream
+      set eased($net) 1
       incr removed
     }
   }
@@ -584,7 +682,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
 
   # Set the windows as the tree stage does
-  if {[llength $balanced]} {
+  if {[llength $padding]} {
     set divided_end [expr {max($domain_end(half), $domain_end(quarter))}]
     set core_end [expr {max($domain_end(core), min($target_end(core), $divided_end))}]
     set divided_end [expr {max($divided_end, $core_end)}]
@@ -615,7 +713,9 @@ for {set round 0} {$round < 6} {incr round} {
   }
 
   # Pad each early group into its window
-  foreach domain $balanced {
+  # A group that lost or shrank a delay cell in this round is not padded in
+  # it, since its arrivals come from the timer before its new wires exist.
+  foreach domain $padding {
     lassign $window($domain) window_low high
     foreach group [leaf_groups $domain] {
       lassign $group net sinks earliest mean latest
@@ -628,6 +728,9 @@ for {set round 0} {$round < 6} {incr round} {
       if {$earliest >= $low + 0.03} {
         continue
       }
+      if {[info exists eased($net)]} {
+        continue
+      }
       set edited [pad_group $net $sinks [expr {($low + $high) / 2.0 - $mean}] [expr {$high + 0.03 - $latest}] clock_eco_pad${round}_]
       if {[llength $edited]} {
         lappend changed {*}$edited
@@ -635,15 +738,24 @@ for {set round 0} {$round < 6} {incr round} {
       }
     }
   }
+
   puts "round $round: took out $removed delay cells, made [llength $resized] smaller and added $added"
 
-  # Mend hold behind the moved clocks
+  timing_judgement
+
+  # Mend setup and hold behind the moved clocks
   # The clock edits move launch edges by a few tenths of a nanosecond, so the
-  # last round repairs hold at the fast corner on the extracted wires.
+  # second round repairs setup at ss and hold at ff on the extracted wires,
+  # and the third repeats both where it took delay out of a group.
   # Repair slew and load first on the extracted wires, because the estimate
   # that the earlier repairs saw misses some long nets by a third. The scan
   # enable is freed from its case analysis for these repairs, because a
   # constant net shows no slew to the timer, while sign-off judges it.
+  # Setup is repaired before hold, without touching a clock cell, because a
+  # hold buffer that an earlier stage put on a path for a tree that no
+  # longer stands can cost setup: three on egress_tready cost its registers
+  # 0.46 ns at ss, a miss of 0.066 ns at 111.232 MHz, while their hold had
+  # 0.29 ns to spare at ff. Hold repair then puts back what hold needs.
   # Hold is repaired a second time with the scan enable free, because the
   # functional constraints alone leave the scan data pins untimed, and the
   # shift mode's hold from scan_in missed by 8 ps at ff once the SRAM gates
@@ -652,9 +764,7 @@ for {set round 0} {$round < 6} {incr round} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 30 -cap_margin 20 -case_ports
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -hold -hold_margin 0.05
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 0.05
+    mend_setup_and_hold
 
     # Delay the scan inputs that meet hold narrowly
     # The functional budget of scan_in counts from the core tree's mean
@@ -734,6 +844,10 @@ for {set round 0} {$round < 6} {incr round} {
     puts "shortened $shortened delay cells on scan inputs that missed setup"
     set_case_analysis 0 [get_ports scan_en]
   }
+  if {$round == 2 && ($removed > 0 || [llength $resized] > 0)} {
+    mend_setup_and_hold
+    set_case_analysis 0 [get_ports scan_en]
+  }
   if {$round >= 1} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 30 -cap_margin 20 -case_ports
@@ -791,8 +905,9 @@ write_stage 8_clock_eco
 write_def $::env(DESIGN_DIR)/final.def
 write_verilog $::env(DESIGN_DIR)/final.v
 
-# Time on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(DESIGN_DIR)/8_clock_eco.spef
-read_spef $::env(DESIGN_DIR)/8_clock_eco.spef
+# Time on sign-off's extraction
+# 8_clock_eco.spef is the ss extraction, which the clock report reads.
+read_signoff_wires
+timing_judgement
+file copy -force $wires_dir/ss_100C_1v60.spef $::env(DESIGN_DIR)/8_clock_eco.spef
 report_stage 8_clock_eco

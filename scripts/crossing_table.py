@@ -41,7 +41,7 @@ def pick_parasitics(args):
         stale = "no sign-off extraction was found"
     if os.path.isfile(args.flow_spef) and os.path.getmtime(args.flow_spef) >= layout_time:
         return ({c: args.flow_spef for c in CORNERS},
-                f"the flow's own extraction ({os.path.basename(args.flow_spef)}, nominal RC at both corners), "
+                f"the clock balance's extraction ({os.path.basename(args.flow_spef)}, max RC at both corners), "
                 f"because {stale}")
     return ({c: "" for c in CORNERS},
             "the flow's placement estimate of the wires (estimate_parasitics -placement), "
