@@ -649,7 +649,10 @@ writes its layout as DEF and extracts it at ss and ff with
 router's own extraction reads the trees tens of ps away from sign-off's. It
 judges the trees without the derate, as the clock report does, so its targets
 of 3.45 ns (core) and 3.95 ns (divided) stand 50 ps inside the limits on the
-limits' own measure. It first moves a core root on the feed whose sinks end
+limits' own measure. Its core window is 0.5 ns wide, as wide as the start
+that taking a delay cell out allows and 0.1 ns inside the skew limit, since
+every delay cell on the free-running clock draws power in every cycle. It
+first moves a core root on the feed whose sinks end
 after 3.45 ns even without their delay cells onto the mux, in place of the mux
 root that has the most room. The driver of an SRAM clock pin whose slew is
 above 0.35 ns, the project's limit there, is made stronger: a ``clkbuf`` leaf

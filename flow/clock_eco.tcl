@@ -87,7 +87,8 @@ proc is_delay_pad {inst} {
 # that ends late onto the mux, then takes a delay cell out of each group that
 # ends after its clock's target (3.45 ns core, 3.95 ns divided), pads each
 # group that starts before its window, and routes the changed nets again.
-# The windows are 0.45 ns wide and set as the tree stage sets them.
+# The windows are set as the tree stage sets them, and the core window is
+# 0.5 ns wide.
 proc domain_latest {domain} {
   return [tcl::mathfunc::max {*}[lmap group [leaf_groups $domain] {lindex $group 4}]]
 }
@@ -681,12 +682,16 @@ for {set round 0} {$round < 6} {incr round} {
     }
   }
 
-  # Set the windows as the tree stage does
+  # Set the windows as the tree stage does, the core window 0.5 ns wide
+  # The core window is as wide as the start that taking a delay cell out
+  # allows, 0.1 ns inside the skew limit. At 0.45 ns it padded 950 groups
+  # on the first round and the tree drew 30.0 mW at 85.77 MHz, which took
+  # the workload 38 uW over the power goal.
   if {[llength $padding]} {
     set divided_end [expr {max($domain_end(half), $domain_end(quarter))}]
     set core_end [expr {max($domain_end(core), min($target_end(core), $divided_end))}]
     set divided_end [expr {max($divided_end, $core_end)}]
-    array set window [list core [list [expr {$core_end - 0.45}] $core_end]]
+    array set window [list core [list [expr {$core_end - 0.5}] $core_end]]
     foreach domain {half quarter} {
       set window($domain) [list [expr {$divided_end - 0.45}] $divided_end]
     }
