@@ -140,7 +140,7 @@ FLOW_COMMON := flow/setup.tcl $(SDC_FILES) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIB
 
 define run_stage
 	$(PNR_RUN) flow/$(1).tcl > $(DESIGN_DIR)/$(2).log 2>&1 || { tail -30 $(DESIGN_DIR)/$(2).log; exit 1; }
-	grep -h "^clk_\|^cells\|^chain\|^utilization\|fed at\|swapped\|tied\|^clock\|^launch\|^worst\|^moved\|^made\|^balancing\|^shift\|^removed\|^delayed\|^buffered\|^took out\|^clock window\|^fixed\|^sram gate\|^left\|^drove\|^dense\|^spare groups" $(DESIGN_DIR)/$(2).log || true
+	grep -h "^clk_\|^cells\|^chain\|^utilization\|fed at\|swapped\|tied\|^clock\|^launch\|^worst\|^moved\|^made\|^balancing\|^shift\|^removed\|^delayed\|^buffered\|^took out\|^clock window\|^fixed\|^sram gate\|^left\|^drove\|^dense\|^spare groups\|^spare top-up" $(DESIGN_DIR)/$(2).log || true
 endef
 
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl flow/regions.tcl flow/pins.tcl flow/taps.tcl flow/sram_gates.tcl flow/power.tcl
@@ -157,7 +157,7 @@ $(SCAN): $(KEYS)/scan.key
 	STAGE_INPUT=$(FLOORPLAN) $(call run_stage,scan_swap,2_scan)
 scan: $(SCAN)
 
-PLACE_INPUTS = $(SCAN) $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reports.tcl
+PLACE_INPUTS = $(SCAN) $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/spare_topup.tcl flow/scan_stitch.tcl flow/reports.tcl
 $(KEYS)/place.key: FORCE $(SCAN)
 	$(call content_key,$(PLACE_INPUTS),$(PLACE_DENSITY) $(PLACE_SEED) $(SPARE_REACH) $(SPARE_FLOP_REACH) $(CHAIN_DOMAINS))
 $(PLACE): $(KEYS)/place.key

@@ -2212,6 +2212,14 @@ registers (``reserve_done``, ``reserve_granted``, ``answered``) move up to
 inside a fence of which it is no member is counted both there and beyond
 the fence's nearest edge, where the next placement mostly puts it.
 
+Once the incremental placement has run, ``flow/spare_topup.tcl`` measures
+again where the registers stand. It adds a group, as above, where a register
+lies more than 170 um from every group, and a flop of the domain where one
+lies more than 400 um from every spare flop of its domain, centre to centre.
+A new flop joins the chain of the nearest scan flop of its domain, right
+after it, and the chain list follows, so every spare flop still sits in a
+chain. Only the legalizers move registers after this, by a few um.
+
 .. list-table::
    :header-rows: 1
    :widths: 66 34

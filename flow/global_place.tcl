@@ -56,6 +56,9 @@ keep_dividers 1
 # Place again from here with the chain wires
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Add spares where registers have left the reach
+source $::env(FLOW_DIR)/spare_topup.tcl
+
 # Repeat the select wire to the core clock muxes
 # The muxes stand at the far corner from the scan_mode pin, and repair
 # leaves the constant net behind the port buffer as it is, so the wire is

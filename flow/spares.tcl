@@ -180,40 +180,49 @@ proc settled_xy {inst} {
 }
 
 # Bin the registers and clock gates by where they settle
-set bin [expr {20 * $dbu}]
-set bins {}
-set sinks {}
-set anchors {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [$inst findITerm CLK]
-  if {$pin eq "NULL"} {
-    set pin [$inst findITerm GATE]
-  }
-  if {$pin eq "NULL"} {
-    continue
-  }
-  set domain [clock_domain $pin]
-  foreach place [settled_xy $inst] {
-    lassign $place x y
-    set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
-    if {[dict exists $bins $key]} {
-      lassign [dict get $bins $key] count x0 y0 x1 y1
-      dict set bins $key [list [incr count] [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-    } else {
-      dict set bins $key [list 1 $x $y $x $y]
+# Sets bins (20 um boxes of registers), sinks (each domain's places) and
+# anchors (each domain's registers) from the current placement.
+proc bin_registers {} {
+  set block [ord::get_db_block]
+  set dbu $::dbu
+  set bin [expr {20 * $dbu}]
+  set bins {}
+  set sinks {}
+  set anchors {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+      set pin [$inst findITerm GATE]
+    }
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set domain [clock_domain $pin]
+    foreach place [settled_xy $inst] {
+      lassign $place x y
+      set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+      if {[dict exists $bins $key]} {
+        lassign [dict get $bins $key] count x0 y0 x1 y1
+        dict set bins $key [list [incr count] [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      } else {
+        dict set bins $key [list 1 $x $y $x $y]
+      }
+      if {$domain ne ""} {
+        dict lappend sinks $domain [list $x $y]
+      }
     }
     if {$domain ne ""} {
-      dict lappend sinks $domain [list $x $y]
+      dict lappend anchors $domain [list $x $y]
     }
   }
-  if {$domain ne ""} {
-    dict lappend anchors $domain [list $x $y]
-  }
+  set ::bins [dict values $bins]
+  set ::sinks $sinks
+  set ::anchors $anchors
 }
-set bins [dict values $bins]
+bin_registers
 
 # Lay the groups on a diamond lattice
 # A group covers a diamond of the reach around it, and the diamonds tile
@@ -277,65 +286,70 @@ proc apart {x0 y0} {
   return 1
 }
 
-set open {}
-foreach entry $bins {
-  set covered 0
-  foreach site $sites {
-    if {[covers $site $entry]} {
-      set covered 1
-      break
+# Returns the count of registers that no free place can cover
+proc cover_open_bins {} {
+  set open {}
+  foreach entry $::bins {
+    set covered 0
+    foreach site $::sites {
+      if {[covers $site $entry]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend open $entry
     }
   }
-  if {!$covered} {
-    lappend open $entry
-  }
-}
-set open [lsort -integer -index 1 [lsort -integer -index 2 $open]]
-set grid [expr {10 * $dbu}]
-set span [expr {2 * $group_reach + $group_width + $group_height}]
-set left_out 0
-while {[llength $open]} {
-  set target [lindex $open 0]
-  lassign $target count left bottom right top
-  set near [lmap entry $open {
-    if {![within $entry $left $bottom $right $top $span]} {
-      continue
-    }
-    set entry
-  }]
-  set best ""
-  set most 0
-  for {set x [expr {($right - $group_reach - $group_width) / $grid * $grid}]} {$x <= $left + $group_reach} {incr x $grid} {
-    for {set y [expr {($top - $group_reach - $group_height) / $grid * $grid}]} {$y <= $bottom + $group_reach} {incr y $grid} {
-      set site [list $x $y]
-      if {![covers $site $target] || ![free_of $x $y [expr {$x + $group_width}] [expr {$y + $group_height}]] || ![apart $x $y]} {
+  set open [lsort -integer -index 1 [lsort -integer -index 2 $open]]
+  set grid [expr {10 * $::dbu}]
+  set span [expr {2 * $::group_reach + $::group_width + $::group_height}]
+  set left_out 0
+  while {[llength $open]} {
+    set target [lindex $open 0]
+    lassign $target count left bottom right top
+    set near [lmap entry $open {
+      if {![within $entry $left $bottom $right $top $span]} {
         continue
       }
-      set count 0
-      foreach entry $near {
-        if {[covers $site $entry]} {
-          incr count [lindex $entry 0]
+      set entry
+    }]
+    set best ""
+    set most 0
+    for {set x [expr {($right - $::group_reach - $::group_width) / $grid * $grid}]} {$x <= $left + $::group_reach} {incr x $grid} {
+      for {set y [expr {($top - $::group_reach - $::group_height) / $grid * $grid}]} {$y <= $bottom + $::group_reach} {incr y $grid} {
+        set site [list $x $y]
+        if {![covers $site $target] || ![free_of $x $y [expr {$x + $::group_width}] [expr {$y + $::group_height}]] || ![apart $x $y]} {
+          continue
+        }
+        set count 0
+        foreach entry $near {
+          if {[covers $site $entry]} {
+            incr count [lindex $entry 0]
+          }
+        }
+        if {$count > $most} {
+          set most $count
+          set best $site
         }
       }
-      if {$count > $most} {
-        set most $count
-        set best $site
-      }
     }
-  }
-  if {$best eq ""} {
-    incr left_out [lindex $target 0]
-    set open [lrange $open 1 end]
-    continue
-  }
-  lappend sites $best
-  set open [lmap entry $open {
-    if {[covers $best $entry]} {
+    if {$best eq ""} {
+      incr left_out [lindex $target 0]
+      set open [lrange $open 1 end]
       continue
     }
-    set entry
-  }]
+    lappend ::sites $best
+    set open [lmap entry $open {
+      if {[covers $best $entry]} {
+        continue
+      }
+      set entry
+    }]
+  }
+  return $left_out
 }
+set left_out [cover_open_bins]
 puts [format "spare groups: %d on a lattice of %.0f um, %d added for coverage, %d registers out of reach" \
   $lattice [expr {double($group_reach) / $dbu}] [expr {[llength $sites] - $lattice}] $left_out]
 
@@ -382,59 +396,64 @@ proc place_fixed {inst row x limit} {
 set made 0
 set group_index 0
 set group_places {}
-foreach site $sites {
-  lassign $site x y
-  set row_y [expr {[$core yMin] + (($y - [$core yMin]) / 2720) * 2720}]
-  set low [odb::dbNet_create $block spare_${group_index}_low]
-  set masters [concat conb_1 $group_gates]
-  set names {}
-  set count_of {}
-  foreach master_name $masters {
-    dict incr count_of $master_name
-    lappend names spare_${group_index}_${master_name}_[expr {[dict get $count_of $master_name] - 1}]
-  }
-  set cursor $x
-  foreach master_name $masters name $names {
-    set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master_name] $name]
-    while {1} {
-      set row [row_at $row_y $cursor]
-      if {$row eq ""} {
-        error "spare group $group_index runs off the rows at $row_y"
-      }
-      set next [place_fixed $inst $row $cursor [expr {$x + $group_width}]]
-      if {$next ne ""} {
-        set cursor $next
-        break
-      }
-      incr row_y 2720
-      set cursor $x
+# Makes the groups of the sites from index first on
+proc make_groups {first} {
+  set block [ord::get_db_block]
+  foreach site [lrange $::sites $first end] {
+    lassign $site x y
+    set row_y [expr {[$::core yMin] + (($y - [$::core yMin]) / 2720) * 2720}]
+    set low [odb::dbNet_create $block spare_${::group_index}_low]
+    set masters [concat conb_1 $::group_gates]
+    set names {}
+    set count_of {}
+    foreach master_name $masters {
+      dict incr count_of $master_name
+      lappend names spare_${::group_index}_${master_name}_[expr {[dict get $count_of $master_name] - 1}]
     }
-    join_fence $inst
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} {
-        continue
+    set cursor $x
+    foreach master_name $masters name $names {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master_name] $name]
+      while {1} {
+        set row [row_at $row_y $cursor]
+        if {$row eq ""} {
+          error "spare group $::group_index runs off the rows at $row_y"
+        }
+        set next [place_fixed $inst $row $cursor [expr {$x + $::group_width}]]
+        if {$next ne ""} {
+          set cursor $next
+          break
+        }
+        incr row_y 2720
+        set cursor $x
       }
-      if {[$mterm getIoType] eq "INPUT"} {
-        $iterm connect $low
-      } elseif {$master_name eq "conb_1" && [$mterm getName] eq "LO"} {
-        $iterm connect $low
-      } else {
-        set out [odb::dbNet_create $block ${name}_[string tolower [$mterm getName]]]
-        $iterm connect $out
-        $out setDoNotTouch 1
-        lassign [stub_shape $inst [$mterm getName]] via_x via_y end_y
-        foreach box [stub_boxes $via_x $via_y $end_y] {
-          odb::dbObstruction_create $block [$tech findLayer met1] {*}$box
+      join_fence $inst
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+          $iterm connect $low
+        } elseif {$master_name eq "conb_1" && [$mterm getName] eq "LO"} {
+          $iterm connect $low
+        } else {
+          set out [odb::dbNet_create $block ${name}_[string tolower [$mterm getName]]]
+          $iterm connect $out
+          $out setDoNotTouch 1
+          lassign [stub_shape $inst [$mterm getName]] via_x via_y end_y
+          foreach box [stub_boxes $via_x $via_y $end_y] {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer met1] {*}$box
+          }
         }
       }
+      $inst setDoNotTouch 1
+      incr ::made
     }
-    $inst setDoNotTouch 1
-    incr made
+    lappend ::group_places [list $::group_index [expr {$x + $::group_width / 2}] [expr {$y + $::group_height / 2}]]
+    incr ::group_index
   }
-  lappend group_places [list $group_index [expr {$x + $group_width / 2}] [expr {$y + $group_height / 2}]]
-  incr group_index
 }
+make_groups 0
 puts "made $made spare gates in $group_index groups"
 
 proc domain_root {domain} {
