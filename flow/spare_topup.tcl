@@ -1,22 +1,15 @@
-# Spare cells for registers that the incremental placement took out of reach
-#
-# The spares are made among the first placement, and the incremental
-# placement with the chain wires and the port buffers still moves registers:
-# on the netlist with the release queue kept out of inferred gating, three
-# egress output registers ended 193 to 204 um from their nearest group and
-# two of the page manager's lane-4 registers 455 and 473 um from the nearest
-# core spare flop, against reaches of 190 and 450 um. This pass, sourced
-# after that placement in the same session as flow/spares.tcl and
-# flow/scan_stitch.tcl, bins the registers where they now stand. It adds a
-# group where a register lies beyond the group reach less 20 um, and a flop
-# of its domain where one lies beyond the flop reach less 50 um, since the
-# legalizers still move registers by a few um. A new flop joins the chain of
-# the nearest scan flop of its domain, right after it, and the chain list
-# follows.
+# Spare top-up
 
 set topup_started [clock milliseconds]
 
-# Groups
+# Add groups where registers left the reach
+# The spares are made among the first placement, and the incremental
+# placement with the chain wires and the port buffers still moves
+# registers: three egress output registers once ended 193 to 204 um from
+# their nearest group, and two lane-4 page manager registers 455 and 473 um
+# from the nearest core spare flop. The registers are binned where they now
+# stand, and the reach less 20 um for groups and 50 um for flops leaves room
+# for the legalizers, which still move them by a few um.
 set group_reach [expr {($::env(SPARE_REACH) - 20) * $dbu}]
 set groups_before [llength $sites]
 bin_registers
@@ -25,12 +18,11 @@ make_groups $groups_before
 puts [format "spare top-up: %d groups added, %d registers beyond %.0f um of a group where none fits" \
   [expr {[llength $sites] - $groups_before}] $topup_left_out [expr {double($group_reach) / $dbu}]]
 
-# Flops
+# Add flops where registers left the reach
 # Distances are Manhattan, between the centres of the register and the flop,
 # which is never less than the gap between their outlines that the check
 # measures.
 set topup_flop_reach [expr {($::env(SPARE_FLOP_REACH) - 50) * $dbu}]
-set chain_lines {}
 set chain_file_name $::env(DESIGN_DIR)/scan_chains.txt
 set stream [open $chain_file_name]
 set chain_lines [split [string trimright [read $stream] \n] \n]
@@ -58,8 +50,9 @@ proc nearest_distance {points x y} {
   return $best
 }
 
-# Put a new spare flop into the chain after the nearest scan flop of its
-# domain whose scan successor is a flop, not a scan_out port
+# Chain a new flop after the nearest scan flop of its domain
+# The predecessor must feed a flop, not a scan_out port, so that the chain
+# keeps its end.
 proc join_chain {flop domain} {
   lassign [inst_xy $flop] x y
   set best ""
