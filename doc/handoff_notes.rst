@@ -4,11 +4,11 @@ Crochet-RSQ hand-off views
 Crochet-RSQ is delivered as one flat hard block, ``crochet_rsq``. These views
 are written by ``make views`` from the routed layout of the release, with
 the extraction of its sign-off, and the same target checks them against that
-layout before you receive them. Release 1.9, the release to integrate,
+layout before you receive them. Release 1.10, the release to integrate,
 carries revision 3 of the block (identification 0x52535133, "RSQ3") in its
 sources, built from synthesis with the outline, pins and pin order of Release
 1.1. One layout serves the DOCSIS and the EuroDOCSIS part, and its views serve
-both. Releases 1.7 and 1.8 also carry revision 3 in their sources, Release
+both. Releases 1.7, 1.8 and 1.9 also carry revision 3 in their sources, Release
 1.6 made revision 3 in metal on Release 1.5's layout, Release 1.5 carries
 revision 2 (0x52535132, "RSQ2"), and Releases 1.2 and 1.3 carry revision 1
 (Crochet-RSQ interface, Revisions).
@@ -36,8 +36,8 @@ model was written in a timing session that had only its own corner and its
 own extraction loaded.
 
 From Release 1.2 on, the netlists and the layout include the block's spare
-cells (Crochet-RSQ integration, Spare cells). Release 1.9 has 1,155 spare
-gates and tie cells in 77 groups and 57 spare flops (38 core, 7 half,
+cells (Crochet-RSQ integration, Spare cells). Release 1.10 has 1,335 spare
+gates and tie cells in 89 groups and 65 spare flops (45 core, 8 half,
 8 quarter and 4 ring), and uses none of them. Their inputs are tied low and
 their outputs are left unloaded on purpose.
 

@@ -7,15 +7,15 @@ and eight SRAMs. It takes the demodulator's eight lanes on its west edge and
 streams frames to the packet DMA from its east edge, and the demodulator's PLL
 sits in its south-west corner.
 
-Take Release 1.9, which serves the SoC's DOCSIS and EuroDOCSIS parts with one
+Take Release 1.10, which serves the SoC's DOCSIS and EuroDOCSIS parts with one
 layout. It carries revision 3 (Crochet-RSQ interface, Revisions) in its
 sources, and its layout is built again from synthesis with the outline, pins
 and pin order of Release 1.1, which sign-off's frozen check holds. The outline,
 keep-out and pin positions are therefore still those of Release 1.0. Sign-off
 times the layout at both core clocks, 85.77 MHz and 111.232 MHz, each with its
 own functional constraints (see `Two parts, one layout`_). The measured
-figures in this guide come from the release run of Release 1.9
-(``runs/release_1_9.rst``): its sign-off at both clocks, and the project's
+figures in this guide come from the release run of Release 1.10
+(``runs/release_1_10.rst``): its sign-off at both clocks, and the project's
 clock report, ``make sram_slew`` and the view check of ``make views`` on the
 same layout with that sign-off's extraction. Every figure that rests on the
 SRAMs' Liberty is an estimate (see `SRAM timing`_).
@@ -461,13 +461,13 @@ names. Merge it with the same kit as the rest of the chip.
 Spare cells
 -----------
 
-The block contains spare cells for a later change in metal alone: 1,155 gates
-and tie cells in 77 groups, and 57 scan flops (38 on the core clock, 7 on the
+The block contains spare cells for a later change in metal alone: 1,335 gates
+and tie cells in 89 groups, and 65 scan flops (45 on the core clock, 8 on the
 half, 8 on the quarter and 4 on the ring clock). They are placed by their
 reach to the registers, and the reach check passed for 18,365 registers and
 clock gates, 63 of them in the channel classes that the specification excuses
 from the group reach. The spares stand inside the outline, clear of the
-keep-out, and add no pin. Release 1.9 carries revision 3 in its sources, so no
+keep-out, and add no pin. Release 1.10 carries revision 3 in its sources, so no
 spare cell serves the function. Their power is included in the IR figures, and
 the flops are counted in the clock and scan figures above. The specification
 (Spare cells) describes them, and ``doc/spare_cells.txt`` lists every spare
@@ -549,9 +549,15 @@ Revisions
        Release 1.1. One layout serves both parts, timed at 85.77 MHz and at
        111.232 MHz.
    * - 1.9
-     -
+     - a94f118
      - Revision 3 in the sources with three more of its faults mended, and
        the layout rebuilt from synthesis with the outline, pins and pin
        order of Release 1.1. Register 0x0002 bits 23:16 count the admitted
        frames outside the windows. One layout serves both parts, timed at
        85.77 MHz and at 111.232 MHz.
+   * - 1.10
+     -
+     - The sources of Release 1.9, with the layout rebuilt from synthesis
+       with the outline, pins and pin order of Release 1.1, so that the core
+       clock tree meets its insertion delay limit. One layout serves both
+       parts, timed at 85.77 MHz and at 111.232 MHz.

@@ -790,10 +790,11 @@ are ignored.
 Revisions
 ---------
 
-This document gives revision 3 of the block as Release 1.9 carries it.
+This document gives revision 3 of the block as Releases 1.9 and 1.10 carry it.
 Release 1.6 made revision 3 in metal on the layers of Release 1.5, and
 Release 1.7 carries it in the sources and builds every layer again. Releases
-1.8 and 1.9 keep the identification and mend faults of revision 3. In Releases
+1.8 and 1.9 keep the identification and mend faults of revision 3, and
+Release 1.10 lays Release 1.9's sources out again. In Releases
 1.6 and 1.7 a write of word 0 can be left unanswered, and every later frame
 with it, when a frame of that context arrives during the drain. Their
 admission also counts held frames, so register 0x0002 gives all frames in
@@ -863,8 +864,13 @@ revisions apart.
        Register 0x0002 bits 22:16 count the admitted frames outside the
        windows.
    * - 1.9
-     -
+     - a94f118
      - Revision 3 with the other three faults above mended, rebuilt from
        synthesis with the outline, pins and pin order of Release 1.1.
        Register 0x0002 bits 23:16 count the admitted frames outside the
        windows.
+   * - 1.10
+     -
+     - The sources of Release 1.9, rebuilt from synthesis with the outline,
+       pins and pin order of Release 1.1. The ports and registers are those
+       of Release 1.9.

@@ -1687,7 +1687,11 @@ The release queue holds 248 head pages behind a head register, one for every fra
 ``LANES``), so a release never finds it full and no walk step or drain waits
 for egress. An assertion checks that no release meets a full array. Each group
 of four entries has one clock gate, opened by the write pointer, and the
-entries of a group hold their value through the flop's enable. The head register
+entries of a group hold their value through the flop's enable. Synthesis keeps
+every register of the queue out of its inferred clock gating, because the
+queue's branch, about 2.9 mm from the core mux, ends the core tree, and a gate
+for each entry behind its group's gate would add a clock cell to its latest
+sinks. The head register
 loads from a multiplexer on the read pointer. An empty queue passes a release
 straight to the walker, which starts it in the cycle in which it is presented.
 ``release_ready`` is low while the array is full, which the assertion rules

@@ -49,3 +49,7 @@ trial_1_9_trunk_buffer,0d29bb5,50,clock ECO on the routed layout at 8.990 ns (wo
 trial_1_9_entry_gates,3f10830,50,clock ECO on the routed layout at 8.990 ns (working build),0.319,0.000,3.237,4.462,14.678,0.093,0,0,not kept,not kept,not kept,release_1_9.rst
 trial_1_9_groups_of_eight,b107a35,50,clock ECO on the routed layout at 8.990 ns (release clone),0.562,0.000,2.444,4.474,15.277,0.098,0,0,not kept,not kept,not kept,release_1_9.rst
 release_1_9,002ea05,50,clock ECO on the routed layout at 8.990 ns (release clone),0.323,0.000,4.026,4.575,14.520,0.068,0,0,273200,2996526,0.511,release_1_9.rst
+trial_1_10_third_round,8a5193a,50,clock ECO on the routed layout at 8.990 ns (working build),0.038,0.000,4.121,2.899,15.119,0.087,0,0,not kept,not kept,not kept,release_1_10.rst
+trial_1_10_setup_margin,8a5193a,50,clock ECO on the routed layout at 8.990 ns (working build),0.138,0.000,4.117,2.899,15.119,0.054,0,0,not kept,not kept,not kept,release_1_10.rst
+trial_1_10_core_window,8a5193a,50,clock ECO on the routed layout at 8.990 ns (working build),0.110,0.000,4.118,2.899,15.119,0.052,0,0,not kept,not kept,not kept,release_1_10.rst
+release_1_10,20b846e,50,clock ECO on the routed layout at 8.990 ns (release clone),0.092,0.000,3.543,3.342,15.025,0.071,0,0,271155,2996526,0.512,release_1_10.rst
