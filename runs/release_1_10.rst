@@ -104,3 +104,137 @@ trials::
 
     FAIL core insertion delay at most 3.5 ns: 3.618
     a tree misses its limit on sign-off's extraction (8_clock_eco.clocks.log): build/crochet_rsq/8_clock_eco.odb moved to build/crochet_rsq/8_clock_eco.odb.missed
+
+Release run
+-----------
+
+A clean clone of 20b846e, placed so that the locked files are found, with
+``build`` linked to an empty folder, ran the flow to GDS in the thread counts
+of ``make signoff`` (``final.def`` SHA-256 3d8846ea...), the same layout as
+the last trial. It then ran::
+
+    make signoff SIGNOFF_ARGS=--record
+    make views
+    make test-views
+
+``make signoff`` took 117 minutes with the flow's stages already built,
+alongside CI runs. Both sign-offs passed::
+
+    SIGNOFF PASS crochet_rsq: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS crochet_rsq_eurodocsis: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The fault check saw each of the nine faults fail its run. The clock report
+at ss on sign-off's extraction met every limit::
+
+    core      10601    2.967    3.157    3.389  latest u_resequencer.u_table.g_entry\[27\].entry_dsid\[11\]$_SDFF_PP0_/CLK
+    PASS core insertion delay at most 3.5 ns: 3.389
+
+The clock balance's own report on the same layout read 3.389 ns too, since it
+reads the same extraction. The latest of the release queue's registers,
+behind one gate now, is clocked at 3.349 ns
+(``u_egress.u_queue.g_group[7].g_entry[3].value[1]``). Every other own check passed: the spare
+list, the clock gating check (35 groups, the queue's head register among
+them), the chain list (15,078 flops), scan shift and four-state reset on
+every netlist, the unknown flops (9,479, as listed), both crossing tables,
+the floorplan, the supply feeds, the gate enable slack at every corner, the
+SRAM input slew, and the spare reach with its failing cases.
+
+``make views`` passed all 18 checks in 4 minutes: every one of the 780 port
+figures of the ss model lies within 8.6 ps of the routed netlist, the widest
+being the late clock-to-output of ``scan_out`` (model 11.256 ns, routed
+11.250 ns).
+
+The commits after 20b846e change documents, and the spare top-up's comments,
+which leave its placement database byte for byte the same (``3_place.odb``
+SHA-256 737947c5...). CI (``.ci/run`` with an empty home folder) passed on
+clean clones of 20b846e (24.4 minutes) and of 0135a44 (16.9 minutes). The
+release runs (``signoff run --release``) were not run for this release.
+
+Figures against Release 1.9
+---------------------------
+
+Timing is sign-off's, with 3% uncertainty and 5% OCV. The clock figures are
+the clock report's at ss on sign-off's extraction without the derate. SRAM
+figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.9
+     - Release 1.10
+   * - Setup, func at 11.659 ns, ss / tt / ff
+     - +2.347 / +3.627 / +4.203 ns
+     - +2.237 / +3.583 / +4.194 ns
+   * - Setup, func at 8.990 ns, ss / tt / ff
+     - +0.310 / +1.523 / +1.809 ns
+     - +0.091 / +1.453 / +1.774 ns
+   * - Hold, func, ss / tt / ff
+     - +0.393 / +0.148 / +0.063 ns
+     - +0.493 / +0.209 / +0.098 ns
+   * - Setup at ss and hold at ff, shift
+     - +23.079, +0.069 ns
+     - +20.646, +0.098 ns
+   * - Crossing table at 11.659 ns, setup at ss / hold at ff
+     - +3.953 / +0.138 ns
+     - +4.012 / +0.188 ns
+   * - Crossing table at 8.990 ns, setup at ss / hold at ff
+     - +1.364 / +0.138 ns
+     - +1.423 / +0.188 ns
+   * - Core insertion delay (limit 3.5 ns)
+     - 3.604 ns
+     - 3.389 ns
+   * - Half, quarter insertion delay (limit 4.0 ns)
+     - 3.553, 3.766 ns
+     - 3.594, 3.715 ns
+   * - Skew, core / half / quarter / ring (limit 0.6 ns)
+     - 0.581 / 0.250 / 0.423 / 0.057 ns
+     - 0.422 / 0.278 / 0.421 / 0.017 ns
+   * - Worst crossing register pair (limit 0.6 ns)
+     - 0.461 ns (0.484 ns with the late derate)
+     - 0.465 ns (0.488 ns with the late derate)
+   * - Clock-pin slew at tt (limit 150 ps)
+     - 133.0 ps
+     - 135.0 ps
+   * - Power at 11.659 ns (goal 72.0 mW)
+     - 69.73 mW (clock 27.85 mW)
+     - 71.61 mW (clock 29.60 mW)
+   * - Power at 8.990 ns (goal 85.0 mW)
+     - 81.67 mW
+     - 84.13 mW
+   * - Static IR drop at 11.659 ns, VPWR / VGND
+     - 0.47% / 0.57%
+     - 0.48% / 0.46%
+   * - Static IR drop at 8.990 ns, VPWR / VGND
+     - 0.55% / 0.69%
+     - 0.57% / 0.55%
+   * - Cells, synthesized
+     - 43,668
+     - 43,340
+   * - Spare cells, gates and ties / flops
+     - 1,155 / 57
+     - 1,335 / 65
+   * - Registers out of a spare's reach
+     - 0
+     - 0
+   * - Coverage, lines / branches
+     - 98.29 / 96.90%
+     - 98.29 / 96.90%
+   * - Mutants, all / control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - Testbench runs in sign-off's bench check
+     - 57.7 s
+     - 64.7 s
+   * - DRC, LVS, antenna
+     - 0, clean, 0
+     - 0, clean, 0
+
+The power rose by 1.88 mW at 85.77 MHz, nearly all in the clock tree: the
+queue's 62 group gates stand as 496 copies on the free-running clock, where
+Release 1.9's stood as 141 and its entry gates were clocked only through
+them. The setup slack at 111.232 MHz fell to +0.091 ns, on the paths from
+``egress_tready`` to the egress output registers, whose input path carries
+four hold cells (1.20 ns at ss) for the hold of the same port at ff. ``runs/signoff.csv`` holds the recorded
+figures of both configurations.

@@ -2,19 +2,19 @@ name,figure,value
 crochet_rsq,bench_egress_words_per_kcycle,1000
 crochet_rsq,bench_ingress_bytes_per_kcycle,2000
 crochet_rsq,bench_max_latency_cycles,20
-crochet_rsq,cell_area_um2,752612
+crochet_rsq,cell_area_um2,760044
 crochet_rsq,core_area_um2,5.34279e+06
 crochet_rsq,die_area_um2,5.44133e+06
 crochet_rsq,excepted_endpoints,15159
 crochet_rsq,exceptions,11
-crochet_rsq,hold_slack_ns,0.063316
+crochet_rsq,hold_slack_ns,0.097701
 crochet_rsq,max_delays_ns,11.659
 crochet_rsq,period_ns,11.659
-crochet_rsq,power_mw,69.7274
-crochet_rsq,setup_slack_ns,2.34684
-crochet_rsq,synth_cells,43668
-crochet_rsq,timed_endpoints,54264
-crochet_rsq,wire_length_um,4.12506e+06
+crochet_rsq,power_mw,71.606
+crochet_rsq,setup_slack_ns,2.23688
+crochet_rsq,synth_cells,43340
+crochet_rsq,timed_endpoints,57754
+crochet_rsq,wire_length_um,4.12566e+06
 crochet_rsq-rev2,bench_egress_words_per_kcycle,1000
 crochet_rsq-rev2,bench_ingress_bytes_per_kcycle,2000
 crochet_rsq-rev2,bench_max_latency_cycles,20
@@ -50,16 +50,16 @@ crochet_rsq-rev3,wire_length_um,3.54889e+06
 crochet_rsq_eurodocsis,bench_egress_words_per_kcycle,1000
 crochet_rsq_eurodocsis,bench_ingress_bytes_per_kcycle,2000
 crochet_rsq_eurodocsis,bench_max_latency_cycles,20
-crochet_rsq_eurodocsis,cell_area_um2,752612
+crochet_rsq_eurodocsis,cell_area_um2,760044
 crochet_rsq_eurodocsis,core_area_um2,5.34279e+06
 crochet_rsq_eurodocsis,die_area_um2,5.44133e+06
 crochet_rsq_eurodocsis,excepted_endpoints,15159
 crochet_rsq_eurodocsis,exceptions,11
-crochet_rsq_eurodocsis,hold_slack_ns,0.063316
+crochet_rsq_eurodocsis,hold_slack_ns,0.097701
 crochet_rsq_eurodocsis,max_delays_ns,8.99
 crochet_rsq_eurodocsis,period_ns,8.99
-crochet_rsq_eurodocsis,power_mw,81.673
-crochet_rsq_eurodocsis,setup_slack_ns,0.310183
-crochet_rsq_eurodocsis,synth_cells,43668
-crochet_rsq_eurodocsis,timed_endpoints,54264
-crochet_rsq_eurodocsis,wire_length_um,4.12506e+06
+crochet_rsq_eurodocsis,power_mw,84.1251
+crochet_rsq_eurodocsis,setup_slack_ns,0.090942
+crochet_rsq_eurodocsis,synth_cells,43340
+crochet_rsq_eurodocsis,timed_endpoints,57754
+crochet_rsq_eurodocsis,wire_length_um,4.12566e+06
