@@ -31,16 +31,17 @@ whose SPEF equals sign-off's, judges the trees on it without the derate, and
 fails when the clock report on it finds a tree over its limit. On one
 layout the router's own extraction read the core tree 33 ps early and the
 half tree 38 ps late with the kit's maximum rules, and 185 ps early with
-the platform's rules (``tools/README.rst``, Extraction).
+the platform's rules (Tools, Extraction).
 
 The trials
 ----------
 
-Every trial ran on the working build from the same routed layout of the
-new netlist, except the last two, which placed it again. Each was traced and
-mended before the next. The clock figures are the clock report's at ss on
-sign-off's extraction, and the slacks and power are sign-off's
-(``runs/runs.csv``).
+Every trial ran the clock balance on the working build from the same routed
+layout of the new netlist, except the last, which placed it again. Each was
+traced and mended before the next. The clock figures are the clock report's
+at ss on sign-off's extraction, and the slacks and power in the table are
+those of sign-off's timing and power checks. ``runs/runs.csv`` gives the
+balance stage's own slacks at 8.990 ns.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +59,7 @@ sign-off's extraction, and the slacks and power are sign-off's
      - Later rounds may shrink or take out the stage's own delay cells
    * - Own cells taken out
      - The second round took the cell out and padded the group again with
-       the same cell in the same round (3.607 ns)
+       the same cell in the same round (3.607 ns, and core skew 0.602 ns)
      - A group that lost or shrank a cell is not padded in that round, and a
        stage cell shrinks to the next smaller cell first
    * - Own cells shrunk
@@ -74,7 +75,7 @@ sign-off's extraction, and the slacks and power are sign-off's
        before each repair and the stage's report
    * - Setup repaired to 0 ns
      - The stage's repair saw the miss (-0.068 ns) and resized one cell.
-       The routed result kept 18 ps
+       A fresh timing session of the routed result read +0.018 ns
      - Setup is repaired to 0.1 ns of slack
    * - Setup repaired to 0.1 ns
      - Every slack passed (+0.135 ns at 111.232 MHz), but the workload drew
@@ -132,8 +133,8 @@ at ss on sign-off's extraction met every limit::
 The clock balance's own report on the same layout read 3.389 ns too, since it
 reads the same extraction. The latest of the release queue's registers,
 behind one gate now, is clocked at 3.349 ns
-(``u_egress.u_queue.g_group[7].g_entry[3].value[1]``). Every other own check passed: the spare
-list, the clock gating check (35 groups, the queue's head register among
+(``u_egress.u_queue.g_group[7].g_entry[3].value[1]``). Every other own
+check passed: the spare list, the clock gating check (35 groups, the queue's head register among
 them), the chain list (15,078 flops), scan shift and four-state reset on
 every netlist, the unknown flops (9,479, as listed), both crossing tables,
 the floorplan, the supply feeds, the gate enable slack at every corner, the
