@@ -2,7 +2,7 @@ Crochet-RSQ integration
 =======================
 
 Crochet-RSQ is the downstream bonding resequencer of the cable modem SoC. It is
-one flat sky130 hard block, ``crochet_rsq``, with 43,668 cells from synthesis
+one flat sky130 hard block, ``crochet_rsq``, with 43,340 cells from synthesis
 and eight SRAMs. It takes the demodulator's eight lanes on its west edge and
 streams frames to the packet DMA from its east edge, and the demodulator's PLL
 sits in its south-west corner.
@@ -110,10 +110,10 @@ measured at 111.232 MHz:
 ===========  ==========  ====  =================  =========================================
 Part         Power       Rail  Worst static drop  Place (um)
 ===========  ==========  ====  =================  =========================================
-DOCSIS       69.73 mW    VPWR  7.45 mV (0.47%)    ``clock_core_root18`` at (511.06, 187.68)
-DOCSIS       69.73 mW    VGND  9.1 mV (0.57%)     ``clock_core_root18`` at (511.06, 184.96)
-EuroDOCSIS   81.67 mW    VPWR  8.83 mV (0.55%)    ``clock_core_root18`` at (511.06, 187.68)
-EuroDOCSIS   81.67 mW    VGND  11.0 mV (0.69%)    ``clock_core_root18`` at (511.06, 184.96)
+DOCSIS       71.61 mW    VPWR  7.69 mV (0.48%)    ``clock_core_root7`` at (469.66, 204.00)
+DOCSIS       71.61 mW    VGND  7.42 mV (0.46%)    ``clock_core_root10`` at (488.06, 206.72)
+EuroDOCSIS   84.13 mW    VPWR  9.13 mV (0.57%)    ``clock_core_root7`` at (469.66, 204.00)
+EuroDOCSIS   84.13 mW    VGND  8.84 mV (0.55%)    ``clock_core_root10`` at (488.06, 206.72)
 ===========  ==========  ====  =================  =========================================
 
 Every worst point lies east of the keep-out and below its top, where the
@@ -168,21 +168,18 @@ cycles in which its chip select is asserted. At ss the report gives, in ns:
 ===============  ============  ======  ========  =====  ======  =====
 Clock            From           Sinks  Earliest  Mean   Latest  Limit
 ===============  ============  ======  ========  =====  ======  =====
-``clk_core``     ``clk_core``  10,594  3.023     3.285  3.604   3.5
-``clk_half``     ``clk_core``   1,125  3.303     3.415  3.553   4.0
-``clk_quarter``  ``clk_core``   3,266  3.343     3.550  3.766   4.0
-``clk_ring``     ``clk_ring``      99  1.931     1.936  1.988   none
+``clk_core``     ``clk_core``  10,601  2.967     3.157  3.389   3.5
+``clk_half``     ``clk_core``   1,126  3.316     3.436  3.594   4.0
+``clk_quarter``  ``clk_core``   3,266  3.295     3.500  3.715   4.0
+``clk_ring``     ``clk_ring``      99  1.519     1.529  1.536   none
 ===============  ============  ======  ========  =====  ======  =====
 
-The half and quarter trees meet their limits, but the core tree misses its
-limit by 104 ps. Its latest sinks are registers of the egress release queue
-near the north edge of the block. The miss stands open in Release 1.9, and the
-clock report of its release run failed on it. The skew within each domain is
-0.581 ns (core), 0.250 ns (half) and 0.423 ns (quarter), and 0.057 ns in the
-ring tree, which is held to the skew limit alone. The worst crossing register
-pair (``u_page_manager.reserve_granted[6]`` to
-``g_lane[6].u_lane.u_info_fifo.g_entry[1].good``, ``clk_core`` to
-``clk_quarter``) has 0.461 ns of skew, with the capture clock arriving later,
+The core, half and quarter trees meet their insertion delay limits. The skew
+within each domain is 0.422 ns (core), 0.278 ns (half) and 0.421 ns
+(quarter), and 0.017 ns in the ring tree, which is held to the skew limit
+alone. The worst crossing register pair (``u_page_manager.reserve_done[6]``
+to ``g_lane[6].u_lane.u_info_fifo.g_entry[0].good``, ``clk_core`` to
+``clk_quarter``) has 0.465 ns of skew, with the capture clock arriving later,
 within its limit. Sign-off's own clock check, which holds the port registers
 within 0.5 ns of their mean arrival, passed at both clocks.
 
@@ -191,10 +188,10 @@ At tt and ff the same sinks read, in ns (earliest / mean / latest):
 ===============  =====================  =====================
 Clock            tt                     ff
 ===============  =====================  =====================
-``clk_core``     1.693 / 1.841 / 2.001  1.134 / 1.231 / 1.329
-``clk_half``     1.766 / 1.839 / 1.922  1.167 / 1.218 / 1.276
-``clk_quarter``  1.795 / 1.918 / 2.040  1.187 / 1.272 / 1.360
-``clk_ring``     1.055 / 1.058 / 1.084  0.702 / 0.705 / 0.720
+``clk_core``     1.661 / 1.771 / 1.934  1.113 / 1.188 / 1.292
+``clk_half``     1.770 / 1.847 / 1.941  1.164 / 1.224 / 1.284
+``clk_quarter``  1.759 / 1.891 / 2.010  1.165 / 1.254 / 1.335
+``clk_ring``     0.833 / 0.838 / 0.844  0.555 / 0.559 / 0.563
 ===============  =====================  =====================
 
 Two parts, one layout
@@ -283,11 +280,11 @@ the four functional clocks and in shift for ``clk_scan``, in ns:
 ===============  =====  =====  =====
 Clock            ss     tt     ff
 ===============  =====  =====  =====
-``clk_core``     3.283  1.840  1.231
-``clk_half``     3.412  1.839  1.218
-``clk_quarter``  3.547  1.916  1.272
-``clk_ring``     1.935  1.059  0.707
-``clk_scan``     4.763  2.685  1.774
+``clk_core``     3.155  1.770  1.188
+``clk_half``     3.433  1.846  1.224
+``clk_quarter``  3.497  1.890  1.254
+``clk_ring``     1.528  0.839  0.560
+``clk_scan``     4.843  2.726  1.798
 ===============  =====  =====  =====
 
 The arrivals move whenever the layout is rebuilt. The budgets are delays of your logic
@@ -362,23 +359,23 @@ layout's chain list:
 =====  ========  =====
 Chain  Domain    Flops
 =====  ========  =====
-0      core      2,646
-1      core      2,646
-2      core      2,646
-3      core      2,646
-4      half      1,121
+0      core      2,649
+1      core      2,647
+2      core      2,647
+3      core      2,648
+4      half      1,122
 5      quarter   1,633
 6      quarter   1,633
 7      ring      99
 =====  ========  =====
 
-The 15,070 scan flops include the 57 spare flops (see `Spare cells`_). Their
+The 15,078 scan flops include the 65 spare flops (see `Spare cells`_). Their
 D pins are tied low, so they always capture 0.
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and clock ``clk_scan`` at up
 to 20 MHz. ``scan_mode`` selects ``clk_scan`` at the root of every tree, the
 dividers included, and holds the ring reset synchronizer inactive. ``scan_en``
-also opens every clock gate. A full load takes 2,646 shift cycles, the length
+also opens every clock gate. A full load takes 2,649 shift cycles, the length
 of the longest chain. Tie both low in functional mode. Only shift is timed at
 sign-off. A capture with ``scan_en`` low has no signed-off timing.
 
@@ -391,9 +388,10 @@ and ff rest on typical SRAM data. The SRAM tables end at an input slew of
 40 ps and are flat over it, so the timer reads the 40 ps figures at any
 slower edge. The block holds every SRAM input to 0.5 ns, the views' own
 default limit, which ``make sram_slew`` checks at ss on the routed layout. On
-this layout it measured 0.335 ns at most (``addr0`` of ``u_link_memory``). The
-clock pins are held to 0.35 ns by the clock report (specification, SRAM clock
-gates), which measured 0.117 ns at most (``clk0`` of ``u_link_memory``). The
+this layout it measured 0.407 ns at most (``addr0`` of ``g_bank[2].u_bank``).
+The clock pins are held to 0.35 ns by the clock report (specification, SRAM
+clock gates), which measured 0.117 ns at most (``clk0`` and ``clk1`` of
+``u_link_memory``). The
 specification (Memories, SRAM timing) lists the figures that rest on the
 tables. The constraints derate the SRAMs' delays by 10% (early 0.90,
 late 1.10) and their setup and hold checks late by 10%.
@@ -464,8 +462,8 @@ Spare cells
 The block contains spare cells for a later change in metal alone: 1,335 gates
 and tie cells in 89 groups, and 65 scan flops (45 on the core clock, 8 on the
 half, 8 on the quarter and 4 on the ring clock). They are placed by their
-reach to the registers, and the reach check passed for 18,365 registers and
-clock gates, 63 of them in the channel classes that the specification excuses
+reach to the registers, and the reach check passed for 18,110 registers and
+clock gates, 104 of them in the channel classes that the specification excuses
 from the group reach. The spares stand inside the outline, clear of the
 keep-out, and add no pin. Release 1.10 carries revision 3 in its sources, so no
 spare cell serves the function. Their power is included in the IR figures, and
@@ -481,8 +479,7 @@ The DRC run does not look inside the SRAMs and does not check density, and LVS
 treats the SRAMs as black boxes. The chip's own DRC, density fill and LVS must
 cover the block. The IR analysis is static only, and the clock report holds
 insertion delay and skew to their limits at ss in the functional mode alone.
-On this layout the core insertion delay misses its limit by 104 ps (see
-`Clocks`_). No timing analysis can check the byte clock phase rule.
+No timing analysis can check the byte clock phase rule.
 
 Revisions
 ---------
