@@ -94,12 +94,9 @@ afterwards. Every cell and wire on those paths carries the same design-wide
 derate. The check of ``make views`` times the ss model in a wrapper with
 propagated clocks and compares every port's setup, hold and clock-to-output
 with the routed netlist's own paths at ss, and allows 50 ps. In the release run
-of Release 1.9 (``runs/release_1_9.rst``) it passed 18 of 18 items. Every one
-of the 780 port figures but one lay within 10.7 ps, the widest being the late
-clock-to-output of ``scan_out``. The exception is the hold of
-``egress_tready``, for which the ss model asks 2.363 ns where the routed
-netlist needs 2.323 ns. The model is 40 ps pessimistic there, within the
-allowance and on the safe side.
+of Release 1.10 (``runs/release_1_10.rst``) it passed 18 of 18 items, and
+every one of the 780 port figures lay within 8.6 ps, the widest being the late
+clock-to-output of ``scan_out``.
 
 Lane pins and the clock phase
 -----------------------------

@@ -426,12 +426,9 @@ Routed database         Analysis or an ECO of the block in the layout tool
 the hand-off notes (``NOTES.rst`` beside the views) give every file name.
 The check compares every port figure of the ss model with the routed
 netlist's own paths and allows 50 ps. On this layout it passed 18 of 18
-items. Every one of the 780 port figures but one lay within 10.7 ps, the
-widest being the late clock-to-output of ``scan_out``. The exception is the
-hold of ``egress_tready``, for which the model asks 2.363 ns where the routed
-netlist needs 2.323 ns. The model is 40 ps pessimistic there, within the
-allowance and on the safe side. One set of models serves both parts, because
-the port arcs do not depend on the core period.
+items, and every one of the 780 port figures lay within 8.6 ps, the widest
+being the late clock-to-output of ``scan_out``. One set of models serves both
+parts, because the port arcs do not depend on the core period.
 
 The Liberty models hold only with the rule of `Byte clock phase`_. They
 check the lane pins on every core edge, so you must give those pins a
