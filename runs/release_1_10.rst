@@ -148,8 +148,10 @@ being the late clock-to-output of ``scan_out`` (model 11.256 ns, routed
 The commits after 20b846e change documents, and the spare top-up's comments,
 which leave its placement database byte for byte the same (``3_place.odb``
 SHA-256 737947c5...). CI (``.ci/run`` with an empty home folder) passed on
-clean clones of 20b846e (24.4 minutes) and of 0135a44 (16.9 minutes). The
-release runs (``signoff run --release``) were not run for this release.
+clean clones of 20b846e (24.4 minutes), of 0135a44 (16.9 minutes) and of
+29d89c7, the last commit before the release commit, which changes this
+record alone (16.8 minutes). The release runs (``signoff run --release``)
+were not run for this release.
 
 Figures against Release 1.9
 ---------------------------
